@@ -23,7 +23,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# Cells plus macros fill 48% of a 3:2 core, wider than tall
+# The core's size is fixed in the settings; the netlist's cells and macros
+# are only measured against it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,30 +36,35 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 
 set site_width 0.054
 set row_height 0.270
-set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+proc on_grid {value step} {
+    return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
+}
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height \
+                              pin_margin $pin_margin $site_width pin_margin $pin_margin $row_height] {
+    if {![on_grid $value $step]} {
+        error "floorplan: $name $value um is not a whole number of $step um steps"
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Margin for the pins, on whole rows and sites
-set margin_x [expr {40 * $site_width}]
-set margin_y [expr {8 * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
+set core_x0 $pin_margin
+set core_y0 $pin_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
+set die_x1 [expr {$core_x1 + $pin_margin}]
+set die_y1 [expr {$core_y1 + $pin_margin}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] $die_x1 $die_y1]
 
 # ============================================================================
 # Macros

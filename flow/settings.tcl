@@ -2,9 +2,17 @@
 # settings.tcl: floorplan, placement and scan settings
 # ============================================================================
 
-# Floorplan
+# Outline, fixed at RTL freeze (Specification, section Outline). The
+# frozen netlist's cells and macros fill 48% of this 3:2 core; a later
+# netlist cannot move it. The pin margin around the core is 2.16 um on every
+# side (40 sites across, 8 rows up), so the die is 267.192 x 179.550 um.
+set core_width       262.872
+set core_height      175.230
+set pin_margin       2.160
 set core_utilization 0.48
 set core_aspect      1.5
+
+# Floorplan
 set macro_halo       1.5
 set bank_channel     14.0
 set group_gap        8.0

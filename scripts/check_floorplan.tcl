@@ -80,7 +80,7 @@ set settings_file [required_file FLOW_SETTINGS]
 # clobber this script's variables
 set settings [interp create]
 $settings eval [list source $settings_file]
-foreach name {core_utilization core_aspect macro_halo signal_layers clock_layers scan_chain_count} {
+foreach name {core_width core_height pin_margin core_utilization core_aspect macro_halo signal_layers clock_layers scan_chain_count} {
     if {![$settings eval [list info exists $name]]} {
         error "check_floorplan: $settings_file sets no $name"
     }
@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set target $setting(core_utilization)
 verdict [expr {abs($utilization - 0.48) <= 0.01 && abs($target - 0.48) < 1e-6}] utilization \
-    [format "cells %.1f + macros %.1f over core %.1f um2 = %.2f%% (target 48%%, flow setting %s)" \
+    [format "cells %.1f + macros %.1f over core %.1f um2 = %.2f%% (target 48%% within 1 point, flow setting %s)" \
         $cell_area $macro_area $core_area [expr {100 * $utilization}] $target]
 
 odb::dbChip_destroy [[ord::get_db] getChip]
@@ -136,9 +136,20 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
-verdict [expr {abs($core_ratio / 1.5 - 1) <= 0.01 && abs($die_ratio / 1.5 - 1) <= 0.01 && $setting(core_aspect) == 1.5}] outline \
-    [format "core %.3f x %.3f um (%.4f), die %.3f x %.3f um (%.4f), target 3:2 within 1%%" \
-        [microns [$core dx]] [microns [$core dy]] $core_ratio [microns [$die dx]] [microns [$die dy]] $die_ratio]
+# The specification's outline, fixed at RTL freeze: the settings and the
+# layout must both give it, to the database unit
+set spec_core {262.872 175.230}
+set spec_die  {267.192 179.550}
+proc same_um {a b} {
+    return [expr {abs($a - $b) < 0.0005}]
+}
+set fixed [expr {[same_um [microns [$core dx]] [lindex $spec_core 0]] && [same_um [microns [$core dy]] [lindex $spec_core 1]]
+              && [same_um [microns [$die dx]] [lindex $spec_die 0]] && [same_um [microns [$die dy]] [lindex $spec_die 1]]
+              && [same_um $setting(core_width) [lindex $spec_core 0]] && [same_um $setting(core_height) [lindex $spec_core 1]]}]
+verdict [expr {$fixed && abs($core_ratio / 1.5 - 1) <= 0.01 && abs($die_ratio / 1.5 - 1) <= 0.01 && $setting(core_aspect) == 1.5}] outline \
+    [format "core %.3f x %.3f um (%.4f), die %.3f x %.3f um (%.4f), %.1f um2; fixed outline core %s x %s, die %s x %s um, 3:2 within 1%%" \
+        [microns [$core dx]] [microns [$core dy]] $core_ratio [microns [$die dx]] [microns [$die dy]] $die_ratio \
+        [expr {[microns [$die dx]] * [microns [$die dy]]}] {*}$spec_core {*}$spec_die]
 
 # ============================================================================
 # Macro keep-outs

@@ -79,3 +79,10 @@ min = 32.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 5
+
+# Outline, fixed at RTL freeze: 267.192 x 179.550 um die around a 3:2 core
+# of 262.872 x 175.230 um, which the frozen netlist fills to 48%
+[[goal]]
+figure = "die_area_um2"
+min = 47974.0
+max = 47975.0
