@@ -499,14 +499,20 @@ same 18.2 mV is 2.9%, still within the 18.9 mV that 3% allows.
 10  Floorplan
 =============
 
-The core is a 3:2 rectangle, wider than tall, sized so that standard cells and
-macros fill 48% of it at the floorplan. The macros cover 12,172 um² at 16
-banks and 14,981 um² at 20. The outline follows as width ``sqrt(1.5 A)`` and
-height ``sqrt(A / 1.5)``, where A is the total area divided by 0.48. With the
-7,140 um² of standard cells of the first synthesis at 20 banks (run r01), A is
-46,100 um², and the floorplan, rounded to whole rows and sites, gives the
-outline below (run r02). The outline is fixed at RTL freeze. Every macro has a
-1.5 um halo.
+The core is a 3:2 rectangle, wider than tall, sized once so that the standard
+cells and macros of the frozen netlist fill 48% of it at the floorplan. That
+netlist (run r01, 47,672 cells at 20 banks) has 7,139.7 um² of standard cells,
+and the macros cover 14,981.1 um². The total divided by 0.48 is A = 46,085 um²,
+and the outline follows as width ``sqrt(1.5 A)`` and height ``sqrt(A / 1.5)``,
+rounded to whole sites (0.054 um) and rows (0.270 um). A pin margin of 2.160
+um, 40 sites across and 8 rows up, surrounds the core on every side. The
+outline was fixed with the RTL (section 13), and the flow's settings hold the
+sizes below as fixed values, so that a later netlist cannot move it. The
+floorplan measures the utilization against them, 48.02% for the frozen
+netlist, and the floorplan check fails when it differs from 48% by more than
+one percentage point. Every macro has a 1.5 um halo.
+
+The following table gives the fixed outline. The die covers 47,974.3 um².
 
 ======================= ==========================
 Item                    Size (um)

@@ -2,10 +2,10 @@
 # settings.tcl: floorplan, placement and scan settings
 # ============================================================================
 
-# Outline, fixed at RTL freeze (Specification, section Outline). The
-# frozen netlist's cells and macros fill 48% of this 3:2 core; a later
-# netlist cannot move it. The pin margin around the core is 2.16 um on every
-# side (40 sites across, 8 rows up), so the die is 267.192 x 179.550 um.
+# Outline, fixed at RTL freeze (Websterite-SCH Specification, section 10).
+# The frozen netlist's cells and macros fill 48% of this 3:2 core, and a
+# later netlist cannot move it. The pin margin is 2.16 um on every side, so
+# the die is 267.192 x 179.550 um.
 set core_width       262.872
 set core_height      175.230
 set pin_margin       2.160
