@@ -81,25 +81,30 @@ $(BACKEND_DIR)/final.gds: $(BUILD)/stamps/gds
 	    || { tail -20 $(BACKEND_DIR)/gds.log; exit 1; }
 	@grep "^gds:" $(BACKEND_DIR)/gds.log
 
-# One session for the abstract and the constraints, one for each corner's
-# timing model
+# One session for the abstract, one for the constraints of each mode and one
+# for each corner's timing model. The GDS, netlist and parasitics are copied
+# beside them, so that the folder is the hand-off set. ASAP7 has one set of
+# extraction rules, so one SPEF serves every corner.
 VIEW_CORNERS := SS TT FF
 
 views: $(BACKEND_DIR)/views/websterite_sch.lef
 
-$(BACKEND_DIR)/views/websterite_sch.lef: $(BUILD)/stamps/views
+$(BACKEND_DIR)/views/websterite_sch.lef: $(BUILD)/stamps/views $(BACKEND_DIR)/final.gds
 	@mkdir -p $(BACKEND_DIR)/views
 	$(BACKEND_ENV) $(LAYOUT_RUN) flow/views.tcl > $(BACKEND_DIR)/views.log 2>&1 \
 	    || { tail -20 $(BACKEND_DIR)/views.log; exit 1; }
 	$(LAYOUT_LOG_CHECK) $(BACKEND_DIR)/views.log
 	@grep "^views:" $(BACKEND_DIR)/views.log
-	@for corner in $(VIEW_CORNERS); do \
-	    $(BACKEND_ENV) VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl \
-	        > $(BACKEND_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BACKEND_DIR)/views_$$corner.log; exit 1; }; \
-	    $(LAYOUT_LOG_CHECK) $(BACKEND_DIR)/views_$$corner.log || exit 1; \
-	    echo "views: timing model $(BACKEND_DIR)/views/websterite_sch_$$corner.lib"; \
+	@for session in VIEW_MODE=func VIEW_MODE=shift $(addprefix VIEW_CORNER=,$(VIEW_CORNERS)); do \
+	    log=$(BACKEND_DIR)/views_$${session#*=}.log; \
+	    $(BACKEND_ENV) $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    $(LAYOUT_LOG_CHECK) $$log || exit 1; \
+	    grep "^views:" $$log; \
 	done
+	cp $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/views/websterite_sch.gds
+	cp $(BACKEND_DIR)/final.v $(BACKEND_DIR)/views/websterite_sch.v
+	cp $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/views/websterite_sch.spef
 
 # Picture of the routed layout
 routed-picture: $(BACKEND_DIR)/routed.png
