@@ -205,7 +205,7 @@ include flow/backend.mk
 # Every stage from the checkout to the GDS and the views, ECO included, then
 # the sign-off command and the project's own checks on the routed design.
 # Each step runs even after one has failed, and the target fails if any did.
-SIGNOFF_STEPS := signoff-run power-sources scan-flush-routed xcheck clock-targets slvt-share check-floorplan
+SIGNOFF_STEPS := signoff-run power-sources scan-flush-routed xcheck clock-targets slvt-share check-floorplan boundary-timing
 
 signoff: backend
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -220,7 +220,13 @@ scan-flush-routed: $(BACKEND_DIR)/final.odb
 slvt-share: $(BACKEND_DIR)/final.odb
 	SHARE_DEF=$(BACKEND_DIR)/final.def openroad -exit -no_init -no_splash scripts/slvt_share.tcl
 
-.PHONY: signoff signoff-run scan-flush-routed slvt-share
+# Port budgets at SS against the committed abstract and timing model, as
+# the chip will read them
+boundary-timing:
+	BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$(BUILD)/boundary \
+	    openroad -exit -no_init -no_splash scripts/boundary_timing.tcl
+
+.PHONY: signoff signoff-run scan-flush-routed slvt-share boundary-timing
 
 # ============================================================================
 # Pictures for the README

@@ -62,5 +62,25 @@ expect_failure scan_flush_wrong_length \
 expect_failure xcheck_unreset_irq \
     make --no-print-directory xcheck XCHECK_SOURCES=$cases/xcheck/unreset_irq.sv XCHECK_DIR=$out/xcheck
 
+# Boundary timing: the committed SS model with the completion ready input
+# made 2 ns slower to set up, and an abstract without pins
+python3 - views/websterite_sch_SS.lib "$out/slow_cpl_ready.lib" <<'SLOW'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("cpl_ready")')
+end = text.index('\n    pin(', pin + 1)
+groups = text[pin:end].split("timing() {")
+def slower(match):
+    return re.sub(r"[\d.]+", lambda number: f"{float(number.group()) + 2000:.2f}", match.group())
+groups = [re.sub(r'values\([^)]*\)', slower, group) if "setup_rising" in group else group for group in groups]
+open(sys.argv[2], "w").write(text[:pin] + "timing() {".join(groups) + text[end:])
+SLOW
+expect_failure boundary_slow_model \
+    BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=$out/slow_cpl_ready.lib BOUNDARY_DIR=$out/boundary \
+    $openroad_run scripts/boundary_timing.tcl
+expect_failure boundary_no_pins \
+    BOUNDARY_LEF=$cases/floorplan/bad_placed.def BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$out/boundary \
+    $openroad_run scripts/boundary_timing.tcl
+
 echo "show_failures: $shown failed as they must, $missed passed on a bad input"
 [ "$missed" -eq 0 ]
