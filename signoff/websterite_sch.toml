@@ -42,6 +42,20 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing models equal those that make views
+# builds from the signed-off database
+[[rebuilt]]
+committed = "views/websterite_sch.lef"
+built     = "build/backend/views/websterite_sch.lef"
+
+[[rebuilt]]
+committed = "views/websterite_sch_*.lib"
+built     = "build/backend/views/websterite_sch_*.lib"
+
+# ============================================================================
 # Resets and scan
 # ============================================================================
 
