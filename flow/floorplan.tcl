@@ -37,26 +37,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Sizes as whole numbers of sites and rows
 set site_width 0.054
 set row_height 0.270
-proc on_grid {value step} {
-    return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
-}
-foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height \
-                              pin_margin $pin_margin $site_width pin_margin $pin_margin $row_height] {
-    if {![on_grid $value $step]} {
+proc steps {name value step} {
+    set count [expr {round($value / $step)}]
+    if {abs($value / $step - $count) > 1e-6} {
         error "floorplan: $name $value um is not a whole number of $step um steps"
     }
+    return $count
 }
+set core_width [expr {[steps core_width $core_width $site_width] * $site_width}]
+set core_height [expr {[steps core_height $core_height $row_height] * $row_height}]
+set margin_x [expr {[steps pin_margin $pin_margin $site_width] * $site_width}]
+set margin_y [expr {[steps pin_margin $pin_margin $row_height] * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Margin for the pins, on whole rows and sites
-set core_x0 $pin_margin
-set core_y0 $pin_margin
+# Margin for the pins
+set core_x0 $margin_x
+set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $pin_margin}]
-set die_y1 [expr {$core_y1 + $pin_margin}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_y}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_x1 $die_y1] \
