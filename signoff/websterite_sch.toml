@@ -78,3 +78,57 @@ reason = "the register interface answers every access with OKAY (0), as the inte
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wdata[28]", "s_axil_wdata[27]", "s_axil_wdata[26]", "s_axil_wdata[25]", "s_axil_wdata[24]", "s_axil_wdata[23]", "s_axil_wdata[22]", "s_axil_wdata[21]", "s_axil_wdata[20]"]
 reason = "registers are word aligned, so address bits 1:0 are not decoded, and no writable register field lies above bit 19"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Job flow: chunk release, lockstep rerun and replay
+[[fault]]
+name  = "chunks_freed_before_handshake"
+patch = "tests/faults/chunks_freed_before_handshake.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name  = "mismatch_completed_without_rerun"
+patch = "tests/faults/mismatch_completed_without_rerun.patch"
+fails = "bench:run/test=lockstep"
+
+[[fault]]
+name  = "quarantine_without_replay"
+patch = "tests/faults/quarantine_without_replay.patch"
+fails = "bench:run/test=pair_quarantine"
+
+# Read latency: one added stage still meets the limit of 5 cycles, two do
+# not. Goals cannot catch a fault, so the latency run's own bound does.
+[[fault]]
+name  = "read_pipeline_past_limit"
+patch = "tests/faults/read_pipeline_past_limit.patch"
+fails = "bench:run/test=latency"
+
+# Floorplan check on the placed design
+[[fault]]
+name    = "table_memories_without_halo"
+patch   = "tests/faults/table_memories_without_halo.patch"
+needs   = ["build/synth/websterite_sch.synth.v"]
+build   = "make place THREADS=4"
+command = "make check-floorplan THREADS=4"
+says    = "FAIL keep_out_halos"
+
+[[fault]]
+name    = "clock_pins_off_west_edge"
+patch   = "tests/faults/clock_pins_off_west_edge.patch"
+needs   = ["build/synth/websterite_sch.synth.v"]
+build   = "make place THREADS=4"
+command = "make check-floorplan THREADS=4"
+says    = "FAIL pin_sides"
+
+# The scan shift runs on the routed netlist, because the placed one still
+# holds tap cells that the simulator has no model for
+[[fault]]
+name    = "scan_stitch_wrong_neighbour"
+patch   = "tests/faults/scan_stitch_wrong_neighbour.patch"
+needs   = ["build/synth/websterite_sch.synth.v", "build/layout/floorplan.odb", "build/layout/scan_swap.odb"]
+build   = "make finish THREADS=4"
+command = "make scan-flush-routed THREADS=4"
+says    = "SCAN FLUSH FAIL"
