@@ -23,6 +23,9 @@ export THREADS
 # One stage at a time, each with THREADS threads
 .NOTPARALLEL:
 
+# A recipe that fails leaves no target behind, so the next make redoes it
+.DELETE_ON_ERROR:
+
 all: place
 
 include tools/tools.mk
@@ -129,7 +132,8 @@ power-sources: $(LAYOUT_DIR)/floorplan.odb
 model:
 	$(MAKE) -C model
 
-# Testbench in Verilator: every run of design.json must end with BENCH PASS
+# Testbench in Verilator: every run of design.json must end with BENCH PASS,
+# ahead of the closing report that the simulator prints after it
 BENCH_DIR := $(BUILD)/testbench
 
 bench:
@@ -143,7 +147,7 @@ bench:
 	while read -r plusargs; do \
 	    index=$$((index + 1)); log=$(BENCH_DIR)/run$$index.log; \
 	    $(BENCH_DIR)/obj/bench $$plusargs +period_ns=1.25 > $$log 2>&1; status=$$?; \
-	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "PASS $$plusargs"; \
 	    else \
 	        echo "FAIL $$plusargs (exit $$status, $$log)"; failed=$$((failed + 1)); \

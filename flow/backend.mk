@@ -97,7 +97,7 @@ $(BACKEND_DIR)/views/websterite_sch.lef: $(BUILD)/stamps/views $(BACKEND_DIR)/fi
 	@grep "^views:" $(BACKEND_DIR)/views.log
 	@for session in VIEW_MODE=func VIEW_MODE=shift $(addprefix VIEW_CORNER=,$(VIEW_CORNERS)); do \
 	    log=$(BACKEND_DIR)/views_$${session#*=}.log; \
-	    $(BACKEND_ENV) $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
+	    $(BACKEND_ENV) env $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    $(LAYOUT_LOG_CHECK) $$log || exit 1; \
 	    grep "^views:" $$log; \

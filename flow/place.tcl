@@ -87,7 +87,7 @@ write_metrics place $build/place_metrics.tcl
 
 write_db $build/place.odb
 write_def $build/place.def
-write_verilog $build/place.v
+write_verilog -remove_cells {TAPCELL*} $build/place.v
 
 # Routing estimate after the checkpoint: the final congestion table of the
 # log gives the overflow, and the report file lists where it lies

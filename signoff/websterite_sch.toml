@@ -137,8 +137,7 @@ build   = "make place THREADS=4"
 command = "make check-floorplan THREADS=4"
 says    = "FAIL pin_sides"
 
-# The scan shift runs on the routed netlist, because the placed one still
-# holds tap cells that the simulator has no model for
+# Scan flush through the routed netlist, as in the sign-off steps
 [[fault]]
 name    = "scan_stitch_wrong_neighbour"
 patch   = "tests/faults/scan_stitch_wrong_neighbour.patch"
