@@ -1171,7 +1171,7 @@ package websterite_sch_model_pkg;
         bench_note($sformatf("digest from port %0d for slot %0d epoch %0d discarded, port quarantined", port,
                              slot_field[5:0], slot_field[6]));
         discard(port, clock_edge);
-        quarantine(port, clock_edge, 0);
+        quarantine(port, clock_edge + DISCARD_LAG, 0);
         return;
       end
       copy = active[port][found];
@@ -1303,13 +1303,21 @@ package websterite_sch_model_pkg;
 
     // quarantines whose edge has come, after the digests of the cycle
     function void apply_deferred(longint clock_edge);
+      int     due_port [$];
+      longint due_edge [$];
+
+      // taken out first, because each quarantine drops its port's entries
       for (int i = 0; i < deferred_port.size(); i++) begin
         if (deferred_edge[i] <= clock_edge) begin
-          quarantine(deferred_port[i], deferred_edge[i], 0);
+          due_port.push_back(deferred_port[i]);
+          due_edge.push_back(deferred_edge[i]);
           deferred_port.delete(i);
           deferred_edge.delete(i);
           i--;
         end
+      end
+      foreach (due_port[i]) begin
+        quarantine(due_port[i], due_edge[i], 0);
       end
     endfunction
 

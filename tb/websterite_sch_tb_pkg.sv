@@ -86,6 +86,12 @@ package websterite_sch_tb_pkg;
   // judged as from a healthy engine.
   localparam int BLAME_LAG           = 5;
 
+  // A discarded digest is judged 2 edges after its handshake at the
+  // earliest, and its quarantine acts 2 edges after that, so digests that
+  // its port takes up to 3 edges after it are judged as from a healthy
+  // engine.
+  localparam int DISCARD_LAG         = 3;
+
   // Port event to STATUS or counter visibility; the interface gives no figure.
   localparam int EVENT_SETTLE        = 16;
 

@@ -1780,6 +1780,72 @@
       end
       release_all();
       clear_status();
+
+      // digests on every port at one edge, judged in round-robin order
+      write_register(REG_SAMPLE_RATE, 0);
+      write_register(REG_PROGRESS_LIMIT, 0);
+      for (int faulty = 0; faulty < PORTS; faulty++) begin
+        digest_race(faulty, (faulty == 4) ? 0 : 4);
+      end
+      write_register(REG_SAMPLE_RATE, SAMPLE_RATE_RESET);
+      write_register(REG_PROGRESS_LIMIT, PROGRESS_LIMIT_RESET);
+      check_registers();
+    endtask
+
+    // Every engine holds two fed jobs. One digest on port 'previous' makes it
+    // the port taken last, then every port sends a digest at one edge H, the
+    // faulty one with a wrong slot and its other digest one edge behind. The
+    // ports are taken one per cycle after the port taken last, so the wrong
+    // slot is judged k edges late and causes the quarantine at H + 2 + k,
+    // and dig_ready of its port is low at the two edges after that. The
+    // digest behind it was taken before the quarantine acts, so it counts.
+    task digest_race(int faulty, int previous);
+      int     returned;
+      int     waited;
+      longint cause;
+      load_engines(2 * PORTS);
+      for (int p = 0; p < PORTS; p++) begin
+        if (engine[p].queue_due.size() != 2) begin
+          fail($sformatf("setup: engine %0d holds %0d digests, not 2", p, engine[p].queue_due.size()));
+          finish_run();
+        end
+      end
+      engine[previous].queue_due[0] = cycle;
+      wait_cycles(12);
+
+      engine[faulty].gag_on_fault = 0;
+      engine[faulty].queue_fault[0] = FAULT_SLOT;
+      engine[faulty].queue_due[1] = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        engine[p].queue_due[0] = cycle;
+      end
+      returned = engine[faulty].digests_returned;
+      waited = 0;
+      while (engine[faulty].digests_returned == returned) begin
+        tick();
+        waited++;
+        if (waited > 40) begin
+          fail($sformatf("engine %0d sent no digest within 40 cycles", faulty));
+          finish_run();
+        end
+      end
+      cause = cycle + 1 + 2 + (faulty - previous - 1 + PORTS) % PORTS;
+      while (cycle < cause + 2) begin
+        tick();
+        if (cycle > cause && dig_ready[faulty] !== 1'b0) begin
+          fail($sformatf("dig_ready %0d high at edge %0d, after its wrong slot judged at %0d with port %0d taken last",
+                         faulty, cycle, cause, previous));
+        end
+      end
+
+      engine[faulty].gag_on_fault = 1;
+      digests_due_now();
+      wait_idle(20000);
+      if (!model.quarantined[faulty]) begin
+        fail($sformatf("the wrong slot on port %0d quarantined nothing", faulty));
+      end
+      release_all();
+      clear_status();
     endtask
 
     // ==========================================================================
