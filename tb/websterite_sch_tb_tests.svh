@@ -746,6 +746,32 @@
       return -1;
     endfunction
 
+    // Completions are held until all 64 jobs are settled, so the status of
+    // every slot waits in the block before it leaves.
+    task release_when_settled();
+      int waited;
+      waited = 0;
+      while (model.jobs_in_block() != SLOTS || !all_settled()) begin
+        tick();
+        waited++;
+        if (waited > 40000) begin
+          fail($sformatf("%0d jobs held, not all settled within %0d cycles", model.jobs_in_block(), waited));
+          finish_run();
+        end
+      end
+      wait_cycles(20);
+      cpl_hold = 1'b0;
+    endtask
+
+    function bit all_settled();
+      foreach (model.in_block[i]) begin
+        if (!model.in_block[i].done && !model.in_block[i].giveup_possible) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     // Every slot once through a rerun settled by nobody, a compare with too
     // few engines, and a suspended sample, since the block keeps these
     // per slot.
@@ -755,11 +781,13 @@
         engine[p].gag_on_fault = 0;
       end
       engines_delay(1, 8);
+      cpl_hold = 1'b1;
       repeat (SLOTS) begin
         uid = submit(random.range(1, 3), 1'b1);
         plan_fault(uid, 1, FAULT_CORRUPT, 64'h0000_0000_0000_1000);
         plan_fault(uid, 2, FAULT_CORRUPT, 64'h0000_0000_0010_0000);
       end
+      release_when_settled();
       wait_idle(40000);
       check_registers();
       for (int p = 0; p < PORTS; p++) begin
@@ -774,10 +802,12 @@
       for (int p = 0; p < PORTS; p++) begin
         engine[p].gag_on_fault = 0;
       end
+      cpl_hold = 1'b1;
       repeat (SLOTS) begin
         uid = submit(random.range(1, 3), 1'b1);
         plan_fault(uid, 1, FAULT_CORRUPT, 64'h0000_0000_0000_2000);
       end
+      release_when_settled();
       wait_idle(40000);
       for (int p = 0; p < PORTS; p++) begin
         engine[p].gag_on_fault = 1;
