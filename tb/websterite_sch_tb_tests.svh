@@ -932,6 +932,66 @@
       write_register(REG_PROGRESS_LIMIT, PROGRESS_LIMIT_RESET);
     endtask
 
+    // Both engines of a pair are quarantined at one edge before either digest
+    // counts, while every other engine holds two jobs. Neither copy is held by
+    // an engine any more, so once the shadow's engine is released the primary
+    // copy must go to it, as the only healthy engine with room.
+    task pair_lost_whole();
+      int unsigned uid;
+      int          primary;
+      int          shadow;
+      int          port;
+      int          waited;
+      write_register(REG_PROGRESS_LIMIT, 0);
+      engines_delay(1000000, 1000000);
+      uid = submit(16, 1'b1);
+      wait_pair(uid, 3, primary, shadow);
+      repeat (2 * PORTS - 2) begin
+        void'(submit(2, 1'b0));
+      end
+      while (dma.busy() || model.undispatched.size() != 0) begin
+        tick();
+      end
+      wait_cycles(120);
+      for (int p = 0; p < PORTS; p++) begin
+        if (engine[p].queue_due.size() != 2) begin
+          fail($sformatf("setup: engine %0d holds %0d digests, not 2", p, engine[p].queue_due.size()));
+          finish_run();
+        end
+      end
+
+      quarantine_by_slot(primary);
+      quarantine_by_slot(shadow);
+      wait_cycles(60);
+      if (!(model.quarantined[primary] && model.quarantined[shadow])) begin
+        fail("setup: the pair's engines were not quarantined");
+        finish_run();
+      end
+
+      release_engine(shadow);
+      port = -1;
+      waited = 0;
+      while (port < 0 && waited < 100) begin
+        tick();
+        waited++;
+        for (int p = 0; p < PORTS; p++) begin
+          if (feed_first_seen[p] && frame_uid[p] == uid) begin
+            port = p;
+          end
+        end
+      end
+      if (port != shadow || model.feeding_role(shadow) != 0) begin
+        fail($sformatf("the primary copy of a pair lost on engines %0d and %0d did not go to released engine %0d (frame on %0d)",
+                       primary, shadow, shadow, port));
+      end
+
+      digests_due_now();
+      wait_idle(30000);
+      release_all();
+      clear_status();
+      write_register(REG_PROGRESS_LIMIT, PROGRESS_LIMIT_RESET);
+    endtask
+
     task run_pair_quarantine();
       int unsigned uid;
       int          primary;
@@ -998,6 +1058,9 @@
       for (int half = 0; half < 2; half++) begin
         survivor_with_room(half);
       end
+
+      // both engines of a pair lost, the shadow's released first
+      pair_lost_whole();
 
       // every slot once with a replacement copy that disagrees and is blamed
       engines_delay(2, 8);
