@@ -52,6 +52,14 @@ package websterite_sch_model_pkg;
     bit [63:0]   digest;
     longint      done_edge;
 
+    // residency
+    longint      first_beat_edge;
+    longint      last_feed_edge;
+    bit          oldest_at_last_feed;
+    longint      completed_edge;
+    longint      release_target;
+    longint      release_edge;
+
     function new();
       uid = 0;
       seq = 0;
@@ -91,6 +99,12 @@ package websterite_sch_model_pkg;
       status = '0;
       digest = '0;
       done_edge = 0;
+      first_beat_edge = -1;
+      last_feed_edge = -1;
+      oldest_at_last_feed = 0;
+      completed_edge = -1;
+      release_target = 0;
+      release_edge = -1;
     endfunction
 
     function string name();
@@ -306,6 +320,11 @@ package websterite_sch_model_pkg;
     longint    due_amount [$];
     longint    due_cumulative;
 
+    // completed jobs until the credit pulse that returns their chunks
+    job_record releasing [$];
+    job_record released [$];
+    bit        keep_released;
+
     // engine ports
     bit         quarantined [PORTS];
     longint     quarantine_edge [PORTS];
@@ -367,6 +386,7 @@ package websterite_sch_model_pkg;
       end
       jobs_history = new(0);
       chunks_history = new(CHUNKS);
+      keep_released = 0;
       completions_checked = 0;
       mismatches_seen = 0;
       replays_seen = 0;
@@ -396,6 +416,7 @@ package websterite_sch_model_pkg;
       sampling_known = 1;
       completed_count = 0;
       free_chunks = CHUNKS;
+      releasing.delete();
       credits_due_total = 0;
       credits_returned_total = 0;
       due_edge.delete();
@@ -638,6 +659,9 @@ package websterite_sch_model_pkg;
       end
       job = awaiting_beats[0];
       index = job.beats_sent;
+      if (index == 0) begin
+        job.first_beat_edge = clock_edge;
+      end
       if (job.rejected) begin
         if ((index + 1) % GROUPS == 0 || index + 1 == job.length) begin
           add_due(clock_edge, 1);
@@ -680,6 +704,13 @@ package websterite_sch_model_pkg;
         bench_error($sformatf("dma_credit returned %0d chunks, %0d more than are due", chunks,
                               credits_returned_total - credits_due_total));
         credits_returned_total = credits_due_total;
+      end
+      while (releasing.size() != 0 && releasing[0].release_target <= credits_returned_total) begin
+        releasing[0].release_edge = clock_edge;
+        if (keep_released) begin
+          released.push_back(releasing[0]);
+        end
+        void'(releasing.pop_front());
       end
     endfunction
 
@@ -786,6 +817,10 @@ package websterite_sch_model_pkg;
           bench_error($sformatf("port %0d feed_last missing on the final word of %s", port, job.name()));
         end
         copy.fed = 1;
+        if (clock_edge >= job.last_feed_edge) begin
+          job.last_feed_edge = clock_edge;
+          job.oldest_at_last_feed = in_block.size() != 0 && in_block[0] == job;
+        end
       end else if (last) begin
         bench_error($sformatf("port %0d feed_last on beat %0d of %0d of %s", port, index, copy.frame_beats, job.name()));
       end
@@ -1550,10 +1585,13 @@ package websterite_sch_model_pkg;
       completed_count++;
       log_count(COUNT_COMPLETED, clock_edge);
       jobs_history.set(in_block.size(), clock_edge, clock_edge + EVENT_SETTLE);
+      job.completed_edge = clock_edge;
       if (!job.rejected) begin
         free_chunks += job.chunks;
         chunks_history.set(free_chunks, clock_edge, clock_edge + EVENT_SETTLE);
         add_due(clock_edge, job.chunks);
+        job.release_target = credits_due_total;
+        releasing.push_back(job);
       end
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < active[p].size(); i++) begin

@@ -172,6 +172,9 @@
       longint start_beats;
       longint beats;
       real    rate;
+      longint window_start;
+      longint window_end;
+      int     peak_chunks;
       bring_up(1'b0);
       engines_drain(DRAIN_EVERY, 100);
       engines_delay(2, 2);
@@ -184,17 +187,91 @@
 
       // steady window
       start_beats = dma.beats_accepted;
+      window_start = cycle + 1;
+      model.keep_released = 1;
+      peak_chunks = 0;
       repeat (8192) begin
         top_up(16, 8, 128, 0);
         tick();
+        if (CHUNKS - model.free_chunks > peak_chunks) begin
+          peak_chunks = CHUNKS - model.free_chunks;
+        end
       end
+      window_end = cycle;
       beats = dma.beats_accepted - start_beats;
       rate = 32.0 * beats / 8192.0;
       $display("FIGURE source_bytes_per_cycle %0.3f", rate);
 
       wait_idle(40000);
+      model.keep_released = 0;
+      residency_figures(window_start, window_end, peak_chunks);
       check_registers();
     endtask
+
+    // Residency of the jobs completed in the steady window, from the last
+    // feed beat of any copy to the credit pulse that returns the chunks. The
+    // fixed part is the time from the first source beat to that pulse, less
+    // the arrival and feed that the specification's sizing counts (L and
+    // 4.75 L cycles at 20 banks).
+    function void residency_figures(longint window_start, longint window_end, int peak_chunks);
+      job_record job;
+      longint    residency;
+      real       fixed;
+      real       feed_per_beat;
+      int        count = 0;
+      int        oldest_count = 0;
+      longint    worst = -1;
+      longint    oldest_worst = -1;
+      real       total = 0.0;
+      real       fixed_total = 0.0;
+      real       fixed_worst = -1.0e9;
+      job_record fixed_worst_job;
+      feed_per_beat = (GROUPS == 5) ? 4.75 : (GROUPS == 4) ? 5.0 : 5.5;
+
+      foreach (model.released[i]) begin
+        job = model.released[i];
+        if (job.completed_edge < window_start || job.completed_edge > window_end || job.last_feed_edge < 0) begin
+          continue;
+        end
+        residency = job.release_edge - job.last_feed_edge;
+        count++;
+        total += residency;
+        if (residency > worst) begin
+          worst = residency;
+        end
+        if (!job.oldest_at_last_feed) begin
+          continue;
+        end
+
+        // no wait behind older jobs
+        fixed = real'(job.release_edge - job.first_beat_edge) - (1.0 + feed_per_beat) * job.length;
+        oldest_count++;
+        fixed_total += fixed;
+        if (residency > oldest_worst) begin
+          oldest_worst = residency;
+        end
+        if (fixed > fixed_worst) begin
+          fixed_worst = fixed;
+          fixed_worst_job = job;
+        end
+      end
+      model.released.delete();
+      if (count == 0 || oldest_count == 0) begin
+        fail($sformatf("residency measured on %0d jobs, %0d of them oldest at their last feed beat", count, oldest_count));
+        return;
+      end
+
+      $display("FIGURE residency_cycles %0d", worst);
+      $display("NOTE residency over %0d jobs completed in the steady window: mean %0.1f cycles, worst %0d", count,
+               total / count, worst);
+      $display("NOTE residency of the %0d jobs oldest in the block at their last feed beat: worst %0d cycles",
+               oldest_count, oldest_worst);
+      $display("NOTE fixed part of those jobs, first source beat to release less %0.2f L: mean %0.1f cycles, worst %0.1f (length %0d, sampled %0d)",
+               1.0 + feed_per_beat, fixed_total / oldest_count, fixed_worst, fixed_worst_job.length,
+               fixed_worst_job.pair);
+      $display("NOTE buffer use in the steady window: at most %0d of %0d chunks (%0d beats)", peak_chunks, CHUNKS,
+               peak_chunks * GROUPS);
+    endfunction
 
     // ==========================================================================
     // latency: credit to released word, every port and bank
