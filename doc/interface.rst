@@ -332,6 +332,11 @@ acceptance sequence number modulo 64, starting at 0 after a core reset. The
 slot names the job on the feed and digest ports. A job leaves the block at its
 completion handshake, and its slot can be taken from the next cycle on.
 
+The tag, buffer start and chunk count of a job are recorded once, in the cycle
+in which its descriptor is accepted, and are read no earlier than two cycles
+later, at dispatch and at completion. The point within that cycle at which
+they are recorded is therefore not seen at the ports.
+
 6.2  Length rejection
 ---------------------
 
@@ -453,6 +458,9 @@ excluded and one engine at least is healthy, the copy is given up. A lost pair
 copy ends as section 7.4 gives, and a lost rerun copy completes the job
 unresolved with the primary digest and sets ``STATUS.UNRESOLVED``. When no
 engine is healthy, the copy waits for a release (section 7.7).
+
+A rerun copy is wanted only once both digests of the pair have been accepted,
+so it never waits for an engine at the same time as a copy of the pair.
 
 7.4  Quarantine of one engine of a pair
 ---------------------------------------
@@ -636,10 +644,11 @@ one-cycle core event is never lost, because it is held in ``STATUS``.
 An event reaches ``STATUS`` and its counter at a fixed edge after the port
 transfer that causes it. The edges are listed below for a transfer at edge H,
 with no other digest waiting in the block. The block judges one digest per
-cycle, taking the ports in round-robin order, so a digest that meets others
-is judged later and every figure that follows from it moves by the same
-number of edges. A register read then returns the new value from the next
-``lite_clk`` edge that samples it.
+cycle, taking the ports in round-robin order (section 12), so a digest that
+meets others is judged later and every figure that follows from it moves by
+the same number of edges. A copy that is given up (section 7.3) takes one of
+those cycles in place of a digest. A register read then returns the new value
+from the next ``lite_clk`` edge that samples it.
 
 ================================ ============================================ =======
 Transfer at edge H               Effect                                       Edge
@@ -791,8 +800,11 @@ resource in one cycle, or states that the order is free.
        ``dig_ready`` allows. Primary and shadow are set by engine, so the
        outcome does not depend on the order.
    * - Digests on several ports
-     - The order in which the block takes them is free. Each is judged on its
-       own, and each discarded one is counted.
+     - The block takes one per cycle, in round-robin order over the ports
+       starting after the port that it took last (port 0 first after a core
+       reset). A port with a digest waiting is therefore taken before any
+       other port is taken twice. Each digest is judged on its own, and each
+       discarded one is counted.
    * - A completion handshake and a new descriptor that would take the same
        slot
      - The descriptor waits. ``dma_desc_ready`` is low while 64 jobs are in
