@@ -361,35 +361,69 @@ included here. It is measured by the workload run.
 8.2  Longest job at full load
 -----------------------------
 
-A job holds its chunks from its first beat to its completion handshake. That is
-L cycles of arrival, ``5L + 2`` cycles of feed, and a fixed part for the write
-pipeline, dispatch, the engine's digest, the comparison and the completion.
-The fixed part, header beats included, is estimated at 30 cycles until the
-workload run measures it. The residency is therefore about ``6L + 30`` cycles
-at 16 banks, ``5.75L + 30`` at 20 and ``6.5L + 30`` at 12.
+A job holds its chunks from its first source beat until the ``dma_credit``
+pulse that returns them, which follows its completion handshake. That holding
+time is L cycles of arrival, the feed of ``5L + 2`` cycles at 16 banks
+(``4.75L + 2`` at 20 and ``5.5L + 2`` at 12, section 8.1), and a fixed part
+for the write pipeline, dispatch, the engine's digest, the comparison, the
+completion and the credit return. The fixed part includes the two header
+beats.
+
+The workload run measures these times over the jobs completed in its steady
+window (workload run, bench at commit 96cd076). Its figure
+``residency_cycles`` is the time from a job's last feed beat, of any copy, to
+the pulse that returns the job's chunks. The fixed part is the holding time
+less L and 4.75L, the arrival and feed at 20 banks. The results are listed
+below.
+
+============================================================== ==========
+Measurement                                                    Cycles
+============================================================== ==========
+``residency_cycles``, worst of 125 jobs                        558
+Residency, mean of the same jobs                               146
+Residency, worst of the 49 jobs oldest at their last feed beat 12
+Fixed part of those 49 jobs, mean                              20
+Fixed part of those 49 jobs, worst                             53
+============================================================== ==========
+
+The worst residency belongs to short jobs that finish behind a long one and
+wait for its completion, which the sizing below counts through the long job.
+A job that waits for no older job returns its chunks at most 12 cycles after
+its last feed beat. The bench's engines return a digest 2 cycles after the
+last beat, so a slower engine adds its own latency to that figure. The fixed
+part is about 20 cycles in most jobs: 9 from the last source beat to the
+first header beat, the 2 header beats, and about 10 from the last feed beat
+to the credit pulse. The worst, 53 cycles, is a 112-beat plain job whose first
+header beat came 43 cycles after its last source beat, because every engine
+was busy until a pair's digests freed one.
+
+The sizing takes the measured worst of 53 cycles in place of the 30 first
+estimated, so the holding time is about ``6L + 53`` cycles at 16 banks,
+``5.75L + 53`` at 20 and ``6.5L + 53`` at 12.
 
 Completions leave in order, so when a job of length L is the oldest in the
 block, the buffer holds every beat that has arrived since its first beat. At
-one beat per cycle that is one beat per cycle of its residency. Whole-chunk
-allocation adds on average ``(G - 1) / 2`` beats per job, which is about 2%
-at the mean length of 68 beats. Full load holds while this stays within the
-capacity of ``64 * NUM_BANKS`` beats. The figures are as follows.
+one beat per cycle that is one beat per cycle of its holding time.
+Whole-chunk allocation adds on average ``(G - 1) / 2`` beats per job, which
+is about 2% at the mean length of 68 beats. Full load holds while this stays
+within the capacity of ``64 * NUM_BANKS`` beats. The figures are as follows.
 
 ========= ============ ================= ==================== ==================
 Banks     Capacity     Port rate         Longest job at full  Buffer use at 128
           (beats)      (words/cycle)     load (beats)         beats
 ========= ============ ================= ==================== ==================
-12        768          0.73              111                  875 beats, 114%
-16        1,024        0.80              162                  816 beats, 80%
-20        1,280        0.84              211                  789 beats, 62%
+12        768          0.73              108                  898 beats, 117%
+16        1,024        0.80              158                  839 beats, 82%
+20        1,280        0.84              207                  812 beats, 63%
 ========= ============ ================= ==================== ==================
 
 The full-load mix reaches 128 beats. At 12 banks a 128-beat job at the head of
-the completion order needs 875 beats of buffer, more than the 768 that exist,
+the completion order needs 898 beats of buffer, more than the 768 that exist,
 so the DMA is stopped for want of credits and full load is lost. This is why
-``NUM_BANKS`` is 16 or 20 only. The same job needs 80% of the buffer at 16
-banks and 62% at 20, the built value. Longer jobs, up to the capacity, are
-accepted at a lower rate.
+``NUM_BANKS`` is 16 or 20 only. The same job needs 82% of the buffer at 16
+banks and 63% at 20, the built value. The workload run held at most 157 of the
+256 chunks (785 beats, 61%) at 20 banks, within that figure. Longer jobs, up
+to the capacity, are accepted at a lower rate.
 
 The engines are also checked. At the mean length of 68 beats one job arrives
 every 68 cycles, and with one job in eight fed twice, the ports are busy
