@@ -172,6 +172,9 @@
       longint start_beats;
       longint beats;
       real    rate;
+      longint window_start;
+      longint window_end;
+      int     peak_chunks;
       bring_up(1'b0);
       engines_drain(DRAIN_EVERY, 100);
       engines_delay(2, 2);
@@ -184,17 +187,91 @@
 
       // steady window
       start_beats = dma.beats_accepted;
+      window_start = cycle + 1;
+      model.keep_released = 1;
+      peak_chunks = 0;
       repeat (8192) begin
         top_up(16, 8, 128, 0);
         tick();
+        if (CHUNKS - model.free_chunks > peak_chunks) begin
+          peak_chunks = CHUNKS - model.free_chunks;
+        end
       end
+      window_end = cycle;
       beats = dma.beats_accepted - start_beats;
       rate = 32.0 * beats / 8192.0;
       $display("FIGURE source_bytes_per_cycle %0.3f", rate);
 
       wait_idle(40000);
+      model.keep_released = 0;
+      residency_figures(window_start, window_end, peak_chunks);
       check_registers();
     endtask
+
+    // Residency of the jobs completed in the steady window, from the last
+    // feed beat of any copy to the credit pulse that returns the chunks. The
+    // fixed part is the time from the first source beat to that pulse, less
+    // the arrival and feed that the specification's sizing counts (L and
+    // 4.75 L cycles at 20 banks).
+    function void residency_figures(longint window_start, longint window_end, int peak_chunks);
+      job_record job;
+      longint    residency;
+      real       fixed;
+      real       feed_per_beat;
+      int        count = 0;
+      int        oldest_count = 0;
+      longint    worst = -1;
+      longint    oldest_worst = -1;
+      real       total = 0.0;
+      real       fixed_total = 0.0;
+      real       fixed_worst = -1.0e9;
+      job_record fixed_worst_job;
+      feed_per_beat = (GROUPS == 5) ? 4.75 : (GROUPS == 4) ? 5.0 : 5.5;
+
+      foreach (model.released[i]) begin
+        job = model.released[i];
+        if (job.completed_edge < window_start || job.completed_edge > window_end || job.last_feed_edge < 0) begin
+          continue;
+        end
+        residency = job.release_edge - job.last_feed_edge;
+        count++;
+        total += residency;
+        if (residency > worst) begin
+          worst = residency;
+        end
+        if (!job.oldest_at_last_feed) begin
+          continue;
+        end
+
+        // no wait behind older jobs
+        fixed = real'(job.release_edge - job.first_beat_edge) - (1.0 + feed_per_beat) * job.length;
+        oldest_count++;
+        fixed_total += fixed;
+        if (residency > oldest_worst) begin
+          oldest_worst = residency;
+        end
+        if (fixed > fixed_worst) begin
+          fixed_worst = fixed;
+          fixed_worst_job = job;
+        end
+      end
+      model.released.delete();
+      if (count == 0 || oldest_count == 0) begin
+        fail($sformatf("residency measured on %0d jobs, %0d of them oldest at their last feed beat", count, oldest_count));
+        return;
+      end
+
+      $display("FIGURE residency_cycles %0d", worst);
+      $display("NOTE residency over %0d jobs completed in the steady window: mean %0.1f cycles, worst %0d", count,
+               total / count, worst);
+      $display("NOTE residency of the %0d jobs oldest in the block at their last feed beat: worst %0d cycles",
+               oldest_count, oldest_worst);
+      $display("NOTE fixed part of those jobs, first source beat to release less %0.2f L: mean %0.1f cycles, worst %0.1f (length %0d, sampled %0d)",
+               1.0 + feed_per_beat, fixed_total / oldest_count, fixed_worst, fixed_worst_job.length,
+               fixed_worst_job.pair);
+      $display("NOTE buffer use in the steady window: at most %0d of %0d chunks (%0d beats)", peak_chunks, CHUNKS,
+               peak_chunks * GROUPS);
+    endfunction
 
     // ==========================================================================
     // latency: credit to released word, every port and bank
@@ -746,6 +823,32 @@
       return -1;
     endfunction
 
+    // Completions are held until all 64 jobs are settled, so the status of
+    // every slot waits in the block before it leaves.
+    task release_when_settled();
+      int waited;
+      waited = 0;
+      while (model.jobs_in_block() != SLOTS || !all_settled()) begin
+        tick();
+        waited++;
+        if (waited > 40000) begin
+          fail($sformatf("%0d jobs held, not all settled within %0d cycles", model.jobs_in_block(), waited));
+          finish_run();
+        end
+      end
+      wait_cycles(20);
+      cpl_hold = 1'b0;
+    endtask
+
+    function bit all_settled();
+      foreach (model.in_block[i]) begin
+        if (!model.in_block[i].done && !model.in_block[i].giveup_possible) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     // Every slot once through a rerun settled by nobody, a compare with too
     // few engines, and a suspended sample, since the block keeps these
     // per slot.
@@ -755,11 +858,13 @@
         engine[p].gag_on_fault = 0;
       end
       engines_delay(1, 8);
+      cpl_hold = 1'b1;
       repeat (SLOTS) begin
         uid = submit(random.range(1, 3), 1'b1);
         plan_fault(uid, 1, FAULT_CORRUPT, 64'h0000_0000_0000_1000);
         plan_fault(uid, 2, FAULT_CORRUPT, 64'h0000_0000_0010_0000);
       end
+      release_when_settled();
       wait_idle(40000);
       check_registers();
       for (int p = 0; p < PORTS; p++) begin
@@ -774,10 +879,12 @@
       for (int p = 0; p < PORTS; p++) begin
         engine[p].gag_on_fault = 0;
       end
+      cpl_hold = 1'b1;
       repeat (SLOTS) begin
         uid = submit(random.range(1, 3), 1'b1);
         plan_fault(uid, 1, FAULT_CORRUPT, 64'h0000_0000_0000_2000);
       end
+      release_when_settled();
       wait_idle(40000);
       for (int p = 0; p < PORTS; p++) begin
         engine[p].gag_on_fault = 1;
@@ -902,6 +1009,66 @@
       write_register(REG_PROGRESS_LIMIT, PROGRESS_LIMIT_RESET);
     endtask
 
+    // Both engines of a pair are quarantined at one edge before either digest
+    // counts, while every other engine holds two jobs. Neither copy is held by
+    // an engine any more, so once the shadow's engine is released the primary
+    // copy must go to it, as the only healthy engine with room.
+    task pair_lost_whole();
+      int unsigned uid;
+      int          primary;
+      int          shadow;
+      int          port;
+      int          waited;
+      write_register(REG_PROGRESS_LIMIT, 0);
+      engines_delay(1000000, 1000000);
+      uid = submit(16, 1'b1);
+      wait_pair(uid, 3, primary, shadow);
+      repeat (2 * PORTS - 2) begin
+        void'(submit(2, 1'b0));
+      end
+      while (dma.busy() || model.undispatched.size() != 0) begin
+        tick();
+      end
+      wait_cycles(120);
+      for (int p = 0; p < PORTS; p++) begin
+        if (engine[p].queue_due.size() != 2) begin
+          fail($sformatf("setup: engine %0d holds %0d digests, not 2", p, engine[p].queue_due.size()));
+          finish_run();
+        end
+      end
+
+      quarantine_by_slot(primary);
+      quarantine_by_slot(shadow);
+      wait_cycles(60);
+      if (!(model.quarantined[primary] && model.quarantined[shadow])) begin
+        fail("setup: the pair's engines were not quarantined");
+        finish_run();
+      end
+
+      release_engine(shadow);
+      port = -1;
+      waited = 0;
+      while (port < 0 && waited < 100) begin
+        tick();
+        waited++;
+        for (int p = 0; p < PORTS; p++) begin
+          if (feed_first_seen[p] && frame_uid[p] == uid) begin
+            port = p;
+          end
+        end
+      end
+      if (port != shadow || model.feeding_role(shadow) != 0) begin
+        fail($sformatf("the primary copy of a pair lost on engines %0d and %0d did not go to released engine %0d (frame on %0d)",
+                       primary, shadow, shadow, port));
+      end
+
+      digests_due_now();
+      wait_idle(30000);
+      release_all();
+      clear_status();
+      write_register(REG_PROGRESS_LIMIT, PROGRESS_LIMIT_RESET);
+    endtask
+
     task run_pair_quarantine();
       int unsigned uid;
       int          primary;
@@ -968,6 +1135,9 @@
       for (int half = 0; half < 2; half++) begin
         survivor_with_room(half);
       end
+
+      // both engines of a pair lost, the shadow's released first
+      pair_lost_whole();
 
       // every slot once with a replacement copy that disagrees and is blamed
       engines_delay(2, 8);
@@ -1777,6 +1947,72 @@
       read_register(REG_DIGESTS_DISCARDED, data);
       if (data != model.discards_seen - discards) begin
         fail($sformatf("DIGESTS_DISCARDED %0d after %0d discarded digests", data, model.discards_seen - discards));
+      end
+      release_all();
+      clear_status();
+
+      // digests on every port at one edge, judged in round-robin order
+      write_register(REG_SAMPLE_RATE, 0);
+      write_register(REG_PROGRESS_LIMIT, 0);
+      for (int faulty = 0; faulty < PORTS; faulty++) begin
+        digest_race(faulty, (faulty == 4) ? 0 : 4);
+      end
+      write_register(REG_SAMPLE_RATE, SAMPLE_RATE_RESET);
+      write_register(REG_PROGRESS_LIMIT, PROGRESS_LIMIT_RESET);
+      check_registers();
+    endtask
+
+    // Every engine holds two fed jobs. One digest on port 'previous' makes it
+    // the port taken last, then every port sends a digest at one edge H, the
+    // faulty one with a wrong slot and its other digest one edge behind. The
+    // ports are taken one per cycle after the port taken last, so the wrong
+    // slot is judged k edges late and causes the quarantine at H + 2 + k,
+    // and dig_ready of its port is low at the two edges after that. The
+    // digest behind it was taken before the quarantine acts, so it counts.
+    task digest_race(int faulty, int previous);
+      int     returned;
+      int     waited;
+      longint cause;
+      load_engines(2 * PORTS);
+      for (int p = 0; p < PORTS; p++) begin
+        if (engine[p].queue_due.size() != 2) begin
+          fail($sformatf("setup: engine %0d holds %0d digests, not 2", p, engine[p].queue_due.size()));
+          finish_run();
+        end
+      end
+      engine[previous].queue_due[0] = cycle;
+      wait_cycles(12);
+
+      engine[faulty].gag_on_fault = 0;
+      engine[faulty].queue_fault[0] = FAULT_SLOT;
+      engine[faulty].queue_due[1] = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        engine[p].queue_due[0] = cycle;
+      end
+      returned = engine[faulty].digests_returned;
+      waited = 0;
+      while (engine[faulty].digests_returned == returned) begin
+        tick();
+        waited++;
+        if (waited > 40) begin
+          fail($sformatf("engine %0d sent no digest within 40 cycles", faulty));
+          finish_run();
+        end
+      end
+      cause = cycle + 1 + 2 + (faulty - previous - 1 + PORTS) % PORTS;
+      while (cycle < cause + 2) begin
+        tick();
+        if (cycle > cause && dig_ready[faulty] !== 1'b0) begin
+          fail($sformatf("dig_ready %0d high at edge %0d, after its wrong slot judged at %0d with port %0d taken last",
+                         faulty, cycle, cause, previous));
+        end
+      end
+
+      engine[faulty].gag_on_fault = 1;
+      digests_due_now();
+      wait_idle(20000);
+      if (!model.quarantined[faulty]) begin
+        fail($sformatf("the wrong slot on port %0d quarantined nothing", faulty));
       end
       release_all();
       clear_status();
