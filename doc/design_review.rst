@@ -64,7 +64,7 @@ The findings of the review of the plan are listed below.
        The workload's lengths were not stated.
      - serious
      - Full load is defined with lengths of 8 to 128 beats, and the longest
-       length at which it holds is derived (162 beats at 16 banks, 211 at
+       length at which it holds is derived (158 beats at 16 banks, 207 at
        20). Longer jobs are accepted at a lower rate.
      - workload run; lengths run (a capacity-length job, checked for
        completion, not rate)
@@ -211,7 +211,7 @@ The findings of the second review of the plan are listed below.
    * - 17
      - At 12 banks each group is written every third cycle at full load, so a
        port needs 5.5 cycles per beat, and a 128-beat job at the head of the
-       completion order needs about 875 beats of a 768-beat buffer. Full load
+       completion order needs about 898 beats of a 768-beat buffer. Full load
        cannot be held.
      - serious
      - ``NUM_BANKS`` is 16 or 20 only.

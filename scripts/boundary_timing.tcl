@@ -84,10 +84,11 @@ link_design boundary_top
 # Clocks
 # ============================================================================
 
-# The model's arcs start at the block's clk pin, and its clock tree paths
-# count only with a propagated clock. The chip's registers are clocked at
-# the mean arrival inside the block, which is estimated as the middle of
-# the model's earliest and latest clock tree paths at the sharpest slew.
+# The model's arcs start at the block's clk pin and include its clock tree,
+# which the timer takes out again for an ideal clock, so clk is propagated.
+# The chip's registers are clocked at the mean arrival inside the block,
+# estimated as the middle of the model's earliest and latest clock tree
+# paths at the sharpest slew.
 set file [open $::env(BOUNDARY_LIB)]
 set model [read $file]
 close $file
