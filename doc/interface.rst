@@ -59,12 +59,20 @@ resets must be applied before functional operation resumes.
 ========
 
 Every input enters a flop near its pin before other logic uses it, and every
-output leaves a flop. The one exception is ``cpl_ready``, which drives only the
-load enables of the completion output register, its skid and the handshake
-flop, through one gate level, because a ready seen one cycle late could not
-keep the valid/ready rule without a repeated record or a bubble. No path runs
-from an input port to an output port without a register. The timing budgets of the ports are given in Websterite-SCH
-Specification, section 9. Engine port p (0 to 7) uses bit p of each 8-bit
+output leaves a flop. Two handshake inputs are the exceptions. ``cpl_ready``
+drives only the load enables of the completion output register, its skid and
+the handshake flop, through one gate level, because a ready seen one cycle
+late could not keep the valid/ready rule without a repeated record or a
+bubble. ``dma_desc_valid`` is combined with the registered ``dma_desc_ready``
+into the descriptor handshake, which loads the descriptor's valid flop and
+the count of jobs in the block, and the count's next value sets the ready
+flop. A valid registered first would leave the count one descriptor behind,
+and ready would then have to fall at 63 jobs instead of 64. Both paths run
+from the pin within the port's own budget (440 ps and 500 ps), and sign-off
+times them with every other port. At SS they keep @CPL_SLACK@ ps and
+@DESC_SLACK@ ps of setup slack inside the budget (run @RUN@). No path runs
+from an input port to an output port without a register. The timing budgets
+of the ports are given in Websterite-SCH Specification, section 9. Engine port p (0 to 7) uses bit p of each 8-bit
 control bus, bits ``[64p+63:64p]`` of ``feed_data`` and ``dig_data``, and bits
 ``[7p+6:7p]`` of ``dig_slot``.
 

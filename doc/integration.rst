@@ -1,0 +1,369 @@
+..
+   ============================================================================
+   integration.rst: what the chip needs to place and time the slice
+   ============================================================================
+
+====================================
+Websterite-SCH Integration Notes
+====================================
+
+1  Design
+=========
+
+Websterite-SCH is one slice of the compression accelerator's job scheduler
+and retained-source buffer, hardened flat on ASAP7 at 800 MHz. It is placed
+four times on the chip. Each copy is a 267.192 x 179.550 um rectangle that
+owns every routing layer up to M7 and takes its supply from the chip's M8
+straps. The ports and their protocols are specified in Websterite-SCH
+Interface, and the outline and macro placement in Websterite-SCH Floorplan
+Note. The figures below come from the whole sign-off run @RUN@ of commit
+@COMMIT@ and the project's own checks on the same layout. Figures that rest
+on the SRAM views are estimates, because those views are typical only.
+
+2  Views
+========
+
+``make views`` builds the hand-off set in ``build/backend/views/`` from the
+routed database. The abstract and the three timing models are also committed
+under ``views/``, and every whole sign-off run holds them equal to the ones
+just built. The set is listed below.
+
+=============================== ================================================
+File                            Use
+=============================== ================================================
+``websterite_sch.gds``          layout with the kit's standard cells merged in;
+                                the SRAMs are empty cells of their kit names,
+                                to be filled with the memories' layouts
+``websterite_sch.v``            flat netlist, without fill, decap and tap cells
+``websterite_sch.lef``          abstract: outline, pins in edge order, supply
+                                straps, obstructions on M1 to M7
+``websterite_sch_SS.lib``       timing model at SS (0.63 V, 100 C), for setup
+``websterite_sch_TT.lib``       timing model at TT, for power and estimates
+``websterite_sch_FF.lib``       timing model at FF, for hold
+``websterite_sch.spef``         parasitics of the routed layout; ASAP7 has one
+                                set of extraction rules, so the file serves
+                                every corner
+``websterite_sch_func.sdc``     constraints of the functional mode
+``websterite_sch_shift.sdc``    constraints of the scan shift mode
+=============================== ================================================
+
+Each timing model was written in a session with its own corner alone, from
+the constraints without their port drivers, so that the chip's own drivers
+are not counted twice. Each arc of a model appears twice: the group with
+``sdf_cond`` gives the early times and the other the late times. The arcs
+start at the ``clk`` pin and include the block's clock tree. For an ideal
+clock a timer takes the model's clock tree paths out of them again, so the
+chip times the block with its clock propagated. The models treat the
+AXI4-Lite ports as ``clk`` ports, so the chip gives their paths two ``clk``
+cycles for setup, as section 5 explains.
+
+The two SDC files are for timing the block flat inside the chip, with its
+netlist and parasitics. They name the block's own registers as reference
+pins for the port budgets, and ``scan_en`` is set to 0 in ``func`` and to 1
+in ``shift``.
+
+3  Pins
+=======
+
+The signal pins lie on M4 along the west and east edges and on M5 along the
+north and south edges, each 0.048 um wide on the layer's tracks. The abstract
+lists them in order round the edge, anticlockwise from the southwest corner.
+The edges hold the following interfaces.
+
+====== ===== ================================================= =====
+Edge   Layer Interfaces                                        Pins
+====== ===== ================================================= =====
+West   M4    DMA descriptor, source and credit return;         500
+             completion; clock, phase and resets at the
+             south end
+North  M5    engine ports 0 to 3, west to east                 564
+East   M4    engine ports 4 to 7, north to south               564
+South  M5    AXI4-Lite and ``irq`` at the west end; scan       128
+====== ===== ================================================= =====
+
+The table below gives every bus and single port with its first and last pin
+in the abstract's order, and so the bit order along the edge. Coordinates are
+pin centers from the block's origin at its southwest corner. The table is
+printed by ``scripts/pin_table.py`` from ``views/websterite_sch.lef``.
+
+====================== ===== ===== =========================== ===========================
+Pins                   Edge  Layer First pin (um)              Last pin (um)
+====================== ===== ===== =========================== ===========================
+s_axil_awvalid         south M5    8.172, 0.042
+s_axil_awready         south M5    8.796, 0.042
+s_axil_awaddr[11:0]    south M5    bit 0 at 9.420, 0.042       bit 11 at 16.236, 0.042
+s_axil_wvalid          south M5    16.860, 0.042
+s_axil_wready          south M5    17.436, 0.042
+s_axil_wdata[31:0]     south M5    bit 0 at 18.060, 0.042      bit 31 at 37.308, 0.042
+s_axil_wstrb[3:0]      south M5    bit 0 at 37.932, 0.042      bit 3 at 39.756, 0.042
+s_axil_bvalid          south M5    40.380, 0.042
+s_axil_bready          south M5    41.004, 0.042
+s_axil_bresp[1:0]      south M5    bit 0 at 41.628, 0.042      bit 1 at 42.252, 0.042
+s_axil_arvalid         south M5    42.876, 0.042
+s_axil_arready         south M5    43.500, 0.042
+s_axil_araddr[11:0]    south M5    bit 0 at 44.124, 0.042      bit 11 at 50.940, 0.042
+s_axil_rvalid          south M5    51.564, 0.042
+s_axil_rready          south M5    52.188, 0.042
+s_axil_rdata[31:0]     south M5    bit 0 at 52.812, 0.042      bit 31 at 72.012, 0.042
+s_axil_rresp[1:0]      south M5    bit 0 at 72.636, 0.042      bit 1 at 73.260, 0.042
+irq                    south M5    73.884, 0.042
+scan_en                south M5    120.444, 0.042
+scan_in[9:0]           south M5    bit 0 at 121.452, 0.042     bit 9 at 130.476, 0.042
+scan_out[9:0]          south M5    bit 0 at 131.436, 0.042     bit 9 at 140.460, 0.042
+dig_data[511:448]      east  M4    bit 511 at 267.150, 7.164   bit 448 at 267.150, 25.068
+dig_slot[55:49]        east  M4    bit 55 at 267.150, 25.356   bit 49 at 267.150, 27.084
+dig_ready[7]           east  M4    267.150, 27.372
+dig_valid[7]           east  M4    267.150, 27.612
+feed_data[511:448]     east  M4    bit 511 at 267.150, 27.900  bit 448 at 267.150, 45.852
+feed_credit[7]         east  M4    267.150, 46.092
+feed_last[7]           east  M4    267.150, 46.380
+feed_first[7]          east  M4    267.150, 46.668
+feed_valid[7]          east  M4    267.150, 46.956
+dig_data[447:384]      east  M4    bit 447 at 267.150, 48.972  bit 384 at 267.150, 66.876
+dig_slot[48:42]        east  M4    bit 48 at 267.150, 67.164   bit 42 at 267.150, 68.892
+dig_ready[6]           east  M4    267.150, 69.132
+dig_valid[6]           east  M4    267.150, 69.420
+feed_data[447:384]     east  M4    bit 447 at 267.150, 69.708  bit 384 at 267.150, 87.660
+feed_credit[6]         east  M4    267.150, 87.900
+feed_last[6]           east  M4    267.150, 88.188
+feed_first[6]          east  M4    267.150, 88.476
+feed_valid[6]          east  M4    267.150, 88.764
+dig_data[383:320]      east  M4    bit 383 at 267.150, 90.780  bit 320 at 267.150, 108.684
+dig_slot[41:35]        east  M4    bit 41 at 267.150, 108.972  bit 35 at 267.150, 110.700
+dig_ready[5]           east  M4    267.150, 110.940
+dig_valid[5]           east  M4    267.150, 111.228
+feed_data[383:320]     east  M4    bit 383 at 267.150, 111.516 bit 320 at 267.150, 129.468
+feed_credit[5]         east  M4    267.150, 129.708
+feed_last[5]           east  M4    267.150, 129.996
+feed_first[5]          east  M4    267.150, 130.284
+feed_valid[5]          east  M4    267.150, 130.572
+dig_data[319:256]      east  M4    bit 319 at 267.150, 132.588 bit 256 at 267.150, 150.492
+dig_slot[34:28]        east  M4    bit 34 at 267.150, 150.780  bit 28 at 267.150, 152.508
+dig_ready[4]           east  M4    267.150, 152.748
+dig_valid[4]           east  M4    267.150, 153.036
+feed_data[319:256]     east  M4    bit 319 at 267.150, 153.324 bit 256 at 267.150, 171.276
+feed_credit[4]         east  M4    267.150, 171.516
+feed_last[4]           east  M4    267.150, 171.804
+feed_first[4]          east  M4    267.150, 172.092
+feed_valid[4]          east  M4    267.150, 172.380
+dig_data[255:192]      north M5    bit 255 at 260.028, 179.508 bit 192 at 232.236, 179.508
+dig_slot[27:21]        north M5    bit 27 at 231.804, 179.508  bit 21 at 229.164, 179.508
+dig_ready[3]           north M5    228.732, 179.508
+dig_valid[3]           north M5    228.300, 179.508
+feed_data[255:192]     north M5    bit 255 at 227.868, 179.508 bit 192 at 200.076, 179.508
+feed_credit[3]         north M5    199.644, 179.508
+feed_last[3]           north M5    199.212, 179.508
+feed_first[3]          north M5    198.732, 179.508
+feed_valid[3]          north M5    198.300, 179.508
+dig_data[191:128]      north M5    bit 191 at 196.332, 179.508 bit 128 at 168.540, 179.508
+dig_slot[20:14]        north M5    bit 20 at 168.108, 179.508  bit 14 at 165.468, 179.508
+dig_ready[2]           north M5    165.036, 179.508
+dig_valid[2]           north M5    164.556, 179.508
+feed_data[191:128]     north M5    bit 191 at 164.124, 179.508 bit 128 at 136.380, 179.508
+feed_credit[2]         north M5    135.900, 179.508
+feed_last[2]           north M5    135.468, 179.508
+feed_first[2]          north M5    135.036, 179.508
+feed_valid[2]          north M5    134.604, 179.508
+dig_data[127:64]       north M5    bit 127 at 132.588, 179.508 bit 64 at 104.844, 179.508
+dig_slot[13:7]         north M5    bit 13 at 104.364, 179.508  bit 7 at 101.724, 179.508
+dig_ready[1]           north M5    101.292, 179.508
+dig_valid[1]           north M5    100.860, 179.508
+feed_data[127:64]      north M5    bit 127 at 100.428, 179.508 bit 64 at 72.636, 179.508
+feed_credit[1]         north M5    72.204, 179.508
+feed_last[1]           north M5    71.772, 179.508
+feed_first[1]          north M5    71.340, 179.508
+feed_valid[1]          north M5    70.860, 179.508
+dig_data[63:0]         north M5    bit 63 at 68.892, 179.508   bit 0 at 41.100, 179.508
+dig_slot[6:0]          north M5    bit 6 at 40.668, 179.508    bit 0 at 38.028, 179.508
+dig_ready[0]           north M5    37.596, 179.508
+dig_valid[0]           north M5    37.116, 179.508
+feed_data[63:0]        north M5    bit 63 at 36.684, 179.508   bit 0 at 8.940, 179.508
+feed_credit[0]         north M5    8.460, 179.508
+feed_last[0]           north M5    8.028, 179.508
+feed_first[0]          north M5    7.596, 179.508
+feed_valid[0]          north M5    7.164, 179.508
+dma_desc_valid         west  M4    0.042, 173.388
+dma_desc_ready         west  M4    0.042, 173.100
+dma_desc_data[127:0]   west  M4    bit 0 at 0.042, 172.812     bit 127 at 0.042, 135.036
+dma_src_valid          west  M4    0.042, 134.700
+dma_src_ready          west  M4    0.042, 134.412
+dma_src_data[255:0]    west  M4    bit 0 at 0.042, 134.124     bit 255 at 0.042, 58.284
+dma_credit_valid       west  M4    0.042, 57.996
+dma_credit_chunks[8:0] west  M4    bit 0 at 0.042, 57.708      bit 8 at 0.042, 55.308
+cpl_valid              west  M4    0.042, 55.020
+cpl_ready              west  M4    0.042, 54.732
+cpl_data[95:0]         west  M4    bit 0 at 0.042, 54.396      bit 95 at 0.042, 26.172
+lite_rst_n             west  M4    0.042, 14.172
+rst_n                  west  M4    0.042, 11.148
+lite_phase             west  M4    0.042, 8.172
+clk                    west  M4    0.042, 5.148
+====================== ===== ===== =========================== ===========================
+
+4  Clocks
+=========
+
+``clk`` enters on the west edge at the southwest corner (pin at 0.042, 5.148
+um) and drives both clock domains. Inside, a trunk carries it from the entry
+to the center of the block, where a balanced tree reaches every register and
+SRAM clock pin. ``lite_clk`` is made at the entry by a clock gate that passes
+every second ``clk`` pulse. Its enable is ``lite_phase``, registered at the
+pin, so ``lite_clk`` rises with ``clk`` in the cycle after ``lite_phase`` is
+sampled high. The chip's clock controller must drive ``lite_phase`` high in
+every second core cycle, on the same phase that the chip's AXI4-Lite
+interconnect uses, from a ``clk`` register of its own. ``lite_phase`` is an
+ordinary ``clk`` input with a 500 ps budget. In the scan shift mode the gate
+is held open by ``scan_en``.
+
+The chip must clock the registers that talk to the block at the block's mean
+clock arrival, so that the port budgets of section 5 hold. The insertion
+delays from the ``clk`` pin are given below, as measured by
+``make clock-targets`` on the routed layout.
+
+=============== ===================== ===================== ==============
+Clock           SS (ps)               FF (ps)               Limit (ps)
+=============== ===================== ===================== ==============
+``clk``         272.1 to 302.4              179.1 to 199.0              350
+``lite_clk``    279.0 to 281.8             168.4 to 172.0             420
+Skew, both      30.2             30.6             80
+=============== ===================== ===================== ==============
+
+Sign-off gives a mean arrival of 267.1 ps at SS. The SS timing model's
+earliest and latest clock tree paths, at the sharpest clock slew, put it at
+258.1 ps, which the boundary check of section 5 uses.
+
+5  Port Timing
+==============
+
+Every budget is an external delay counted from the mean clock arrival at the
+block's registers, for both directions, with a driver of ``BUFx4_ASAP7_75t_L``
+and a load of 10 fF. ``cpl_ready`` and ``dma_desc_valid`` are the only inputs
+that reach logic ahead of their first register (Websterite-SCH Interface,
+section 3). Every other input enters a register near its pin, and every
+output leaves one.
+
+``make boundary-timing`` loads the committed abstract and SS model into a
+fresh timing session, with a wrapper that instantiates the block once, and
+times every port against its budget at SS. The chip's registers are clocked
+at the model's mean arrival, with 40 ps of setup and 10 ps of hold
+uncertainty. The AXI4-Lite registers inside take only every second ``clk``
+edge, so their paths are given two cycles for setup and keep hold at the
+launch edge. The slack that remains after each budget is given below.
+
+================ ===== =========== =========== ===========
+Interface        Dir   Budget (ps) Setup (ps)  Hold (ps)
+================ ===== =========== =========== ===========
+lite_phase       in    500         512.8       92.5
+DMA descriptor   in    500         289.1       41.1
+DMA descriptor   out   500         325.3       334.1
+DMA source       in    500         476.9       49.9
+DMA source       out   500         367.1       279.2
+DMA credit       out   500         516.3       144.9
+Completion       in    440         339.9       65.8
+Completion       out   440         408.8       133.7
+Engine feed      in    625         346.6       52.6
+Engine feed      out   625         277.3       140.4
+Engine digest    in    625         255.7       43.3
+Engine digest    out   625         210.5       171.9
+AXI4-Lite        in    1,100       914.8       60.4
+AXI4-Lite        out   1,100       1,030.4     183.4
+================ ===== =========== =========== ===========
+
+A positive setup slack is time that the chip can add to the budget on that
+path, and a positive hold slack is the margin against the chip's fastest
+path. The figures are estimates where a path ends at an SRAM.
+
+6  Resets
+=========
+
+``rst_n`` resets the core and ``lite_rst_n`` the register interface. Both are
+asynchronous at the pins and low-active, and each passes through a two-flop
+synchronizer in its own domain, so the chip may assert and release them at
+any time. The chip asserts ``rst_n`` together with the resets of the slice's
+DMA channel and its eight engines, and ``lite_rst_n`` together with the reset
+of the interconnect port that drives the block. The minimum lengths are given
+below, and each domain's clock must run throughout its reset.
+
+============== =========================== ===============================
+Reset          Minimum low time            Ports that stop accepting
+============== =========================== ===============================
+``rst_n``      8 ``clk`` cycles            DMA, completion, engine feed and
+                                           digest; AXI4-Lite ``awready``,
+                                           ``wready`` and ``arready``
+``lite_rst_n`` 8 ``lite_clk`` cycles       AXI4-Lite, and ``irq`` is low
+               (16 ``clk`` cycles)
+============== =========================== ===============================
+
+No port accepts a transfer while the logic behind it is in reset. The
+edge-by-edge behaviour of each reset is given in Websterite-SCH Interface,
+section 11.
+
+7  Power
+=======
+
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are 25
+upright M7 straps for each rail, 0.544 um wide and 10.8 um apart, from y =
+2.151 to 177.399 um. The VDD straps start at x = 4.592 um and the VSS straps
+at x = 3.888 um. The chip's M8 straps must cross them, running east to west,
+with one strap of each rail every 20 um: VDD at y = 5 um plus multiples of
+20 um from the block's origin, and VSS 10 um above. The block's own grid
+below M7 (M1 and M2 rails, M5 and M6 straps and the SRAM connections on M4
+and M5) is complete, and every supply pin of every cell and macro is on it.
+
+The static IR drop is shared between the levels. The block's share is 3% per
+rail, measured from those crossings as ideal sources at the workload's power
+(126.7 mW, with 2 mW for each bank and 1 mW for each small macro). Sign-off
+measures 2.60% (18.2 mV) on VDD and 2.48% (17.3 mV) on VSS in run @RUN@. The chip's grid down to the crossings takes the
+rest of the chip's budget.
+
+8  Routing
+==========
+
+The block owns M1 to M7, and M8 and M9 belong to the chip. The abstract
+obstructs M1 to M7 over the whole outline, so the chip may route only M8 and
+M9 across it. Inside, every macro has a 1.5 um halo, and the feed and digest
+buses cross the bank arcs on M5 to M7. The pins reach the die edge, so the
+chip's wires meet them from outside the outline on M4 (west and east) and M5
+(north and south).
+
+9  Scan
+=======
+
+Full scan uses 10 chains, stitched by location after global placement and
+balanced to within one flop. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and the pins lie in that order on the south edge, west to
+east. ``scan_en`` high selects the shift path and holds every clock gate
+open, so both domains shift on ``clk``. Shift runs at 100 MHz with a budget of
+3 ns on every port, and the ``shift`` constraints time it. The chain lengths
+and polarities below come from ``make scan-flush-routed``, which shifts a
+pattern through every chain of the routed netlist.
+
+The following table gives the chains.
+
+========= ====================== ====== ===========
+Chains    Pins                   Flops  Polarity
+========= ====================== ====== ===========
+0 to 5    ``scan_in[5:0]`` to    1,205  inverting
+          ``scan_out[5:0]``
+6 to 9    ``scan_in[9:6]`` to    1,204  true
+          ``scan_out[9:6]``
+========= ====================== ====== ===========
+
+The ASAP7 scan flop has only an inverted output, so every flop inverts the
+shifted data, and a chain of odd length inverts.
+
+The scan flops have no reset pin, so both resets must be applied before
+functional operation resumes after a shift.
+
+10  Known Limits
+================
+
+- The SRAM views are typical only. Every figure that rests on them, at SS and
+  FF, is an estimate, and the constraints derate them by 10% instead of 5%.
+- The DRC deck runs on 98 of the die's 486 windows of the layout, as sign-off samples it,
+  and not on the whole layout.
+- The epoch of each engine port is one bit, so it tells apart the jobs of one
+  release only. The host must reset an engine before it releases the
+  engine's quarantine (Websterite-SCH Interface, section 7.6).
+- The timing models cannot express the ``lite_phase`` relation between
+  ``clk`` and the AXI4-Lite registers. The two-cycle setup of section 5 holds
+  only while ``lite_phase`` alternates as section 4 requires.
