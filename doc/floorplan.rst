@@ -10,12 +10,13 @@ Websterite-SCH Floorplan Note
 1  Outline
 ==========
 
-The block is one flat rectangle, 3:2 and wider than tall, sized so that
-standard cells and macros fill 48% of the core at the floorplan. It has 20
-source banks and 4 small memories, which cover 14,981 um². The outline below
-comes from the first synthesis and placement at 20 banks (runs r01 and r02),
-and it is fixed at RTL freeze. Every macro has a 1.5 um halo. The derivation
-of the sizes is in Websterite-SCH Specification, section 10.
+The block is one flat rectangle, 3:2 and wider than tall, sized so that the
+frozen netlist's standard cells and macros fill 48% of the core at the
+floorplan. It has 20 source banks and 4 small memories, which cover 14,981
+um². The outline below was fixed at RTL freeze, and the flow's settings hold
+it as fixed sizes. Every macro has a 1.5 um halo. The derivation of the sizes
+is in Websterite-SCH Specification, section 10, and the figures of this note
+come from the release run release-1.0.
 
 ======================= ==========================
 Item                    Size (um)
@@ -81,10 +82,9 @@ balanced tree reaches every register and SRAM clock pin. The insertion delay
 is at most 350 ps (420 ps for ``lite_clk``) and the skew at most 80 ps over
 both clocks. A trunk of three buffers runs from the entry to the west strip
 at the center row and on to the center, and trunk and tree are built of SLVT
-buffers. At the slow corner the routed 20-bank design gives a ``clk``
+buffers. At the slow corner the routed design gives a ``clk``
 insertion delay of 272.1 to 302.4 ps, 279.0 to 281.8 ps for ``lite_clk``, and
-30.2 ps of skew (run backend-real20-slvt-tree). The whole sign-off run
-signoff-3 (commit 5f29a7f) gives a mean clock arrival of 267 ps and 27 ps of
+30.2 ps of skew. Sign-off gives a mean clock arrival of 267 ps and 27 ps of
 skew.
 
 5  Power and Routing
@@ -94,6 +94,5 @@ The power grid has M1 rails, straps on M5 and M6 over the core and the
 macros, whose supply pins are on M4, and M7 straps that are the block's supply
 pins. The chip's M8 straps are expected to cross the M7 straps every 20 um for
 each rail. The static IR drop from those crossings is the block's share, at
-most 3% per rail, and sign-off measures 2.60% (18.2 mV) in the whole run
-signoff-3 (commit 5f29a7f). The drop in the chip's M8 and M9 grid adds to it.
+most 3% per rail, and sign-off measures 2.60% (18.2 mV). The drop in the chip's M8 and M9 grid adds to it.
 Signals route on M1 to M7, and M8 and M9 are left to the chip.

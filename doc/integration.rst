@@ -16,8 +16,8 @@ four times on the chip. Each copy is a 267.192 x 179.550 um rectangle that
 owns every routing layer up to M7 and takes its supply from the chip's M8
 straps. The ports and their protocols are specified in Websterite-SCH
 Interface, and the outline and macro placement in Websterite-SCH Floorplan
-Note. The figures below come from the whole sign-off run @RUN@ of commit
-@COMMIT@ and the project's own checks on the same layout. Figures that rest
+Note. The figures below come from the whole sign-off run release-1.0, on the
+release commit, and the project's own checks on the same layout. Figures that rest
 on the SRAM views are estimates, because those views are typical only.
 
 2  Views
@@ -312,7 +312,7 @@ and M5) is complete, and every supply pin of every cell and macro is on it.
 The static IR drop is shared between the levels. The block's share is 3% per
 rail, measured from those crossings as ideal sources at the workload's power
 (126.7 mW, with 2 mW for each bank and 1 mW for each small macro). Sign-off
-measures 2.60% (18.2 mV) on VDD and 2.48% (17.3 mV) on VSS in run @RUN@. The chip's grid down to the crossings takes the
+measures 2.60% (18.2 mV) on VDD and 2.48% (17.3 mV) on VSS in run release-1.0. The chip's grid down to the crossings takes the
 rest of the chip's budget.
 
 8  Routing

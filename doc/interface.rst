@@ -69,8 +69,8 @@ the count of jobs in the block, and the count's next value sets the ready
 flop. A valid registered first would leave the count one descriptor behind,
 and ready would then have to fall at 63 jobs instead of 64. Both paths run
 from the pin within the port's own budget (440 ps and 500 ps), and sign-off
-times them with every other port. At SS they keep @CPL_SLACK@ ps and
-@DESC_SLACK@ ps of setup slack inside the budget (run @RUN@). No path runs
+times them with every other port. At SS they keep 317.1 ps and
+260.0 ps of setup slack inside the budget (run release-1.0). No path runs
 from an input port to an output port without a register. The timing budgets
 of the ports are given in Websterite-SCH Specification, section 9. Engine port p (0 to 7) uses bit p of each 8-bit
 control bus, bits ``[64p+63:64p]`` of ``feed_data`` and ``dig_data``, and bits

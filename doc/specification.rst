@@ -309,8 +309,8 @@ Whole design               105
 The worst path of the whole design runs inside the intake, from the descriptor
 register to the chunk count of the length check, so the stages that cross the
 block are not the limit. After routing, the worst setup slack of the whole
-design is +199.7 ps at the slow corner in the whole sign-off run signoff-3
-(commit 5f29a7f), so every stage still meets with margin.
+design is +199.7 ps at the slow corner in the whole sign-off runs signoff-3
+and release-1.0, so every stage still meets with margin.
 
 The port budgets of section 9 are counted from the mean clock arrival at the
 port registers. The time left inside the block for an input is the period
@@ -526,7 +526,7 @@ with the chip's M8 straps, which the analysis takes as ideal sources. The drop
 in the chip's M8 and M9 grid up to those crossings is the chip's share. The
 two drops add at every pin, so the block's share and the chip's share must fit
 the chip's budget together. This block measures 2.60% (18.2 mV) of its 3%
-in the whole sign-off run signoff-3 (commit 5f29a7f). Sign-off states the drop as a
+in the whole sign-off runs signoff-3 and release-1.0. Sign-off states the drop as a
 share of the 0.7 V typical supply. Against the 0.63 V of the slow corner the
 same 18.2 mV is 2.9%, still within the 18.9 mV that 3% allows.
 
@@ -543,8 +543,10 @@ um, 40 sites across and 8 rows up, surrounds the core on every side. The
 outline was fixed with the RTL (section 13), and the flow's settings hold the
 sizes below as fixed values, so that a later netlist cannot move it. The
 floorplan measures the utilization against them, 48.02% for the frozen
-netlist, and the floorplan check fails when it differs from 48% by more than
-one percentage point. Every macro has a 1.5 um halo.
+netlist's cells and macros. The floorplan check also counts the tap cells
+that the floorplan inserts and reads 48.57% (run release-1.0), and it fails
+when its figure differs from 48% by more than one percentage point. Every
+macro has a 1.5 um halo.
 
 The following table gives the fixed outline. The die covers 47,974.3 um².
 

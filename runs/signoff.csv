@@ -1,5 +1,6 @@
 name,figure,value
 websterite_sch,bench_read_latency_cycles,4
+websterite_sch,bench_residency_cycles,558
 websterite_sch,bench_source_bytes_per_cycle,32
 websterite_sch,cell_area_um2,9331.58
 websterite_sch,core_area_um2,46063.1

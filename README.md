@@ -1,63 +1,76 @@
 # Websterite-SCH
 
-Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared; a mismatch is settled by a third engine, the disagreeing engine is quarantined and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros.
+Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros.
 
 ![Routed layout](doc/images/routed.png)
 
 The routed layout (267 x 180 um) shows the bank arcs on the north and south, the fifth bank group east of the crossbar and the four table memories in the central band. The picture is made by `make routed-picture readme-pictures`.
 
-## 1 Targets and Results
+## 1 Release 1.0
 
-The design is signed off: the whole sign-off run of commit 5f29a7f ends with SIGNOFF PASS (runs/signoff.rst), and the project's own checks pass on the same layout. The table below lists the specification's targets against the measured results. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+Release 1.0 is the commit that runs/release.rst names. On a clean clone of it, one `make signoff` rebuilt the design from the RTL to the GDS and the hand-off views, ran the whole sign-off beside the locked limits (SIGNOFF PASS, 31 checks passed, frozen, antenna and levels not applicable) and passed every one of the project's own checks. `signoff run signoff/websterite_sch.toml --release` then passed on the same build. The run is recorded as release-1.0 in runs/release.rst and runs/runs.csv.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock `clk` | 1.25 ns | 1.25 ns | sign-off 5f29a7f |
-| Register clock `lite_clk` | 2.5 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | sign-off 5f29a7f |
-| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | sign-off 5f29a7f |
-| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | sign-off 5f29a7f |
-| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | sign-off 5f29a7f |
-| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | clock targets, routed layout |
-| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | clock targets, routed layout |
-| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | clock targets, routed layout |
-| Outline | 3:2, 48% at the floorplan | core 262.872 x 175.230 um, 48.57% | floorplan check |
-| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | floorplan check |
-| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | floorplan check, sign-off routing |
-| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | floorplan check, scan flush |
-| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802) | SLVT share, routed layout |
-| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) | sign-off 5f29a7f |
-| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | sign-off 5f29a7f |
-| Source throughput | at least 32 bytes per cycle | 32.0 | bench run `workload` |
-| Read latency, every bank to every port | at most 5 cycles | 4 | bench run `latency` |
-| Standard cells | about 50,000 | 47,648 after synthesis, 61,802 placed | first synthesis r01, sign-off 5f29a7f |
+## 2 Targets and Results
 
-Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 27 of 30 and 18 of 20. Power on the workload run is 126.7 mW, of which 108.2 mW is the macros' own figure.
+The table below lists the specification's targets against the figures of run release-1.0. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
-## 2 Tools
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock `clk` | 1.25 ns | 1.25 ns |
+| Register clock `lite_clk` | 2.5 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate |
+| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) |
+| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF |
+| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps; slack against the committed views in doc/integration.rst |
+| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS |
+| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS |
+| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF |
+| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% of the frozen netlist (48.57% with tap cells) at the floorplan |
+| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um |
+| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer |
+| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through |
+| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802) |
+| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS |
+| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 |
+| Source throughput | at least 32 bytes per cycle | 32.0 |
+| Read latency, every bank to every port | at most 5 cycles | 4 |
+| Standard cells | about 50,000 | 47,648 after synthesis, 61,802 placed |
+
+Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught (sign-off's faults check). Power on the workload run is 126.7 mW, of which 108.2 mW is the macros' own figure.
+
+## 3 Hand-off Views
+
+`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details.
+
+## 4 Tools
 
 The sign-off tool `signoff` must be installed, and its configuration is in signoff/. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step that each one runs are described in tools/README.rst. The layout scripts in flow/ and the project's own checks in scripts/ use OpenROAD commands, and the ASAP7 platform is taken from the installed flow scripts. Rumur (Debian package `rumur`) runs the protocol models.
 
-## 3 Building and Testing
+## 5 Building and Testing
 
 The test command runs the sign-off checks of the design description, testbench, coverage and mutants, the flow through global placement, the equivalence check of its netlist, the early sign-off run on the placed design and the floorplan check:
 
     make ci
 
-The whole design is rebuilt from a clean checkout to GDS and hand-off views, signed off, and held to the project's own checks (IR feed points, scan flush through every chain, four-state reset check, clock targets, SLVT share, floorplan) by:
+The whole design is rebuilt from a clean checkout to GDS and hand-off views, signed off, and held to the project's own checks (IR feed points, scan flush through every chain, four-state reset check, clock targets, SLVT share, floorplan, port budgets against the committed views) by the following command, which took about 30 minutes and 22 GB at eight threads:
 
-    make signoff
+    make signoff THREADS=8
 
-The protocol models of the controller run with `make model` (about six minutes, outside CI).
+Results repeat exactly only at the same thread count. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
-## 4 Documents
+## 6 Documents
 
-The specification, interface, controller, floorplan note and design review are in doc/. The runs that decided something are recorded in runs/, with their table in runs/runs.csv.
+The specification, interface, controller, floorplan note, integration notes and design review are in doc/. The runs that decided something are recorded in runs/, with their table in runs/runs.csv.
 
-## 5 Status
+## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and a later RTL change needs a reason from a report, a review or a failing test. Every sign-off check passes and signoff/pending is empty. The following are known and unmet only as noted:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Every sign-off check passes and signoff/pending is empty. The following stay open or estimated:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows.
 - Synthesis maps most logic to RVT cells (57,588 of 61,802), against the plan's LVT default. The specification bounds only the SLVT share.
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
+- The one-bit epoch tells apart the jobs of one release only, so the host must reset an engine before releasing its quarantine.
+- Two mutants of the fixed draw survive, and both are equivalent at the ports:
+  - Mutant 8 (`clock_gate.sv` line 12, the clock inverted at the clock gate of slot 62's job information). The tag, start and chunk count load half a cycle early with the same values, and nothing reads them before the job's dispatch or completion, at least two cycles later.
+  - Mutant 26 (`dispatch_control.sv` line 593, bit 1 of the rerun copy's state stuck at 0 where the replay candidate's exclusions are formed). It only makes a pending rerun copy count as running, and a rerun copy is pending only after both pair copies are done, when no pair copy can be claimed.
+- The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
