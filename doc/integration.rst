@@ -16,8 +16,8 @@ four times on the chip. Each copy is a 267.192 x 179.550 um rectangle that
 owns every routing layer up to M7 and takes its supply from the chip's M8
 straps. The ports and their protocols are specified in Websterite-SCH
 Interface, and the outline and macro placement in Websterite-SCH Floorplan
-Note. The figures below come from the whole sign-off run release-1.0, on the
-release commit, and the project's own checks on the same layout. Figures that rest
+Note. The figures below come from the whole sign-off run release-1.0 of commit
+d0ceb55 and the project's own checks on the same layout. Figures that rest
 on the SRAM views are estimates, because those views are typical only.
 
 2  Views

@@ -13,3 +13,7 @@ backend-real20-slvt-tree,2026-12-23,945a9c3,finish,191.9,0.0,10.1,0,0,9331.6,618
 signoff-1,2026-12-23,89a9f05,signoff,195.1,0.0,11.9,0,84,9492.6,62922,whole sign-off FAIL: V1.S.3 84 markers; 60 ports without buffer; structure and crossing entries; mutants 23 of 30; signoff.rst
 signoff-2,2026-12-23,4635e2d,signoff,199.7,0.0,5.9,0,0,9331.6,61802,whole sign-off: every check met; failures only from stale pending rows and the unrecorded figures; signoff.rst
 signoff-3,2026-12-23,5f29a7f,signoff,199.7,0.0,5.9,0,0,9331.6,61802,whole sign-off with --record: SIGNOFF PASS; signoff.rst
+signoff-4,2026-12-23,ac13143,signoff,106.2,0.0,6.2,0,0,9404.6,62582,make signoff from a clean clone with the fixed outline: every check but record passed; one east pin one track off from the outline's new arithmetic moved the whole placement; release.rst
+signoff-5,2026-12-23,7c2f7ec,signoff,199.7,0.0,5.9,0,0,9331.6,61802,make signoff with the outline computed on whole sites and rows: SIGNOFF PASS with rebuilt views and 7 planted faults; all 8 own steps pass; release.rst
+signoff-6,2026-12-23,8eaee16,signoff,199.7,0.0,5.9,0,0,9331.6,61802,make signoff with the new bench checks: every check but record passed; bench_residency_cycles not yet in runs/signoff.csv; release.rst
+release-1.0,2026-12-23,d0ceb55,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.0: make signoff from a clean clone SIGNOFF PASS with 31 checks and 8 own steps; --release on the same build SIGNOFF PASS; release.rst

@@ -1,0 +1,141 @@
+..
+   ============================================================================
+   release.rst: closure at the fixed outline and release 1.0
+   ============================================================================
+
+==========================================
+Closure at the Fixed Outline, Release 1.0
+==========================================
+
+1  What was run
+===============
+
+Each run took a clean clone of the commit named below, beside the locked
+limits, made the build folder a link to an empty folder and ran
+``make signoff THREADS=8`` as one command. That rebuilds the design from the
+RTL to the GDS and the hand-off views, runs the whole sign-off and then the
+project's own checks: IR feed points, scan flush through the routed netlist,
+four-state reset check, clock targets, SLVT share, floorplan check and the
+port budgets against the committed views. The release run then ran
+``signoff run signoff/websterite_sch.toml --release`` on the same build. A
+``make signoff`` took 28 to 30 minutes at eight threads.
+
+2  Run signoff-4, commit ac13143
+================================
+
+The floorplan now takes the core and pin margin as fixed sizes from the
+settings. Every check passed but record:
+
+.. code-block:: text
+
+   fail setup_slack_ns: 0.10617, recorded as 0.19974 (within 0.025)
+   SIGNOFF FAIL websterite_sch (not signed off): 28 passed; failed: record
+
+The outline was the same, but the floorplan DEF differed from the earlier one
+in one east-edge pin, placed one 0.048 um track higher. The new arithmetic
+added the literal sizes, where the old code had multiplied whole numbers of
+sites and rows, and the pin's rounding fell the other way. The moved pin
+changed the whole placement: 62,582 cells and 9,404.6 um² against 61,802 and
+9,331.6, and 106 ps of setup slack against 200. The six own checks of that
+commit, run after it, all passed. The fix computes the fixed sizes as whole
+numbers of sites and rows (commit 6913cd7), which gives the earlier
+floorplan exactly. The placement, routing and slack of the
+frozen netlist's earlier runs then repeated to the last figure.
+
+3  Runs signoff-5 and signoff-6, commits 7c2f7ec and 8eaee16
+============================================================
+
+Run signoff-5 added the committed views under ``[[rebuilt]]`` and seven
+planted faults, and ended in SIGNOFF PASS with 31 checks passed and all
+eight own steps passing. Run signoff-6 added the testbench checks that answer
+three surviving mutants and the residency measurement. It failed only in
+record, because the new figure was not yet in runs/signoff.csv:
+
+.. code-block:: text
+
+   fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_residency_cycles
+
+``signoff run --only bench --record`` on that build added the figure (558
+cycles), and the other figures stayed as recorded.
+
+4  Release run release-1.0, commit d0ceb55
+==========================================
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS websterite_sch: 31 passed; not applicable: frozen, antenna, levels
+   ci: all steps took 1730 s
+   ci: 8 passed, 0 failed
+
+``make signoff`` ended as above, with every own step passing: IR feed
+points, scan flush of 10 chains (1,204 to 1,205 flops), four-state check,
+clock targets (``clk`` 272.1 to 302.4 ps and ``lite_clk`` 279.0 to 281.8 ps at
+SS, skew 30.2 ps at SS and 30.6 ps at FF), SLVT share 2.9%, floorplan check
+(13 items) and the port budgets against the committed views. The release run
+on the same build ended as follows.
+
+.. code-block:: text
+
+   signoff run signoff/websterite_sch.toml -j 8 --release --out build/release
+   PASS  rebuilt      4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS websterite_sch: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars left nothing open. Its figures equal those of the
+``make signoff`` run, and the pending list is empty.
+
+The worst paths are listed below.
+
+====== ===== ====== ========== ================================================
+Check  Mode  Corner Slack (ps) Path
+====== ===== ====== ========== ================================================
+setup  func  SS     +199.7     ``u_dispatch_control.search_slot_q[0]`` to
+                               ``u_dispatch_control.copy_state_q[0][0][2]``
+setup  shift SS     +1,142     ``lite_rst_n`` to
+                               ``u_lite_reset_sync.first_q``
+hold   func  FF     +5.9       ``dig_data[455]`` to
+                               ``u_dispatch_control.g_port[7]``
+                               ``.u_digest_port.pin_data_q[7]``
+hold   func  SS     +15.4      ``scan_in[1]`` to
+                               ``u_register_block.aw_word_q[7]`` (scan input)
+====== ===== ====== ========== ================================================
+
+The table below compares the release run with signoff-3, the last whole run
+before the outline was fixed. The layout is the same, so only the checks
+added since then and the testbench figures moved.
+
+=============================== ======================= =======================
+Figure                          signoff-3, 5f29a7f      release-1.0, d0ceb55
+=============================== ======================= =======================
+Verdict                         SIGNOFF PASS, 28 passed SIGNOFF PASS, 31 passed
+Setup slack, func SS            +199.7 ps               +199.7 ps
+Hold slack, FF                  +5.9 ps                 +5.9 ps
+Placed cells, cell area         61,802, 9,331.6 um²     61,802, 9,331.6 um²
+Die area (goal 47,974-47,975)   not a goal              47,974.3 um²
+IR drop, VDD                    2.60%                   2.60%
+Power, workload run             126.7 mW                126.7 mW
+Mutants caught                  27 of 30, 18 of 20      28 of 30, 20 of 20
+Planted faults caught           not listed (N/A)        7 of 7
+Committed views rebuilt equal   not listed (N/A)        4 of 4
+Residency figure                not measured            558 cycles
+Own checks                      7, run one by one       8, in ``make signoff``
+=============================== ======================= =======================
+
+5  Not run or not judged
+========================
+
+The DRC deck ran on 98 of the die's 486 windows, as sign-off samples them.
+Antenna rules are not applicable on ASAP7, and ``frozen`` and ``levels`` have
+nothing to judge in a flat block. The SRAM timing views are typical only, so
+every slack on an SRAM path and the macros' power are estimates.

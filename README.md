@@ -8,7 +8,7 @@ The routed layout (267 x 180 um) shows the bank arcs on the north and south, the
 
 ## 1 Release 1.0
 
-Release 1.0 is the commit that runs/release.rst names. On a clean clone of it, one `make signoff` rebuilt the design from the RTL to the GDS and the hand-off views, ran the whole sign-off beside the locked limits (SIGNOFF PASS, 31 checks passed, frozen, antenna and levels not applicable) and passed every one of the project's own checks. `signoff run signoff/websterite_sch.toml --release` then passed on the same build. The run is recorded as release-1.0 in runs/release.rst and runs/runs.csv.
+Release 1.0 is commit d0ceb55. On a clean clone of it, one `make signoff` rebuilt the design from the RTL to the GDS and the hand-off views, ran the whole sign-off beside the locked limits (SIGNOFF PASS, 31 checks passed, frozen, antenna and levels not applicable) and passed all eight of the project's own steps, in 29 minutes. `signoff run signoff/websterite_sch.toml --release` then passed on the same build. The run is recorded as release-1.0 in runs/release.rst and runs/runs.csv.
 
 ## 2 Targets and Results
 
