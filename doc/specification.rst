@@ -673,3 +673,135 @@ commit every testbench run passes, the runs cover 99.8% of the RTL's lines and
 outline is fixed with it at a core of 262.872 x 175.230 um (run r02). A later
 change to the RTL needs a reason from a sign-off report, a review or a failing
 test, named in its commit message.
+
+14  Speed Grade at 1 GHz
+========================
+
+The 1 GHz grade is a second speed grade of the same slice, built from the same
+RTL. ``clk`` runs at 1.0 ns in ``func``, and ``lite_clk`` at 2.0 ns, divided
+from ``clk`` as section 2.1 describes. ``make GRADE=1ghz`` builds the grade in
+a build folder of its own, and its own configuration, ``websterite_sch_1ghz``,
+signs it off. Release 1.0 stays as it is. This section is the plan for the
+grade, written before its first placement at 1.0 ns. Its figures are estimates
+derived from run release-1.0 and the kit's views, and the grade's runs will
+correct them here.
+
+The grade takes 2.5 mW per bank and 1.25 mW per small macro at full load, and
+at most 100,000 cells. Every other target of section 9 holds unchanged, in
+picoseconds where it is a time, with shift at 10 ns and 3,000 ps on every
+port. The project's own checks hold the grade to the limits of release 1.0 for
+insertion delay, skew, SLVT share, scan chains and floorplan.
+
+14.1  Stage budgets
+-------------------
+
+The budgets of section 7 are derived again with the same formulas. A stage has
+the period less 40 ps of setup uncertainty, divided by 1.05, which is 914 ps
+at 1,000 ps against 1,152 ps at 1,250 ps. The contents of a stage are delays,
+with wire at 1 ps per um, so each stage keeps its budget and loses 238 ps of
+what was left. The two grades are compared below.
+
+====== ============================================ ======== ========= =========
+Stage  Contents (ps)                                Budget   Left of   Left of
+                                                    (ps)     1,152 ps  914 ps
+====== ============================================ ======== ========= =========
+R      arbitration and row-address multiplexer      545      607       369
+       300, wire 190, SRAM setup 55
+M      SRAM access 240, wire 320, 20:1 selection    740      412       174
+       150, register setup 30
+F      wire 200                                     200      952       714
+Write  wire 270, SRAM setup 55                      325      827       589
+====== ============================================ ======== ========= =========
+
+Stage M stays the tightest stage, with 174 ps left for clock-to-output,
+buffering and detours, or about 180 ps with the 313 um measured in run r02 in
+place of the 320 ps allowance. The time left inside the block at a port is the
+period less the port budget, the setup uncertainty and half the clock skew
+(40 ps), divided by 1.05, as in section 7. The results are listed below.
+
+=========================== ============ ============= =============
+Port                        Budget (ps)  Inside at     Inside at
+                                         800 MHz (ps)  1 GHz (ps)
+=========================== ============ ============= =============
+DMA inputs, ``lite_phase``  500          638           400
+Completion outputs          440          695           457
+Engine feed outputs         625          519           281
+Engine digest inputs        625          519           281
+AXI4-Lite, on ``lite_clk``  1,100        1,257         781
+=========================== ============ ============= =============
+
+A feed output keeps 281 ps for clock-to-output, its buffer and up to about
+94 um of wire to its pin (run r02). The controller and the digest port are
+expected to be tight as well. The worst path of release 1.0 is the
+controller's slot search into the copy state (``search_slot_q`` to
+``copy_state_q``), with +199.7 ps at 1,250 ps in run release-1.0, and with the
+same cells it would have about -50 ps at 1,000 ps. The port slacks of
+release 1.0 (Websterite-SCH Integration Notes, section 5) less 250 ps leave
+about -40 ps on ``dig_ready`` and +6 ps on the digest inputs. The Vt plan
+below must recover these paths.
+
+14.2  Threshold voltage plan
+----------------------------
+
+Release 1.0 maps mostly to RVT. Synthesis was given the LVT, RVT and SLVT
+libraries and, with about 200 ps of slack at 1,250 ps, chose RVT, which leaks
+least. RVT holds 57,588 of the 61,802 placed cells, and SLVT 2.9% of them
+(run release-1.0). At 1,000 ps a stage loses 238 ps, and an LVT cell is about
+a fifth faster than its RVT twin in the kit's SS views. The grade therefore
+bars every RVT cell from synthesis and repair, and LVT is the default for
+logic, buffers, inverters and flops. SLVT stays barred for buffers, inverters
+and flops, except in the clock trunk and tree, which keep the SLVT cells of
+release 1.0 (``BUFx12f``, ``BUFx8``, ``BUFx6f`` and ``BUFx4f``). Synthesis and
+repair use SLVT logic gates on the worst paths, and the SLVT share is expected
+to stay well under 10% against the 25% allowed. LVT flops launch earlier, so
+the hold margin of release 1.0 (+5.9 ps at FF) is expected to shrink.
+
+The cost is leakage. An LVT cell leaks about nine times as much as its RVT
+twin in the kit's TT views, so the standard cells' leakage rises several
+times, to about 0.1 mW (estimate). The 24 macros leak 3.1 mW in their views,
+nearly all of release 1.0's leakage, so the block's leakage hardly changes.
+
+14.3  Power and static IR drop
+------------------------------
+
+Release 1.0's power on the workload run at TT is listed below with the grade's
+estimate. The estimate keeps the activity per cycle, so dynamic power scales
+by 1.25 and leakage does not.
+
+=============================================== ============ ==============
+Part                                            Release 1.0  1 GHz grade,
+                                                (mW)         estimate (mW)
+=============================================== ============ ==============
+Macros, as sign-off's power figure counts them  108.2        135
+Logic, clock and leakage included               18.5         23
+Total                                           126.7        158
+=============================================== ============ ==============
+
+Release 1.0 measures a static drop of 2.60% (18.2 mV) on VDD and 2.48%
+(17.3 mV) on VSS (run release-1.0). The worst nodes lie at the four table
+memories (``fakeregfile_64x64``, the job table and the digest tables) in the
+center row at y = 89.5 um, with 18.2 mV there against 8.5 mV or less anywhere
+else. Scaled with the current, that spot reaches about 22.8 mV (3.3%) on VDD
+and 21.6 mV (3.1%) on VSS, over the 3% limit on both rails.
+
+A table memory is 8.36 um wide, so M5 straps at 5.4 um cross it only once or
+twice for each rail. The grade places the M5 straps of the macro grid over the
+four table memories at half the pitch, 2.7 um in place of 5.4 um, which
+doubles the straps and the vias into their M4 supply pins. The core grid (M1
+and M2 rails, M5 at 5.4 um, M6 of 0.288 um at 10.8 um and M7 of 0.544 um at
+10.8 um) and the banks' macro grid stay as in release 1.0, on M7 and below,
+where the chip's M8 straps cross the M7 straps as Websterite-SCH Integration
+Notes, section 7, states. The grade's sign-off will give the new drop.
+
+14.4  Shared with release 1.0
+-----------------------------
+
+The grade keeps the fixed outline of section 10 (die 267.192 x 179.550 um,
+core 262.872 x 175.230 um), the macro placement, the pin placement and pin
+order, the 10 scan chains, and the clock entry and trunk of section 11. The
+RTL is the same and the netlist keeps its structure, so the testbench's cycle
+figures (32.0 source bytes per cycle and a read latency of 4 cycles) are
+expected to repeat at 1.0 ns. The floorplan check reads 48.57% for release 1.0
+and fails above 49%, so the synthesized netlist of the grade can grow by only
+about 200 um² (3%) of cells. LVT cells have the footprints of their RVT twins,
+but synthesis must not upsize much at 1,000 ps.
