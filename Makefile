@@ -8,17 +8,39 @@ ifeq ($(NUM_BANKS),)
 $(error NUM_BANKS: no default found in rtl/websterite_sch.sv)
 endif
 THREADS    ?= 8
-BUILD      := build
+
+# Speed grade: empty for release 1.0 at 800 MHz, 1ghz for the 1 GHz grade.
+# The grade selects the build folder, the design description, the sign-off
+# configuration, and the clock periods through the SDC.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD   := build
+DESIGN  := design.json
+SIGNOFF := signoff/websterite_sch.toml
+else
+BUILD   := build/$(GRADE)
+DESIGN  := design_$(GRADE).json
+SIGNOFF := signoff/websterite_sch_$(GRADE).toml
+endif
+ifeq ($(wildcard $(DESIGN)),)
+$(error GRADE=$(GRADE): no design description $(DESIGN))
+endif
+
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
-SIGNOFF    := signoff/websterite_sch.toml
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/websterite_sch.sdc
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+PERIOD_PS := $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
+GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
+
+# Committed hand-off views of the grade
+VIEWS_DIR := $(if $(GRADE),views/$(GRADE),views)
 
 SYNTH_NETLIST := $(SYNTH_DIR)/websterite_sch.synth.v
 
-export THREADS
+export THREADS GRADE
 
 # One stage at a time, each with THREADS threads
 .NOTPARALLEL:
@@ -38,11 +60,11 @@ include tools/tools.mk
 # their sha256 sums and is rewritten only when these differ.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "NUM_BANKS=$(NUM_BANKS)"; sha256sum $(1); } > $@.new
+	@{ echo "NUM_BANKS=$(NUM_BANKS)"; [ -z "$(GRADE)" ] || echo "GRADE=$(GRADE)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(GRADE_SETTINGS)
 
 $(BUILD)/stamps/synth: FORCE
 	$(call content_stamp,$(RTL) $(SDC) tools/synth.tcl $(FLOW_COMMON))
@@ -142,11 +164,11 @@ bench:
 	    --top-module websterite_sch_tb -Mdir $(BENCH_DIR)/obj -o bench \
 	    --output-split-cfuncs 1000 --output-groups 4 -j $(THREADS) -CFLAGS -O1 -f tb/files.f \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; index=0; \
 	while read -r plusargs; do \
 	    index=$$((index + 1)); log=$(BENCH_DIR)/run$$index.log; \
-	    $(BENCH_DIR)/obj/bench $$plusargs +period_ns=1.25 > $$log 2>&1; status=$$?; \
+	    $(BENCH_DIR)/obj/bench $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "PASS $$plusargs"; \
 	    else \
@@ -187,14 +209,26 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # CI
 # ============================================================================
 
-# Each step is counted by scripts/ci_steps.sh; CI runs on four threads
+# Each step is counted by scripts/ci_steps.sh; CI runs on four threads.
+# The 1 GHz grade shares the RTL and bench, so it adds its lock check and
+# its own flow through global placement.
 ci:
-	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan
+	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
+	    ci-grade-lock ci-grade-early ci-grade-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run ci ci-signoff
+ci-grade-lock:
+	signoff run signoff/websterite_sch_1ghz.toml -j $(THREADS) --only lock
+
+ci-grade-early:
+	$(MAKE) early GRADE=1ghz
+
+ci-grade-floorplan:
+	$(MAKE) check-floorplan GRADE=1ghz
+
+.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan
 
 # ============================================================================
 # Clock tree, routing and hand-off views
@@ -227,7 +261,8 @@ slvt-share: $(BACKEND_DIR)/final.odb
 # Port budgets at SS against the committed abstract and timing model, as
 # the chip will read them
 boundary-timing:
-	BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$(BUILD)/boundary \
+	BOUNDARY_LEF=$(VIEWS_DIR)/websterite_sch.lef BOUNDARY_LIB=$(VIEWS_DIR)/websterite_sch_SS.lib BOUNDARY_DIR=$(BUILD)/boundary \
+	BOUNDARY_PERIOD_PS=$(PERIOD_PS) \
 	    openroad -exit -no_init -no_splash scripts/boundary_timing.tcl
 
 .PHONY: signoff signoff-run scan-flush-routed slvt-share boundary-timing

@@ -18,11 +18,27 @@ set shift_mode [expr {$sdc_mode eq "shift"}]
 # Clocks
 # ============================================================================
 
-# clk: 800 MHz, 100 MHz in shift
+# Speed grade, from sign-off's mode variables or the flow's environment
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade ""
+}
+
+# clk period by grade: 800 MHz for release 1.0, 1 GHz for the 1ghz grade
+set grade_periods {"" 1250 1ghz 1000}
+if {![dict exists $grade_periods $grade]} {
+    error "websterite_sch.sdc: unknown speed grade '$grade'"
+}
+set clk_period [dict get $grade_periods $grade]
+
+# clk: 100 MHz in shift
 if {$shift_mode} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 1250 [get_ports clk]
+    create_clock -name clk -period $clk_period [get_ports clk]
 }
 
 # lite_clk at the output of the kit clock gate in u_lite_clock_gate
@@ -122,6 +138,6 @@ if {!$shift_mode} {
 # rst_n and lite_rst_n are asynchronous at the pins and enter two-flop
 # synchronizers. The bound keeps the wire to the first stage within a core
 # cycle. Hold has no meaning for an input without a clock.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] 1250
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] $clk_period
 # no hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -50,6 +50,14 @@ lappend dont_use_cells \
     BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL \
     DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
+# A speed grade bars the cells of its Vt plan. Its file holds only the
+# settings that differ from release 1.0, and settings.tcl reads it again.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ne ""} {
+    source flow/grade_$grade.tcl
+    lappend dont_use_cells {*}$grade_dont_use
+}
+
 # Synthesis maps to plain flops; the scan swap brings SDFH in later
 set synthesis_dont_use [concat $dont_use_cells SDF*]
 

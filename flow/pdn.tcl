@@ -26,11 +26,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts on the stock pitch break the deck's spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Macro grid: the supply pins run across each macro on M4
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+# Macro grids: the supply pins run across each macro on M4
+define_pdn_grid -name macros -macro -cells {fakeram_256x64} \
     -voltage_domains CORE -halo {1.5 1.5 1.5 1.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.000
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch $bank_strap_pitch -offset 1.000
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name tables -macro -cells {fakeregfile_64x64} \
+    -voltage_domains CORE -halo {1.5 1.5 1.5 1.5}
+add_pdn_stripe -grid tables -layer M5 -width 0.120 -spacing 0.072 -pitch $table_strap_pitch -offset 1.000
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
 
 pdngen

@@ -26,8 +26,17 @@ set tap_distance     25
 set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}
 
+# Power grid
+set bank_strap_pitch  5.400
+set table_strap_pitch 5.400
+
 # Placement
 set place_density    0.55
 
 # Scan
 set scan_chain_count 10
+
+# Speed grade
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grade_$::env(GRADE).tcl
+}

@@ -5,10 +5,11 @@
 #   BOUNDARY_LEF  the block's abstract
 #   BOUNDARY_LIB  the block's SS timing model
 #   BOUNDARY_DIR  folder for the wrapper netlist and the reports
+#   BOUNDARY_PERIOD_PS  the grade's clk period; lite_clk runs at half the rate
 
 source flow/kit.tcl
 
-foreach name {BOUNDARY_LEF BOUNDARY_LIB BOUNDARY_DIR} {
+foreach name {BOUNDARY_LEF BOUNDARY_LIB BOUNDARY_DIR BOUNDARY_PERIOD_PS} {
     if {![info exists ::env($name)]} {
         error "boundary_timing: $name is not set"
     }
@@ -102,10 +103,14 @@ foreach kind {min max} {
 }
 set mean_arrival [expr {([lindex $tree 0] + [lindex $tree 1]) / 2.0}]
 
-create_clock -name clk -period 1250 [get_ports clk]
+set period $::env(BOUNDARY_PERIOD_PS)
+if {![string is double -strict $period] || $period <= 0} {
+    error "boundary_timing: BOUNDARY_PERIOD_PS '$period' is not a period"
+}
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
-create_clock -name chip_clk -period 1250
-create_clock -name chip_lite_clk -period 2500 -waveform {0 625}
+create_clock -name chip_clk -period $period
+create_clock -name chip_lite_clk -period [expr {2 * $period}] -waveform [list 0 [expr {$period / 2.0}]]
 set_clock_latency $mean_arrival [get_clocks {chip_clk chip_lite_clk}]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]

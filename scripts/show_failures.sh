@@ -76,10 +76,10 @@ groups = [re.sub(r'values\([^)]*\)', slower, group) if "setup_rising" in group e
 open(sys.argv[2], "w").write(text[:pin] + "timing() {".join(groups) + text[end:])
 SLOW
 expect_failure boundary_slow_model \
-    BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=$out/slow_cpl_ready.lib BOUNDARY_DIR=$out/boundary \
+    BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=$out/slow_cpl_ready.lib BOUNDARY_DIR=$out/boundary BOUNDARY_PERIOD_PS=1250 \
     $openroad_run scripts/boundary_timing.tcl
 expect_failure boundary_no_pins \
-    BOUNDARY_LEF=$cases/floorplan/bad_placed.def BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$out/boundary \
+    BOUNDARY_LEF=$cases/floorplan/bad_placed.def BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$out/boundary BOUNDARY_PERIOD_PS=1250 \
     $openroad_run scripts/boundary_timing.tcl
 
 echo "show_failures: $shown failed as they must, $missed passed on a bad input"

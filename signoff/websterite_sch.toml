@@ -18,14 +18,17 @@ gds   = "build/backend/final.gds"
 # Modes
 # ============================================================================
 
-# One SDC serves both modes and picks its settings from SIGNOFF_MODE
+# One SDC serves both modes and grades, and picks its settings from
+# SIGNOFF_MODE and GRADE, which is empty for release 1.0
 [[mode]]
 name = "func"
 sdc  = ["constraints/websterite_sch.sdc"]
+vars = { GRADE = "" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/websterite_sch.sdc"]
+vars = { GRADE = "" }
 
 # ============================================================================
 # Macros
