@@ -142,6 +142,15 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Worst slack of each path class, at a stage's database: place, cts, route,
+# eco or final
+PATHS_STAGE ?= place
+PATHS_SPEF  ?=
+
+path-classes:
+	PATHS_DB=$(if $(filter place,$(PATHS_STAGE)),$(LAYOUT_DIR)/place.odb,$(BUILD)/backend/$(PATHS_STAGE).odb) \
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_SPEF=$(PATHS_SPEF) $(LAYOUT_RUN) flow/path_classes.tcl 2>&1 | grep "^paths:\|rror"
+
 check-failures:
 	scripts/show_failures.sh
 
@@ -228,7 +237,7 @@ ci-grade-early:
 ci-grade-floorplan:
 	$(MAKE) check-floorplan GRADE=1ghz
 
-.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan
+.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan
 
 # ============================================================================
 # Clock tree, routing and hand-off views
