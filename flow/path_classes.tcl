@@ -29,6 +29,7 @@ set bank_read    [get_pins -of_objects $banks -filter "name =~ rd_out*"]
 set table_read   [get_pins -of_objects $tables -filter "name =~ rdata_out*"]
 set table_input  [get_pins -of_objects $tables -filter "direction == input && name != rclk && name != wclk"]
 set control_regs [get_cells -hierarchical -filter "is_sequential == 1" u_dispatch_control.*]
+set register_regs [get_cells -hierarchical -filter "is_sequential == 1" u_register_block.*]
 set inputs  [lsearch -all -inline -not [lmap port [all_inputs] { get_full_name $port }] {*clk}]
 
 # class name, then the report's path options
@@ -39,8 +40,10 @@ set classes [list \
     [list "table memory read"                 -through $table_read] \
     [list "table memory write"                -to $table_input] \
     [list "controller registers"              -to $control_regs] \
+    [list "register interface registers"      -to $register_regs] \
     [list "input ports"                       -from [get_ports $inputs]] \
-    [list "output ports"                      -to [all_outputs]]]
+    [list "output ports"                      -to [all_outputs]] \
+    [list "every path"]]
 
 foreach entry $classes {
     set name [lindex $entry 0]
