@@ -76,7 +76,7 @@ $(BUILD)/stamps/scan_swap: FORCE | $(LAYOUT_DIR)/floorplan.odb
 	$(call content_stamp,$(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl)
 
 $(BUILD)/stamps/place: FORCE | $(LAYOUT_DIR)/scan_swap.odb
-	$(call content_stamp,$(LAYOUT_DIR)/scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_chains.tcl flow/metrics.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_chains.tcl flow/metrics.tcl flow/port_buffers.tcl)
 
 FORCE:
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 BACKEND_DIR    := $(BUILD)/backend
-BACKEND_COMMON := $(FLOW_COMMON) flow/timing.tcl $(SDC)
+BACKEND_COMMON := $(FLOW_COMMON) flow/timing.tcl flow/port_buffers.tcl $(SDC)
 LAYOUT_HOOKS   := tools/layout_hooks.tcl
 
 # Sign-off's parasitics for the ECO, CORNER standing for SS or FF, such as

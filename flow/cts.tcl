@@ -173,6 +173,8 @@ set hold_margin  15
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source flow/port_buffers.tcl
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 

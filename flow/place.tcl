@@ -32,6 +32,8 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+source flow/port_buffers.tcl
+restore_port_buffers
 
 detailed_placement
 optimize_mirroring

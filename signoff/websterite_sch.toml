@@ -127,7 +127,7 @@ fails = "bench:run/test=latency"
 [[fault]]
 name    = "table_memories_without_halo"
 patch   = "tests/faults/table_memories_without_halo.patch"
-needs   = ["build/synth/websterite_sch.synth.v"]
+needs   = ["build/synth/websterite_sch.synth.v", "build/layout/floorplan.def"]
 build   = "make place THREADS=4"
 command = "make check-floorplan THREADS=4"
 says    = "FAIL keep_out_halos"
@@ -135,7 +135,7 @@ says    = "FAIL keep_out_halos"
 [[fault]]
 name    = "clock_pins_off_west_edge"
 patch   = "tests/faults/clock_pins_off_west_edge.patch"
-needs   = ["build/synth/websterite_sch.synth.v"]
+needs   = ["build/synth/websterite_sch.synth.v", "build/layout/floorplan.def"]
 build   = "make place THREADS=4"
 command = "make check-floorplan THREADS=4"
 says    = "FAIL pin_sides"

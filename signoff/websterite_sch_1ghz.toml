@@ -129,7 +129,7 @@ fails = "bench:run/test=latency"
 [[fault]]
 name    = "table_memories_without_halo"
 patch   = "tests/faults/table_memories_without_halo.patch"
-needs   = ["build/1ghz/synth/websterite_sch.synth.v"]
+needs   = ["build/1ghz/synth/websterite_sch.synth.v", "build/1ghz/layout/floorplan.def"]
 build   = "make place THREADS=4 GRADE=1ghz"
 command = "make check-floorplan THREADS=4 GRADE=1ghz"
 says    = "FAIL keep_out_halos"
@@ -137,7 +137,7 @@ says    = "FAIL keep_out_halos"
 [[fault]]
 name    = "clock_pins_off_west_edge"
 patch   = "tests/faults/clock_pins_off_west_edge.patch"
-needs   = ["build/1ghz/synth/websterite_sch.synth.v"]
+needs   = ["build/1ghz/synth/websterite_sch.synth.v", "build/1ghz/layout/floorplan.def"]
 build   = "make place THREADS=4 GRADE=1ghz"
 command = "make check-floorplan THREADS=4 GRADE=1ghz"
 says    = "FAIL pin_sides"
