@@ -15,3 +15,19 @@ websterite_sch,setup_slack_ns,0.199736
 websterite_sch,synth_cells,47648
 websterite_sch,timed_endpoints,53204
 websterite_sch,wire_length_um,952488
+websterite_sch_1ghz,bench_read_latency_cycles,4
+websterite_sch_1ghz,bench_residency_cycles,558
+websterite_sch_1ghz,bench_source_bytes_per_cycle,32
+websterite_sch_1ghz,cell_area_um2,9844.93
+websterite_sch_1ghz,core_area_um2,46063.1
+websterite_sch_1ghz,die_area_um2,47974.3
+websterite_sch_1ghz,excepted_endpoints,28
+websterite_sch_1ghz,exceptions,6
+websterite_sch_1ghz,hold_slack_ns,0.010822
+websterite_sch_1ghz,max_delays_ns,1
+websterite_sch_1ghz,period_ns,1
+websterite_sch_1ghz,power_mw,158.507
+websterite_sch_1ghz,setup_slack_ns,0.079478
+websterite_sch_1ghz,synth_cells,47718
+websterite_sch_1ghz,timed_endpoints,53204
+websterite_sch_1ghz,wire_length_um,969755
