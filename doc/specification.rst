@@ -805,3 +805,30 @@ expected to repeat at 1.0 ns. The floorplan check reads 48.57% for release 1.0
 and fails above 49%, so the synthesized netlist of the grade can grow by only
 about 200 um² (3%) of cells. LVT cells have the footprints of their RVT twins,
 but synthesis must not upsize much at 1,000 ps.
+
+14.5  Results
+-------------
+
+The grade met 1.0 ns at its first placement, and its second sign-off run,
+1ghz-signoff-2, passed every check with the plan above unchanged. The plan's
+estimates are compared with the measured figures below.
+
+=================================== ======================= =================
+Figure                              Plan (estimate)         Measured
+=================================== ======================= =================
+Stage M setup slack at placement    about 174 ps left       +145.6 ps
+Worst setup slack, routed, SS       about -50 ps with RVT   +79.5 ps
+Hold slack at FF                    below +5.9 ps           +10.8 ps
+SLVT share of cells                 well under 10%          1.7%
+Power at full load                  158 mW                  158.5 mW
+Static IR drop, VDD and VSS         3.3% and 3.1% unchanged 2.68% and 2.62%
+                                    grid, below 3% with
+                                    the denser straps
+Cells placed                        not estimated           69,299
+=================================== ======================= =================
+
+The first placement's figures are from run 1ghz-place-1 and the rest from run
+1ghz-signoff-2. The worst setup path of the routed grade runs in the intake,
+and the engine feed outputs keep 100.4 ps against their budget at SS on the
+grade's views. The testbench's cycle figures repeated (32.0 bytes per cycle,
+a read latency of 4 cycles).

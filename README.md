@@ -1,45 +1,48 @@
 # Websterite-SCH
 
-Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros.
+Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot.
 
 ![Routed layout](doc/images/routed.png)
 
 The routed layout (267 x 180 um) shows the bank arcs on the north and south, the fifth bank group east of the crossbar and the four table memories in the central band. The picture is made by `make routed-picture readme-pictures`.
 
-## 1 Release 1.0
+## 1 Releases
 
 Release 1.0 is commit d0ceb55. On a clean clone of it, one `make signoff` rebuilt the design from the RTL to the GDS and the hand-off views, ran the whole sign-off beside the locked limits (SIGNOFF PASS, 31 checks passed, frozen, antenna and levels not applicable) and passed all eight of the project's own steps, in 29 minutes. `signoff run signoff/websterite_sch.toml --release` then passed on the same build. The run is recorded as release-1.0 in runs/release.rst and runs/runs.csv.
 
+Release 1.1 adds the 1 GHz grade (`GRADE=1ghz`). Its sign-off configuration is signoff/websterite_sch_1ghz.toml, beside its own locked limits, and its settings that differ from release 1.0 are in flow/grade_1ghz.tcl: LVT is the default Vt in place of the RVT that synthesis chose at 800 MHz, and the M5 straps over the four table memories are twice as dense. The grade signed off in run 1ghz-signoff-2 (runs/grade_1ghz.rst) with the released RTL unchanged. Release 1.0 is rebuilt by the same scripts to the same database.
+
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of run release-1.0. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+The table below lists the specification's targets against the figures of run release-1.0 for release 1.0 and of run 1ghz-signoff-2 for the 1 GHz grade. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock `clk` | 1.25 ns | 1.25 ns |
-| Register clock `lite_clk` | 2.5 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate |
-| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) |
-| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF |
-| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps; slack against the committed views in doc/integration.rst |
-| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS |
-| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS |
-| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF |
-| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% of the frozen netlist (48.57% with tap cells) at the floorplan |
-| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um |
-| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer |
-| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through |
-| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802) |
-| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS |
-| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 |
-| Source throughput | at least 32 bytes per cycle | 32.0 |
-| Read latency, every bank to every port | at most 5 cycles | 4 |
-| Standard cells | about 50,000 | 47,648 after synthesis, 61,802 placed |
+| Target | Limit | Release 1.0 | 1 GHz grade |
+|---|---|---|---|
+| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns |
+| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate |
+| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) |
+| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF |
+| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps |
+| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS |
+| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS |
+| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF |
+| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) |
+| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same |
+| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's |
+| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same |
+| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT |
+| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS |
+| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 |
+| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 |
+| Read latency, every bank to every port | at most 5 cycles | 4 | 4 |
+| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed |
+| Power on the workload run | not bounded | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros |
 
-Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught (sign-off's faults check). Power on the workload run is 126.7 mW, of which 108.2 mW is the macros' own figure.
+Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught in both configurations (sign-off's faults check).
 
 ## 3 Hand-off Views
 
-`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details.
+`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences.
 
 ## 4 Tools
 
@@ -47,7 +50,7 @@ The sign-off tool `signoff` must be installed, and its configuration is in signo
 
 ## 5 Building and Testing
 
-The test command runs the sign-off checks of the design description, testbench, coverage and mutants, the flow through global placement, the equivalence check of its netlist, the early sign-off run on the placed design and the floorplan check:
+The test command runs the sign-off checks of the design description, testbench, coverage and mutants, the flow through global placement, the equivalence check of its netlist, the early sign-off run on the placed design and the floorplan check. For the 1 GHz grade it adds the lock check, the flow through global placement with the early sign-off run, and the floorplan check:
 
     make ci
 
@@ -55,7 +58,11 @@ The whole design is rebuilt from a clean checkout to GDS and hand-off views, sig
 
     make signoff THREADS=8
 
-Results repeat exactly only at the same thread count. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
+The 1 GHz grade is built in build/1ghz and signed off against its own configuration by the same command with the grade named, which took 31 minutes:
+
+    make signoff GRADE=1ghz THREADS=8
+
+Results repeat exactly only at the same thread count. Every make target takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
 ## 6 Documents
 
@@ -63,11 +70,12 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Every sign-off check passes and signoff/pending is empty. The following stay open or estimated:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows.
-- Synthesis maps most logic to RVT cells (57,588 of 61,802), against the plan's LVT default. The specification bounds only the SLVT share.
+- Release 1.0: synthesis maps most logic to RVT cells (57,588 of 61,802), against the plan's LVT default. The specification bounds only the SLVT share. The 1 GHz grade bars RVT and follows the plan.
+- 1 GHz grade: the engine feed outputs keep 100.4 ps of their 625 ps budget against the grade's views at SS, the least of any interface, and hold at FF keeps +10.8 ps.
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
 - The one-bit epoch tells apart the jobs of one release only, so the host must reset an engine before releasing its quarantine.
 - Two mutants of the fixed draw survive, and both are equivalent at the ports:
