@@ -16,7 +16,10 @@ floorplan. It has 20 source banks and 4 small memories, which cover 14,981
 um². The outline below was fixed at RTL freeze, and the flow's settings hold
 it as fixed sizes. Every macro has a 1.5 um halo. The derivation of the sizes
 is in Websterite-SCH Specification, section 10, and the figures of this note
-come from the release run release-1.0.
+come from the release run release-1.0. The 1 GHz grade keeps the outline, the
+macro and pin placement and the clock structure, and its figures come from its
+sign-off run 1ghz-signoff-2. It places 69,299 cells against release 1.0's
+61,802.
 
 ======================= ==========================
 Item                    Size (um)
@@ -82,17 +85,30 @@ balanced tree reaches every register and SRAM clock pin. The insertion delay
 is at most 350 ps (420 ps for ``lite_clk``) and the skew at most 80 ps over
 both clocks. A trunk of three buffers runs from the entry to the west strip
 at the center row and on to the center, and trunk and tree are built of SLVT
-buffers. At the slow corner the routed design gives a ``clk``
-insertion delay of 272.1 to 302.4 ps, 279.0 to 281.8 ps for ``lite_clk``, and
-30.2 ps of skew. Sign-off gives a mean clock arrival of 267 ps and 27 ps of
-skew.
+buffers. The routed figures at the slow corner are given below.
+
+================================== ================ ================
+Figure                             Release 1.0      1 GHz grade
+================================== ================ ================
+``clk`` insertion delay (ps)       272.1 to 302.4   289.4 to 329.1
+``lite_clk`` insertion delay (ps)  279.0 to 281.8   296.9 to 307.4
+Skew over both clocks (ps)         30.2             39.7
+Sign-off mean arrival (ps)         267              285
+Sign-off skew (ps)                 27               34
+================================== ================ ================
 
 5  Power and Routing
 ====================
 
 The power grid has M1 rails, straps on M5 and M6 over the core and the
 macros, whose supply pins are on M4, and M7 straps that are the block's supply
-pins. The chip's M8 straps are expected to cross the M7 straps every 20 um for
-each rail. The static IR drop from those crossings is the block's share, at
-most 3% per rail, and sign-off measures 2.60% (18.2 mV). The drop in the chip's M8 and M9 grid adds to it.
+pins. The 1 GHz grade places the M5 straps over the four table memories at
+2.7 um in place of 5.4 um, and the rest of its grid is that of release 1.0.
+The chip's M8 straps are expected to cross the M7 straps every 20 um for each
+rail. The static IR drop from those crossings is the block's share, at most 3%
+per rail. Sign-off measures 2.60% (18.2 mV) on VDD for release 1.0 and 2.68%
+(18.7 mV) for the grade, which takes 2.5 mW for each bank and 1.25 mW for each
+small macro in place of 2 mW and 1 mW. Both rest on the SRAMs' typical-only
+figures and are estimates. The drop in the chip's M8 and M9 grid adds to the
+block's share.
 Signals route on M1 to M7, and M8 and M9 are left to the chip.

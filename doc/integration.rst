@@ -18,7 +18,8 @@ straps. The ports and their protocols are specified in Websterite-SCH
 Interface, and the outline and macro placement in Websterite-SCH Floorplan
 Note. The figures below come from the whole sign-off run release-1.0 of commit
 d0ceb55 and the project's own checks on the same layout. Figures that rest
-on the SRAM views are estimates, because those views are typical only.
+on the SRAM views are estimates, because those views are typical only. The
+1 GHz speed grade of the same layout is given in section 10.
 
 2  Views
 ========
@@ -222,9 +223,9 @@ delays from the ``clk`` pin are given below, as measured by
 =============== ===================== ===================== ==============
 Clock           SS (ps)               FF (ps)               Limit (ps)
 =============== ===================== ===================== ==============
-``clk``         272.1 to 302.4              179.1 to 199.0              350
-``lite_clk``    279.0 to 281.8             168.4 to 172.0             420
-Skew, both      30.2             30.6             80
+``clk``         272.1 to 302.4        179.1 to 199.0        350
+``lite_clk``    279.0 to 281.8        168.4 to 172.0        420
+Skew, both      30.2                  30.6                  80
 =============== ===================== ===================== ==============
 
 Sign-off gives a mean arrival of 267.1 ps at SS. The SS timing model's
@@ -298,7 +299,7 @@ edge-by-edge behaviour of each reset is given in Websterite-SCH Interface,
 section 11.
 
 7  Power
-=======
+========
 
 The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are 25
 upright M7 straps for each rail, 0.544 um wide and 10.8 um apart, from y =
@@ -312,8 +313,9 @@ and M5) is complete, and every supply pin of every cell and macro is on it.
 The static IR drop is shared between the levels. The block's share is 3% per
 rail, measured from those crossings as ideal sources at the workload's power
 (126.7 mW, with 2 mW for each bank and 1 mW for each small macro). Sign-off
-measures 2.60% (18.2 mV) on VDD and 2.48% (17.3 mV) on VSS in run release-1.0. The chip's grid down to the crossings takes the
-rest of the chip's budget.
+measures 2.60% (18.2 mV) on VDD and 2.48% (17.3 mV) on VSS in run
+release-1.0. The chip's grid down to the crossings takes the rest of the
+chip's budget.
 
 8  Routing
 ==========
@@ -354,7 +356,108 @@ shifted data, and a chain of odd length inverts.
 The scan flops have no reset pin, so both resets must be applied before
 functional operation resumes after a shift.
 
-10  Known Limits
+10  Speed Grade at 1 GHz
+========================
+
+The 1 GHz grade is the same slice with ``clk`` at 1.0 ns and ``lite_clk`` at
+2.0 ns. It keeps the RTL, outline, macro and pin placement, pin order and scan
+chains of release 1.0. ``lite_clk`` is divided from ``clk`` by the lite clock
+gate as section 4 describes, and ``lite_phase`` must still be high in every
+second core cycle. Every clock runs at 10 ns in ``shift``. RVT cells are
+barred, so LVT is the default Vt. Of the 69,299 placed cells, 68,146 are LVT,
+1,153 (1.7%) are SLVT and none is RVT. Sign-off gives a setup slack of
++79.5 ps at SS in ``func`` and +907.2 ps in ``shift``, and a hold slack of
++10.8 ps at FF. The figures of this section come from the grade's sign-off run
+1ghz-signoff-2 of commit 36decfe and the project's own checks on that layout.
+The rest of these notes holds for the grade except for the figures given here.
+
+``make GRADE=1ghz`` builds the grade in ``build/1ghz``, and ``make views
+GRADE=1ghz`` writes the files of section 2 to ``build/1ghz/backend/views/``.
+The abstract and the three timing models are committed in ``views/1ghz/``.
+The abstract equals release 1.0's ``views/websterite_sch.lef`` line for line
+apart from its header line, so one floorplan and one pin routing of the chip
+serve either grade. The models' libraries are named
+``websterite_sch_1ghz_SS``, ``websterite_sch_1ghz_TT`` and
+``websterite_sch_1ghz_FF``, and their cell is ``websterite_sch`` as in
+release 1.0. The chip therefore reads the grade's models in place of release
+1.0's, and never both.
+
+The insertion delays from the ``clk`` pin are given below, as measured by
+``make clock-targets GRADE=1ghz`` on the grade's routed layout.
+
+=============== ================ ================ ================ ==========
+Clock           SS (ps)          TT (ps)          FF (ps)          Limit (ps)
+=============== ================ ================ ================ ==========
+``clk``         289.4 to 329.1   223.7 to 251.4   188.9 to 209.8   350
+``lite_clk``    296.9 to 307.4   222.4 to 231.2   181.8 to 189.7   420
+Skew, both      39.7             29.0             28.1             80
+=============== ================ ================ ================ ==========
+
+Sign-off gives a mean arrival of 284.8 ps for ``clk`` and 286.9 ps for
+``lite_clk`` at SS. The SS model's earliest and latest clock tree paths put it
+at 279.1 ps, which the boundary check uses. The chip must clock the registers
+that talk to the block at the grade's mean arrival, about 20 ps later than
+release 1.0's (267.1 ps in sign-off, 258.1 ps in the model).
+
+The budgets of section 5 are unchanged in picoseconds, and every port has
+3,000 ps in ``shift``. ``make boundary-timing GRADE=1ghz`` times every port as
+section 5 describes, against the views in ``views/1ghz/`` at 1,000 ps. The
+slack that remains after each budget is given below.
+
+================ ===== =========== =========== ===========
+Interface        Dir   Budget (ps) Setup (ps)  Hold (ps)
+================ ===== =========== =========== ===========
+lite_phase       in    500         259.3       107.9
+DMA descriptor   in    500         175.0       87.9
+DMA descriptor   out   500         187.4       226.0
+DMA source       in    500         218.9       82.6
+DMA source       out   500         210.3       205.1
+DMA credit       out   500         295.6       98.9
+Completion       in    440         112.0       99.7
+Completion       out   440         234.8       104.1
+Engine feed      in    625         126.9       82.2
+Engine feed      out   625         100.4       91.5
+Engine digest    in    625         116.3       67.7
+Engine digest    out   625         120.3       126.0
+AXI4-Lite        in    1,100       511.5       55.8
+AXI4-Lite        out   1,100       608.0       141.6
+================ ===== =========== =========== ===========
+
+The engine feed outputs keep the least margin. The figures are estimates
+where a path ends at an SRAM.
+
+The supply grid is that of release 1.0 except over the four table memories
+(``fakeregfile_64x64``), where the M5 straps are at 2.7 um in place of 5.4 um.
+The M7 straps, the supply pins and the IR feed points are unchanged, so the
+chip's M8 crossings of section 7 serve both grades. The workload run at TT
+gives the figures below. The macros' share is sign-off's own figure, which
+takes 2.5 mW for each bank and 1.25 mW for each small macro at full load (2 mW
+and 1 mW in release 1.0). The worst drop lies at the shadow digest table
+(``u_shadow_digests``).
+
+=========================== ================ ================ ======
+Figure                      Release 1.0      1 GHz grade      Limit
+=========================== ================ ================ ======
+Power at TT (mW)            126.7            158.5
+Macros' share (mW)          108.2            134.4
+Static IR drop, VDD         2.60% (18.2 mV)  2.68% (18.7 mV)  3%
+Static IR drop, VSS         2.48% (17.3 mV)  2.62% (18.3 mV)  3%
+=========================== ================ ================ ======
+
+Leakage is 3.2 mW, nearly all of it in the macros. The power and the drop rest
+on the SRAMs' typical-only figures and are estimates.
+
+Nothing differs at the pins. The abstract, supply pins, resets and scan
+chains are those of release 1.0, and ``make scan-flush-routed GRADE=1ghz``
+shifts through all 10 chains of the grade's routed netlist with the lengths
+and polarities of section 9. A chip that takes the grade in place of release
+1.0 must allow for the following:
+
+- The mean clock arrival is about 20 ps later.
+- Every port has less slack against its budget (table above).
+- Each slice takes 31.8 mW more at full load.
+
+11  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and

@@ -791,7 +791,7 @@ doubles the straps and the vias into their M4 supply pins. The core grid (M1
 and M2 rails, M5 at 5.4 um, M6 of 0.288 um at 10.8 um and M7 of 0.544 um at
 10.8 um) and the banks' macro grid stay as in release 1.0, on M7 and below,
 where the chip's M8 straps cross the M7 straps as Websterite-SCH Integration
-Notes, section 7, states. The grade's sign-off will give the new drop.
+Notes, section 7, states. Section 14.5 gives the measured drop.
 
 14.4  Shared with release 1.0
 -----------------------------
