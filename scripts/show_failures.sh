@@ -82,5 +82,9 @@ expect_failure boundary_no_pins \
     BOUNDARY_LEF=$cases/floorplan/bad_placed.def BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$out/boundary BOUNDARY_PERIOD_PS=1250 \
     $openroad_run scripts/boundary_timing.tcl
 
+expect_failure boundary_no_period \
+    BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$out/boundary BOUNDARY_PERIOD_PS=fast \
+    $openroad_run scripts/boundary_timing.tcl
+
 echo "show_failures: $shown failed as they must, $missed passed on a bad input"
 [ "$missed" -eq 0 ]
