@@ -132,3 +132,26 @@ port's ``pin_data_q`` register to its neighbour's scan input. Every port
 budget holds against the grade's committed views at SS (boundary check),
 with 100.4 ps left on the engine feed outputs, the least of all interfaces.
 The drop and power rest on the SRAMs' typical-only figures and are estimates.
+
+5  DRC draws, runs 1ghz-drc-2 to 1ghz-drc-5
+============================================
+
+Sign-off's DRC runs the deck on a draw of 98 of the die's 486 windows. On the
+layout of run 1ghz-signoff-2, ``signoff run signoff/websterite_sch_1ghz.toml
+--only drc --seed N`` was run for seeds 2 to 5, each at four threads in 11
+minutes, and each passed with no violation beyond the rules that stock blocks
+break. ``scripts/drc_windows.py`` counts the distinct windows of the five
+draws, the sign-off run's own included.
+
+========================== =============== ===================
+Draw                       Windows         Distinct so far
+========================== =============== ===================
+1ghz-signoff-2             98              98
+Seed 2                     98              161
+Seed 3                     98              210
+Seed 4                     98              243
+Seed 5                     98              259
+========================== =============== ===================
+
+The five draws checked 259 of the 486 windows. The other 227 were not
+checked on the grade, and release 1.0's layout was not drawn again.

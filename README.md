@@ -73,7 +73,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
-- The DRC deck runs on a sample of 98 of the die's 486 windows.
+- The DRC deck runs on a sample of 98 of the die's 486 windows. For the 1 GHz grade, four more draws raised that to 259 windows, with no violation (runs/grade_1ghz.rst, section 5).
 - Release 1.0: synthesis maps most logic to RVT cells (57,588 of 61,802), against the plan's LVT default. The specification bounds only the SLVT share. The 1 GHz grade bars RVT and follows the plan.
 - 1 GHz grade: the engine feed outputs keep 100.4 ps of their 625 ps budget against the grade's views at SS, the least of any interface, and hold at FF keeps +10.8 ps.
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
