@@ -154,4 +154,5 @@ Seed 5                     98              259
 ========================== =============== ===================
 
 The five draws checked 259 of the 486 windows. The other 227 were not
-checked on the grade, and release 1.0's layout was not drawn again.
+checked on the grade. Release 1.0's layout had four draws of its own
+(runs/release.rst, section 6).

@@ -139,3 +139,60 @@ The DRC deck ran on 98 of the die's 486 windows, as sign-off samples them.
 Antenna rules are not applicable on ASAP7, and ``frozen`` and ``levels`` have
 nothing to judge in a flat block. The SRAM timing views are typical only, so
 every slack on an SRAM path and the macros' power are estimates.
+
+6  Release 1.1, commit c7677cc
+==============================
+
+Release 1.1 adds the 1 GHz grade. One clean clone of commit c7677cc, with the
+build folder a link to an empty folder, ran the four commands below in turn,
+each at eight threads. The grade's layout equals that of run 1ghz-signoff-2,
+and release 1.0's routed DEF is byte-identical to run release-1.0's.
+
+========================================================== ============ ==================================
+Command                                                    Time         Result
+========================================================== ============ ==================================
+``make signoff``                                           29 min       SIGNOFF PASS, 31 checks; 8 own
+                                                                        steps passed
+``signoff run signoff/websterite_sch.toml --release``      21 min       SIGNOFF PASS, 31 checks
+``make signoff GRADE=1ghz``                                35 min       SIGNOFF PASS, 31 checks; 8 own
+                                                                        steps passed
+``signoff run signoff/websterite_sch_1ghz.toml --release`` 25 min       SIGNOFF PASS, 31 checks
+========================================================== ============ ==================================
+
+Release 1.0's figures did not move, and record passed with all 18 items. The
+grade's ``--release`` run ended as follows (excerpt):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 370 s
+   PASS  slack        36 of 36 items passed, 371 s
+   PASS  ir           2 of 2 items passed, 762 s
+   PASS  drc          3 of 3 items passed, 871 s
+   PASS  clocks       16 of 16 items passed, 1344 s
+   PASS  faults       7 of 7 items passed, 108 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+The two grades are compared below.
+
+=============================== ======================= =======================
+Figure                          websterite_sch          websterite_sch_1ghz
+=============================== ======================= =======================
+Clock period                    1.25 ns                 1.0 ns
+Setup slack, func SS            +199.7 ps               +79.5 ps
+Hold slack, FF                  +5.9 ps                 +10.8 ps
+Synthesized cells (sign-off)    47,648                  47,718
+Cell area                       9,331.6 um²             9,844.9 um²
+Wire length                     952,488 um              969,755 um
+Power, workload run             126.7 mW                158.5 mW
+IR drop, VDD                    2.60%                   2.68%
+Planted faults caught           7 of 7                  7 of 7
+Committed views rebuilt equal   4 of 4                  4 of 4
+=============================== ======================= =======================
+
+Four more DRC draws (seeds 2 to 5) on release 1.0's layout, beside the four
+on the grade's (runs/grade_1ghz.rst, section 5), passed with no violation
+beyond the rules that stock blocks break. With the release run's own draw they
+checked 258 of the 486 windows, as ``scripts/drc_windows.py`` counts them. The
+other windows of each layout were not checked. What section 5 lists as not run
+or not judged holds for both grades.

@@ -21,3 +21,6 @@ release-1.0,2026-12-23,d0ceb55,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.
 1ghz-signoff-1,2026-12-23,9561842,signoff,64.6,0.0,11.1,0,0,9914.6,69721,make signoff GRADE=1ghz: 28 checks passed; electrical (feed_credit[6] unbuffered); faults (floorplan.def not copied); record (no rows); grade_1ghz.rst
 1ghz-signoff-2,2026-12-23,36decfe,signoff,79.5,0.0,10.8,0,0,9844.9,69299,grade with port buffers restored: SIGNOFF PASS with --record (30 checks) and all 7 own steps; grade_1ghz.rst
 1ghz-drc-2-5,2026-12-23,36decfe,drc,,,,,0,,,four more DRC draws (seeds 2 to 5) on the layout of 1ghz-signoff-2: no violation; 259 of 486 windows checked in five draws; grade_1ghz.rst
+1.0-drc-2-5,2026-12-23,c7677cc,drc,,,,,0,,,four more DRC draws (seeds 2 to 5) on release 1.0's layout: no violation; 258 of 486 windows checked in five draws; release.rst
+release-1.1,2026-12-23,c7677cc,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.1 from one clean clone: make signoff and --release SIGNOFF PASS (31 checks) with figures of release 1.0 unchanged; release.rst
+release-1.1-1ghz,2026-12-23,c7677cc,signoff,79.5,0.0,10.8,0,0,9844.9,69299,release 1.1 grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (31 checks) and 8 own steps; release.rst

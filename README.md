@@ -4,13 +4,15 @@ Websterite-SCH is one slice of a compression accelerator's job scheduler and ret
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout (267 x 180 um) shows the bank arcs on the north and south, the fifth bank group east of the crossbar and the four table memories in the central band. The picture is made by `make routed-picture readme-pictures`.
+The routed layout (267 x 180 um) shows the bank arcs on the north and south, the fifth bank group east of the crossbar and the four table memories in the central band. The picture is made by `make routed-picture readme-pictures`. The 1 GHz grade's routed layout, in doc/images/routed_1ghz.png, is made from build/1ghz/backend/routed.png (`make routed-picture GRADE=1ghz`) and scaled the same way.
 
 ## 1 Releases
 
 Release 1.0 is commit d0ceb55. On a clean clone of it, one `make signoff` rebuilt the design from the RTL to the GDS and the hand-off views, ran the whole sign-off beside the locked limits (SIGNOFF PASS, 31 checks passed, frozen, antenna and levels not applicable) and passed all eight of the project's own steps, in 29 minutes. `signoff run signoff/websterite_sch.toml --release` then passed on the same build. The run is recorded as release-1.0 in runs/release.rst and runs/runs.csv.
 
 Release 1.1 adds the 1 GHz grade (`GRADE=1ghz`). Its sign-off configuration is signoff/websterite_sch_1ghz.toml, beside its own locked limits, and its settings that differ from release 1.0 are in flow/grade_1ghz.tcl: LVT is the default Vt in place of the RVT that synthesis chose at 800 MHz, and the M5 straps over the four table memories are twice as dense. The grade signed off in run 1ghz-signoff-2 (runs/grade_1ghz.rst) with the released RTL unchanged. Release 1.0 is rebuilt by the same scripts to the same database.
+
+Release 1.1 is commit c7677cc, with annotated tag v1.1. On one clean clone of it, `make signoff` and `make signoff GRADE=1ghz` each ended in SIGNOFF PASS with 31 checks and all eight own steps passing, and `--release` on each build passed too. Release 1.0's figures did not move. The run is recorded as release-1.1 in runs/release.rst and runs/runs.csv.
 
 ## 2 Targets and Results
 
@@ -73,7 +75,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
-- The DRC deck runs on a sample of 98 of the die's 486 windows. For the 1 GHz grade, four more draws raised that to 259 windows, with no violation (runs/grade_1ghz.rst, section 5).
+- The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6).
 - Release 1.0: synthesis maps most logic to RVT cells (57,588 of 61,802), against the plan's LVT default. The specification bounds only the SLVT share. The 1 GHz grade bars RVT and follows the plan.
 - 1 GHz grade: the engine feed outputs keep 100.4 ps of their 625 ps budget against the grade's views at SS, the least of any interface, and hold at FF keeps +10.8 ps.
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
