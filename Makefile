@@ -165,13 +165,15 @@ model:
 
 # Testbench in Verilator: every run of design.json must end with BENCH PASS,
 # ahead of the closing report that the simulator prints after it
-BENCH_DIR := $(BUILD)/testbench
+BENCH_DIR     ?= $(BUILD)/testbench
+BENCH_FILES   ?= tb/files.f
+BENCH_INCLUDE ?= tb
 
 bench:
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(BENCH_INCLUDE) \
 	    --top-module websterite_sch_tb -Mdir $(BENCH_DIR)/obj -o bench \
-	    --output-split-cfuncs 1000 --output-groups 4 -j $(THREADS) -CFLAGS -O1 -f tb/files.f \
+	    --output-split-cfuncs 1000 --output-groups 4 -j $(THREADS) -CFLAGS -O1 -f $(BENCH_FILES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; index=0; \
@@ -191,11 +193,12 @@ bench:
 # the check's verdict.
 XCHECK_SOURCES ?= $(RTL) models/*.v
 XCHECK_DIR     ?= $(BUILD)/xcheck
+XCHECK_ARGS    ?=
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' tests/xcheck/xcheck_tb.sv $(XCHECK_SOURCES) > $(XCHECK_DIR)/files.f
-	$(SIM4_RUN) $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 > $(XCHECK_DIR)/xcheck.log 2> $(XCHECK_DIR)/xcheck.err; \
+	$(SIM4_RUN) $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2> $(XCHECK_DIR)/xcheck.err; \
 	    status=$$?; tail -3 $(XCHECK_DIR)/xcheck.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(XCHECK_DIR)/xcheck.log)" = "XCHECK PASS" ]
 
@@ -244,6 +247,7 @@ ci-grade-floorplan:
 # ============================================================================
 
 include flow/backend.mk
+include flow/eco1.mk
 
 # ============================================================================
 # Sign-off

@@ -150,8 +150,11 @@ module xcheck_tb;
 
   // One read of the ID register, so that the read response also leaves
   // from known flops
+  // The ID of the revision under test, +block_id=HEX for an ECO's sources
   task automatic read_id();
     int waited = 0;
+    logic [31:0] block_id = 32'h5753_0001;
+    void'($value$plusargs("block_id=%h", block_id));
     @(posedge clk);
     while (!lite_phase) @(posedge clk);
     s_axil_araddr  <= 12'h000;
@@ -168,7 +171,7 @@ module xcheck_tb;
     if (waited >= 64) begin
       $error("ID read got no response within 64 cycles");
       unknown_cycles++;
-    end else if (s_axil_rdata !== 32'h5753_0001 || s_axil_rresp !== 2'b00) begin
+    end else if (s_axil_rdata !== block_id || s_axil_rresp !== 2'b00) begin
       $error("ID read returned %h with response %b", s_axil_rdata, s_axil_rresp);
       unknown_cycles++;
     end
