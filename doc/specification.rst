@@ -832,3 +832,129 @@ The first placement's figures are from run 1ghz-place-1 and the rest from run
 and the engine feed outputs keep 100.4 ps against their budget at SS on the
 grade's views. The testbench's cycle figures repeated (32.0 bytes per cycle,
 a read latency of 4 cycles).
+
+15  Functional ECO 1
+====================
+
+Revision 2 of the slice adds the host's quarantine (``QUARANTINE_SET``, offset
+0x01C) and reads 0x5753_0002 in ``ID``, as Websterite-SCH Interface,
+sections 7.8 and 10.2, specify. The change is made as an ECO on the routed
+databases of release 1.0 and of the 1 GHz grade, so that the chip keeps the
+floorplan, the pins and the timing views of each. The released RTL,
+testbench, scripts and databases stay as they are. This section is the plan of
+the ECO, written before its first run of record. Its figures come from the
+gate-level patch (``make eco1-patch``) and from trials of the ECO stage on the
+provisional patch, and they are estimates.
+
+15.1  Change
+------------
+
+The write path mirrors ``RELEASE``. A ``lite_clk`` strobe register of 8 bits,
+without reset, takes the write of word 0x007. A ``clk`` register of 8 bits,
+cleared by the core reset, takes the strobe in the core cycle marked by
+``lite_edge_q``, and its pulse is the fourth cause in ``request_next`` of the
+controller, beside the discarded digest, the rerun compare and the progress
+timer. The read multiplexer returns the new ``ID``. No port, register map
+entry or other behaviour changes.
+
+15.2  Gate-level patch
+----------------------
+
+The patched RTL is synthesized with the released script and each grade's
+settings, and that netlist is the reference of the ECO's equivalence check.
+Synthesis restructures logic far from the change, so the patch is found by
+function, not by structure. ``flow/eco_patch.py`` compares every register
+input and output port of the released layout's netlist with the new netlist
+over 4,096 random patterns. Ten register inputs differ: ``request_q[7:0]`` of
+the controller and ``r_data_q[1:0]`` of the read data register, where bits 0
+and 1 of ``ID`` change. Their new fan-in cones are copied from the new
+netlist back to nets of the layout that compute the same function. Each such
+match is proved over every assignment of its leaves, by a full truth table up
+to 22 leaves and by ABC's equivalence check above that, so that no wide
+compare is taken for another that random patterns cannot tell apart. The old
+cones' cells that then drive nothing are the dead gates.
+
+The patch is listed below by cell kind. Vt flavours are summed, since
+timing repair may change them.
+
+============================ ================ ================
+Item                         Release 1.0      1 GHz grade
+============================ ================ ================
+Registers changed            10               10
+New registers (scan flops)   16               16
+New logic cells              164              191
+  AND2 to AND5               45               42
+  OR2 to OR5                 29               31
+  AO and OA complex gates    30               34
+  INV and BUF                32               23
+  NAND2, NOR2, OAI, AOI      20               23
+  XOR2 and XNOR2             2                34
+Dead gates removed           63               50
+============================ ================ ================
+
+The 1 GHz grade's netlist keeps the progress timers' compares in another
+form, so its copied cones hold more XOR gates. New cells are placed at the
+mean of the pins that they connect, in the centre column of the die
+(x 74 to 129 um), between the register block at the south edge (the strobe
+registers, y 15 to 18 um) and the controller's request registers
+(y 46 to 121 um). Legalization moves only new cells, and every released cell
+is locked.
+
+15.3  Clock and scan
+--------------------
+
+No clock buffer is added. Each new register takes the leaf net of the nearest
+released register of its own clock, ``lite_clk`` for the strobes and ``clk``
+for the core registers, and the scan enable net of the same neighbour. The
+trials placed every new register within 8 um of that neighbour. The 16 new
+scan flops join the 10 chains behind the nearest member of a chain that still
+takes one, so that the chains grow from 1,204 and 1,205 flops to 1,206 and
+1,207, within one flop. The scan flush through the routed netlist covers every
+chain.
+
+15.4  Timing and power
+----------------------
+
+The changed paths are the controller's request logic, which now also reads
+the new pulse, and the ``ID`` bits of the read multiplexer. The trials gave a
+worst setup slack after the ECO of +78.7 ps at SS for release 1.0 (+199.7 ps
+released) and about +49 ps for the grade (+79.5 ps released), both on paths
+into ``request_q``, and hold at FF unchanged at the released +10.1 and
++11.7 ps (the layout tool's own extraction). Scan hops from a new flop to a
+register of the other clock need hold buffers, which a repair after routing
+adds. Power and IR drop change by well under 1%.
+
+15.5  Frozen design and goals
+-----------------------------
+
+Each ECO configuration compares its layout with the grade's released routed
+database as make rebuilds it, and keeps ports, pins, pin order, outline,
+placement and clock tree. The removed dead gates and the 16 new registers are
+listed by name as exceptions. Its own goals, set from the estimates below, are
+listed next.
+
+==================== ================ ================ =========================
+Figure               Estimate, 1.0    Estimate, grade  Goal
+==================== ================ ================ =========================
+``cells_moved``      0                0                0
+``cells_added``      240              270              at most twice the
+                                                       estimate (480, 540)
+``nets_rerouted``    560              640              at most twice the
+                                                       estimate (1,120, 1,280)
+``cells_removed``    63               50               at most the dead gates
+==================== ================ ================ =========================
+
+The cells added are the patch's cells and the buffers of timing repair on the
+changed nets. The layout is otherwise judged by the locked limits of its
+grade, unchanged.
+
+15.6  Spare cells
+-----------------
+
+Release 1.0 holds no spare cells, so this ECO adds cells and changes the base
+layers. A metal-only ECO of the same change would have needed spares of each
+kind above within about 20 um of the register block and of the controller's
+request registers: 16 scan flops, about 35 inverters and buffers for the
+logic and the hold repair, and 150 to 190 two- to five-input gates of the
+AND, OR, AO and OA families, with a few XOR2. A spare area of that size is
+about 2% of the cells of those two units.
