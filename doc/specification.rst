@@ -885,7 +885,7 @@ New registers (scan flops)   16               16
 New logic cells              164              191
   AND2 to AND5               45               42
   OR2 to OR5                 29               31
-  AO and OA complex gates    30               34
+  AO and OA complex gates    36               38
   INV and BUF                32               23
   NAND2, NOR2, OAI, AOI      20               23
   XOR2 and XNOR2             2                34

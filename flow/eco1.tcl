@@ -73,11 +73,18 @@ proc layout_master {master_name} {
     return $master
 }
 
+# The database keeps the brackets of a register's name escaped, as the
+# netlist reader left them, and the new registers follow that
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 set new_insts [dict create]
 set new_registers {}
 set net_index 0
 foreach cell $eco_cells {
     lassign $cell name master_name kind
+    set name [db_name $name]
     if {[$block findInst $name] ne "NULL"} {
         error "eco1: $name exists already"
     }
@@ -99,10 +106,10 @@ proc source_net {source} {
     lassign $source kind name pin
     switch $kind {
         new {
-            set iterm [[dict get $new_insts $name] findITerm $pin]
+            set iterm [[dict get $new_insts [db_name $name]] findITerm $pin]
         }
         pin {
-            set inst [$block findInst $name]
+            set inst [$block findInst [db_name $name]]
             if {$inst eq "NULL"} {
                 error "eco1: source cell $name is not in the layout"
             }
@@ -128,9 +135,9 @@ proc source_net {source} {
 
 # Clock pins wait for a leaf of the tree, found once the cells are placed
 set clock_sources [dict create]
-set scan_enable [[$block findBTerm scan_en] getNet]
 foreach input $eco_inputs {
     lassign $input name pin source
+    set name [db_name $name]
     set iterm [[dict get $new_insts $name] findITerm $pin]
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         dict set clock_sources $name $source
@@ -138,15 +145,12 @@ foreach input $eco_inputs {
     }
     $iterm connect [source_net $source]
 }
-foreach inst $new_registers {
-    [$inst findITerm SE] connect $scan_enable
-}
 
 # Changed register inputs: the old cone is cut off and swept below
 set cut_nets {}
 foreach endpoint $eco_endpoints {
     lassign $endpoint name pin source
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco1: register $name is not in the layout"
     }
@@ -198,7 +202,7 @@ proc sweep {net} {
     }
 }
 foreach net $cut_nets { sweep $net }
-set planned [lmap entry $eco_dead_gates { lindex $entry 0 }]
+set planned [lmap entry $eco_dead_gates { db_name [lindex $entry 0] }]
 set unplanned {}
 foreach name $removed_cells {
     if {$name ni $planned} { lappend unplanned $name }
@@ -311,7 +315,8 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Each new register takes the leaf net of the nearest register of its clock
+# Each new register takes the clock leaf net and the scan enable net of the
+# nearest register of its clock
 set registers [lmap inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $new_insts [$inst getName]]} continue
     set inst
@@ -332,6 +337,7 @@ foreach inst $new_registers {
         set other [lindex $candidate 1]
         if {[clock_root [$other findITerm CLK]] eq $wanted} {
             set leaf [[$other findITerm CLK] getNet]
+            set enable [[$other findITerm SE] getNet]
             lappend leaf_report "[$inst getName] [$leaf getName] [format %.1f [expr {[lindex $candidate 0] / double($dbu)}]]"
             break
         }
@@ -340,8 +346,9 @@ foreach inst $new_registers {
         error "eco1: no register on clock $wanted for [$inst getName]"
     }
     [$inst findITerm CLK] connect $leaf
+    [$inst findITerm SE] connect $enable
 }
-puts "eco1: [llength $new_registers] new registers on clock leaves"
+puts "eco1: [llength $new_registers] new registers on clock leaves, scan enable from the same neighbour"
 foreach line $leaf_report { puts "eco1: leaf $line um" }
 
 # ============================================================================
@@ -527,7 +534,7 @@ detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 
 # A new flop's scan output can reach a register of the other clock, and the
 # estimate before routing came out short of sign-off's there, so hold is
-# repaired once more on this session's own extraction with a wider margin
+# repaired once more on this session's own extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 puts [format "eco1: routed, hold %.1f ps at fast" [worst_slack -min -corner fast]]
 
@@ -544,7 +551,7 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 15
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
