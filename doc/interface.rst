@@ -16,8 +16,9 @@ buffer, and streams every job to one of eight compression engines. One job in
 N, and every job whose descriptor sets the lockstep flag, is sent to two
 engines, and the two digests that they return are compared. A mismatch is
 settled by a third engine, the engine that disagrees is quarantined, and its
-unfinished jobs are replayed from the buffer. Completions leave in the order
-in which the descriptors were accepted.
+unfinished jobs are replayed from the buffer. The host can also quarantine an
+engine by a register write. Completions leave in the order in which the
+descriptors were accepted.
 
 This document specifies what is seen at the ports and in the registers. The
 internal organization is described in Websterite-SCH Specification, and the
@@ -48,8 +49,8 @@ Every transfer between the two clocks is a synchronous, single-cycle path.
 A register write is accepted at the ``lite_clk`` edge of the later of its
 address and data handshakes. A write to a configuration register takes effect
 at the next ``lite_clk`` edge. A write that acts on the core (``STATUS``, a
-counter or ``RELEASE``) takes effect exactly once, at the ``clk`` edge that
-follows that next ``lite_clk`` edge.
+counter, ``RELEASE`` or ``QUARANTINE_SET``) takes effect exactly once, at the
+``clk`` edge that follows that next ``lite_clk`` edge.
 
 In the scan shift mode (``scan_en`` high) the clock gate is held open, so both
 clock domains shift on ``clk``. Function is not defined in that mode, and both
@@ -434,8 +435,9 @@ found, the job completes unresolved at once. An unresolved job sets
 --------------------------
 
 An engine is quarantined by a compare (section 7.2), by a discarded digest
-(section 7.1) or by its progress timer (section 7.5). The judgement or timer
-expiry that causes it happens at the cause edge. No copy is dispatched to the
+(section 7.1), by its progress timer (section 7.5) or by the host through
+``QUARANTINE_SET`` (section 7.8). The judgement, timer expiry or register
+write that causes it happens at the cause edge. No copy is dispatched to the
 engine after the cause edge, and the port's ``dig_ready`` is low from the edge
 after the cause until the edge after the quarantine acts. The quarantine acts
 once every digest already taken on the port has been judged: 2 edges after
@@ -533,6 +535,43 @@ release. The counts of healthy engines that decide sampling (this section)
 and a rerun (section 7.2) are taken one cycle late, so a quarantine or release
 can move such a decision by one cycle.
 
+7.8  Quarantine set by the host
+-------------------------------
+
+The host takes engine p out of service by writing 1 to bit p of
+``QUARANTINE_SET``, for example for an engine that was fused off at test or
+that another part of the chip reports as faulty. Let H be the edge at which
+the write is accepted (section 2). The core takes the write at edge H+3. If
+engine p is then neither quarantined nor has a quarantine pending, its
+quarantine request is set at edge H+4, which is the cause edge of
+section 7.3. Otherwise the bit has no effect, and it is not remembered, so it
+does not act after a later release. A 0 bit has no effect. The bits of one
+write that take effect all have the same cause edge.
+
+From the cause edge on, the quarantine follows section 7.3 as for any other
+cause. No copy is dispatched to the engine after H+4, and a digest taken on
+its port at or before H+5 is judged as from a healthy engine. The quarantine
+acts at H+6 when no digest of the engine is waiting in the block, and at H+24
+at the latest. Its copies are then replayed, ``QUARANTINE`` and
+``STATUS.QUARANTINE`` are set as section 10.5 gives, and a release clears it
+(section 7.6). The write sets no other ``STATUS`` bit, and no counter counts
+it. The replays that follow it count in ``JOBS_REPLAYED``.
+
+The replay of a plain job can be checked at the ports. Engine p is sending the
+frame of a plain job and holds no other job, no digest of it is waiting in the
+block, no other copy is pending, and from H+6 on another engine is healthy,
+has room and holds at least one feed credit. The quarantine then acts at
+Q = H+6, and the copy becomes pending at the same edge. The controller finds
+it at Q+1, claims it at Q+2, dispatches it at Q+3 and hands it to the other
+port at Q+4. That port registers the address of header beat 0 at Q+5, the
+crossbar selects the beat at Q+6 and registers it at Q+7, and the port's feed
+register takes it at Q+8. The new frame's header beat 0 is therefore on
+``feed_data`` with ``feed_valid`` and ``feed_first`` high after edge H+14 on
+the other port, and a testbench may take H+14 as the bound. The frame is
+complete, the job completes in its order with its true digest and the
+replayed bit, and ``JOBS_REPLAYED`` counts one. With digests of engine p
+waiting, Q moves by up to 18 edges, and the bound becomes H+32.
+
 8  Completion
 =============
 
@@ -601,13 +640,14 @@ only, any write with a strobe set clears the whole register).
 ====== ===================== ====== ============= ==========================================
 Offset Name                  Access Reset         Contents
 ====== ===================== ====== ============= ==========================================
-0x000  ``ID``                RO     0x5753_0001   block identifier and version
+0x000  ``ID``                RO     0x5753_0002   block identifier and version
 0x004  ``SAMPLE_RATE``       RW     0x0000_0008   [7:0] N, 0 samples flagged jobs only
 0x008  ``PROGRESS_LIMIT``    RW     0x0000_1000   [19:0] limit in core cycles, 0 disables
 0x00C  ``IRQ_ENABLE``        RW     0x0000_00FF   [7:0] mask of ``STATUS``
 0x010  ``STATUS``            W1C    0x0000_0000   [7:0] sticky events (section 10.3)
 0x014  ``QUARANTINE``        RO     0x0000_0000   [7:0] quarantined engines, [15:8] epochs
 0x018  ``RELEASE``           WO     0x0000_0000   [7:0] write 1 to release engine p
+0x01C  ``QUARANTINE_SET``    WO     0x0000_0000   [7:0] write 1 to quarantine engine p
 0x020  ``JOBS_COMPLETED``    RC     0x0000_0000   completion handshakes
 0x024  ``JOBS_SAMPLED``      RC     0x0000_0000   descriptors sampled at acceptance
 0x028  ``MISMATCHES``        RC     0x0000_0000   comparisons with unequal digests
@@ -618,6 +658,12 @@ Offset Name                  Access Reset         Contents
 
 Unlisted bits read 0. The counters are 32 bits wide, count every event even
 when several fall in one cycle, and wrap at 2\ :sup:`32`.
+
+This document describes revision 2 of the slice, whose ``ID`` reads
+0x5753_0002. Revision 1 (releases 1.0 and 1.1) reads 0x5753_0001 and has no
+``QUARANTINE_SET``. Offset 0x01C is unmapped there, so it reads 0 and a write
+to it is ignored. A driver uses ``QUARANTINE_SET`` only after it has read
+revision 2 in ``ID``.
 
 10.3  STATUS bits
 -----------------
@@ -671,8 +717,17 @@ second digest of a pair, unequal ``STATUS.MISMATCH`` set, ``MISMATCHES``      H+
                                  counts
 rerun digest that blames an      quarantine acts                              H+6
 engine
+``QUARANTINE_SET`` write, bit p  quarantine request of engine p set (cause    H+4
+set                              edge, section 7.8)
+``QUARANTINE_SET`` write, bit p  quarantine of engine p acts                  H+6
+set, no digest of p waiting
 any quarantine acting at edge Q  ``STATUS.QUARANTINE`` set                    Q+1
 ================================ ============================================ =======
+
+A ``QUARANTINE_SET`` write crosses from ``lite_clk`` to ``clk`` as a
+``RELEASE`` write does. The core takes it at H+3 (section 2), and the request
+is set one edge later. ``QUARANTINE`` shows the engine from the edge at which
+the quarantine acts, H+6 here, and ``STATUS.QUARANTINE`` from H+7.
 
 These are the edges that the same-cycle cases of section 12 refer to. A
 ``STATUS`` clear or counter clear acts at the ``clk`` edge given in
@@ -722,6 +777,14 @@ of a core register may return the value before or after the reset. The first
 AXI4-Lite transfer after the core reset can be accepted no earlier than
 E1+4.
 
+No ``QUARANTINE_SET`` write acts across a core reset. A request or quarantine
+that it raised before the reset is cleared at E0+4 with every other one, and
+the last write that the port can accept before the reset is taken by the core
+in reset and dropped. After the reset every engine is healthy. A write
+accepted at the first possible edge after the reset, E1+4 or the first
+``lite_clk`` edge after it, acts as section 7.8 gives, with its cause edge 4
+edges after its acceptance.
+
 11.2  Register interface reset
 ------------------------------
 
@@ -741,7 +804,10 @@ are low after F0+2 until after F1+2. The last transfer before the reset can
 take place at F0+2, the register logic is in reset from F0+3 to F1+2, and the
 first transfer after it can take place at F1+3. A write accepted at F0 or
 earlier takes effect. One accepted at F0+1 or F0+2 may take effect or be
-abandoned, and its response is then not given.
+abandoned, and its response is then not given. This holds for
+``QUARANTINE_SET`` as for every other register. Quarantines and requests
+pending in the core are kept, and a ``QUARANTINE_SET`` write accepted at F1+3,
+the first possible edge, acts as section 7.8 gives.
 
 11.3  Both resets
 -----------------
@@ -854,3 +920,58 @@ resource in one cycle, or states that the order is free.
      - The credit count is unchanged.
    * - A credit or digest and the expiry of the engine's progress timer
      - The timer restarts, and the engine is not quarantined.
+   * - A ``QUARANTINE_SET`` bit and a discarded digest, a rerun that blames
+       the engine, or a progress timer expiry of the same engine, with one
+       cause edge
+     - One request is set, and the engine is quarantined once, with one
+       ``STATUS.QUARANTINE``. The other cause keeps its own effects. The
+       digest is discarded, counted and sets ``STATUS.DIGEST_DISCARDED``,
+       the expiry sets ``STATUS.PROGRESS_TIMEOUT``, and the rerun settles its
+       job as section 7.2 gives.
+   * - A ``QUARANTINE_SET`` bit and such a cause of the same engine at a later
+       edge, before or after the quarantine acts
+     - The later cause adds no quarantine. A discarded digest is still
+       counted and sets ``STATUS.DIGEST_DISCARDED``, and a rerun settles its
+       job without blaming the engine again. The progress timer of the
+       engine stops at the first cause edge, so it does not expire later.
+       A cause that came first makes a later ``QUARANTINE_SET`` bit of no
+       effect.
+   * - A ``QUARANTINE_SET`` bit and the progress timer window of the same
+       engine (section 7.5)
+     - The order is free. ``STATUS.PROGRESS_TIMEOUT`` is set when the timer
+       expires at or before the cause edge of the write, and not set when it
+       would expire later. The engine is quarantined once in either case.
+   * - A ``QUARANTINE_SET`` write and a ``RELEASE`` write for the same
+       engine
+     - Writes are at least 6 core cycles apart on the AXI4-Lite port, so the
+       two never act in one cycle, and each acts in the order written. A set
+       taken after the release has acted quarantines the engine again, under
+       its new epoch. A set taken while the engine is still quarantined has
+       no effect, and the release then clears the quarantine. A release taken
+       while the set's quarantine is pending has no effect (section 7.6), and
+       the quarantine acts afterwards, so the host writes ``RELEASE`` again
+       once ``QUARANTINE`` shows the engine.
+   * - A ``QUARANTINE_SET`` bit for the second-to-last healthy engine
+     - The write is carried out. From the cause edge one engine is healthy.
+       Sampled jobs are then dispatched as plain jobs and set
+       ``STATUS.SAMPLING_SUSPENDED``, a mismatch completes unresolved, and a
+       pair copy that only the survivor could take is given up
+       (sections 7.4 and 7.7).
+   * - A ``QUARANTINE_SET`` bit for the last healthy engine, or for every
+       engine in one write
+     - The write is carried out. Dispatch stops from the cause edge, and
+       ``STATUS.DISPATCH_STOPPED`` is set in every cycle in which a ready job
+       or a copy waits. The copies that the engines held wait for a release,
+       which brings dispatch back (section 7.7). Jobs already done still
+       complete in order.
+   * - A ``QUARANTINE_SET`` bit for one engine of a lockstep pair whose
+       other digest is still owed
+     - A digest of the set engine accepted before the quarantine acts stays
+       valid, and the compare goes on with the other engine's digest. A rerun
+       then avoids both engines of the pair, and one that blames the set
+       engine adds nothing. If the set engine still owes its digest when the
+       quarantine acts, its copy is replayed on an engine other than the
+       survivor, and the replacement's digest takes its place in the compare
+       (section 7.4). If the survivor is the only healthy engine, the copy is
+       given up, and the job completes with the survivor's digest and sets
+       ``STATUS.SAMPLING_SUSPENDED``.
