@@ -521,7 +521,12 @@ The epoch is one bit, so it tells apart the jobs of one release only. The
 host must therefore reset the engine before it releases it, so that no digest
 from before the reset reaches the block afterwards. A digest that crossed two
 releases would carry the current epoch again and could be matched to a
-replayed copy of its slot.
+replayed copy of its slot. For the same reason, an engine that is released
+twice while a sampled job whose digest it returned is still in the block has
+its old epoch again, and a rerun of that job that finds its digest wrong
+quarantines it once more (section 7.2). No result is affected, and the host
+releases the engine again. ``QUARANTINE_SET`` makes such double releases
+possible without a second fault.
 
 7.7  Too few healthy engines
 ----------------------------
