@@ -316,13 +316,36 @@ engine room and healthy counts       taken one cycle old, to keep the round
 replay counts                        ``count_replayed`` pulses once per replay
                                      copy dispatched, and a first rerun is not
                                      a replay
+quarantine set by the host           a fourth cause in the request term, masked
+                                     by the quarantine flag like the others, so
+                                     it drains the port and acts like any
+                                     other quarantine
+set for an engine that is            dropped and not kept, because a kept set
+quarantined or has a request         would quarantine the engine again as soon
+                                     as the host released it
+set for the last healthy engines     carried out, and dispatch stops until a
+                                     release, because the host may want an
+                                     engine out of service whatever the load
+set and release of one engine        never in one cycle, because writes are
+                                     at least 6 core cycles apart, and a
+                                     release that meets a pending request is
+                                     ignored as before
+progress timer of a set engine       stops at the cause edge with the rest of
+                                     the engine's health, so a timeout is
+                                     reported only if it came first
+epoch after two releases             kept at one bit, so an engine released
+                                     twice while a sampled job that it ran is
+                                     open can be blamed again by the rerun,
+                                     which the interface states as a limit
 ==================================== ==========================================
 
 10  Protocol Models
 ===================
 
 The replay and ordering rules were model-checked in Murphi before the RTL was
-written, and the models were kept in step with it. ``model/messages.m`` treats
+written, and the models were kept in step with it. The host's quarantine set
+of revision 2 was added to both models and checked before the RTL was
+changed. ``model/messages.m`` treats
 each message as one atomic step: descriptor, source written, dispatch, feed
 frame, digest, compare, rerun, quarantine, release, replay, completion and
 chunk free. A handler that meets a message its state does not expect raises
@@ -330,7 +353,11 @@ an error. ``model/pipeline.m`` steps the controller one clock edge at a time,
 with the slot and engine tables, the pin and holding registers and
 ``dig_ready``, stages A, J and C, the search and claim stages, the give-up
 token, the dispatch and issue stages, the quarantine and release logic, and
-the completion path with its skid. The engines, the address generators and
+the completion path with its skid. In ``messages.m`` a quarantine set is one
+more message, which quarantines a healthy engine at once. In ``pipeline.m``
+it is an input taken at the next edge, like a release, that sets the
+engine's request when the engine is healthy. A set and a release never fall
+between the same two edges. The engines, the address generators and
 the host act between edges. The arbiters are left free to choose, so the
 round-robin orders of the RTL are among the behaviours checked.
 
@@ -346,7 +373,8 @@ Both models check the properties below.
 * Completions leave in acceptance order.
 * Chunks are never freed while a generator still reads them.
 * No engine that works is quarantined, except by a digest that crossed a
-  release.
+  release or by the host.
+* ``pipeline.m``: no quarantine request is pending on a quarantined engine.
 * Deadlock: in ``messages.m`` every job can still complete from every reached
   state (a liveness property). In ``pipeline.m`` no reached state with jobs in
   the block is stuck, where every clock edge leads back to itself.
@@ -357,25 +385,40 @@ Both models check the properties below.
 The models run at three engines and two slots, the smallest size at which a
 rerun has a third engine and slots are reused, with one engine fault. The
 fault is a wrong digest value or a hang in both models, a wrong epoch in the
-message model and a repeated digest in the pipeline model. Each
-also runs at two engines, where a rerun or a lost pair copy finds no engine.
-``make model`` runs the four cases with the verifier's C code built with
-``-O2 -mcx16``, each limited to five minutes on four threads. The results are
-given below.
+message model and a repeated digest in the pipeline model. The host may set
+the quarantine of the faulty engine at any time until a release clears the
+fault, which is the smallest case in which a set meets a discarded digest, a
+rerun compare, a progress timeout and a release of the same engine. Each
+model also runs at two engines, where a rerun or a lost pair copy finds no
+engine, and at two engines without a fault and with two sets on any engine,
+so that a working engine is set and released, the survivor of a pair is the
+last healthy engine, and both engines can be out of service.
+``make model`` runs the six cases with the verifier's C code built with
+``-O2 -mcx16``, each limited to five minutes on eight threads. The results
+are given below. The search stage and the set made the pipeline model about
+twice as large, so four threads no longer met the limit.
 
-======================= ============ ==========
-Run                     States       Time (s)
-======================= ============ ==========
-messages, 3 engines     2,979,256    115
-messages, 2 engines     525,072      13
-pipeline, 3 engines     2,693,890    202
-pipeline, 2 engines     246,191      6
-======================= ============ ==========
+============================= ============ ==========
+Run                           States       Time (s)
+============================= ============ ==========
+messages, 3 engines           4,556,616    163
+messages, 2 engines           805,016      15
+messages, 2 engines, 2 sets   9,799,864    231
+pipeline, 3 engines           5,241,591    186
+pipeline, 2 engines           560,249      7
+pipeline, 2 engines, 2 sets   602,667      7
+============================= ============ ==========
 
 The models leave out the following.
 
 * One fault in all. With two faults the message model ran past fifteen
   minutes, so double faults are left to the random testbench run.
+* With a fault, only the faulty engine is set. A set on any engine together
+  with a fault ran past fifteen minutes in the three-engine runs, so a set
+  of a working engine is checked at two engines without a fault, and the
+  mix is left to the random testbench run.
+* At three engines the host is assumed not to release an engine twice while
+  a sampled job whose digest it returned is open (counterexample 7).
 * The epoch is one bit. The models assume that the host resets an engine
   before releasing it, that a digest crosses at most one release, and only
   with its true epoch. A corrupted epoch that equals the new one is matched.
@@ -387,7 +430,9 @@ The models leave out the following.
 * Two slots never fill the completion path beyond two records, so the skid's
   sizing is checked by an assertion in the RTL and by the testbench.
 * The pipeline model dispatches as soon as an engine has room, while the RTL
-  sees freed room one cycle late. The model's progress timer fires only on a
+  sees freed room one cycle late. The set is taken at the edge after the
+  host's action, without the register interface's three edges, which only
+  delay it. The model's progress timer fires only on a
   hung engine that owes a credit or a digest, and good engines return a
   credit in the next cycle.
 
@@ -419,12 +464,43 @@ No. Trace                               Outcome                         Testbenc
 6   ``dig_ready`` from the pin register a holding register and the      registers: digests on several
     alone: a repeating engine           ready rule of section 6         ports in every cycle, each
     overwrites an unjudged digest                                       counted
+7   a value fault's pair mismatches,    a limit of the one-bit epoch,   quarantine_set: a mismatch on
+    the host sets and releases the      stated in the interface, and an engine A, then set, release,
+    faulty engine twice (a stale digest assumption of the three-engine  set and release A before the
+    re-quarantines it in between), and  models                          rerun's digest: the rerun
+    the rerun blames the reset engine                                   quarantines A again, the job
+                                                                        completes with the right
+                                                                        digest
+8   both copies of a pair wait for      the search stage (section 4)    quarantine_set: with six
+    replay, one is dispatched to the    keeps each claim two edges      engines set, a pair on the
+    only healthy engine, and the other  after the dispatch before it,   other two, both set in one
+    is claimed before the first enters  which the pipeline model had    write, one released: one copy
+    the slot table, so both run on one  left out                        runs on it, the other is given
+    engine                                                              up, the job completes with
+                                                                        ``SAMPLING_SUSPENDED`` and the
+                                                                        engine gets one frame of it
+9   a set that is not masked by the     the set is masked by the        quarantine_set: set a
+    quarantine flag stays pending on a  quarantine flag like the other  quarantined engine, release
+    quarantined engine and quarantines  causes                          it, and check that it stays
+    it again right after its release                                    out of ``QUARANTINE`` and
+                                                                        runs the next jobs
+10  a set that quarantines at once,     the set goes through the        quarantine_set: a set whose
+    without the request, flushes a copy request, so the quarantine acts cause edge is swept across
+    dispatched in the same cycle; a     no earlier than 2 edges after   the dispatch of a job to an
+    release before the copy enters the  it, once every dispatched copy  idle engine, each followed by
+    slot table leaves it running with   has entered the slot table      a release: every job is
+    no engine entry, never replayed                                     replayed once and completes
 === =================================== =============================== ===============================
 
 Cases 1 to 3 were found by the message model as the rules were first written.
 Cases 4 to 6 were found on variants of the models that left out one rule of
 the final design (the give-up rule, the read port held by stage J, and the
 ready rule of the digest ports), which shows that each rule is needed.
+Cases 7 and 8 were found by the first runs with the host's set, case 7 in the
+three-engine message model and case 8 in the two-engine pipeline model,
+which had merged the search and claim stages into one.
+Cases 9 and 10 were found on variants of the two-engine pipeline model with
+two sets, in 819 and 1,122 states.
 Each check was thereby seen to fail, and ``make model`` fails when a verifier
 reports an error, reports no result, or runs past its limit.
 

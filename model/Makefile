@@ -3,14 +3,15 @@
 # ============================================================================
 
 BUILD   ?= ../build/model
-THREADS ?= 4
+THREADS ?= 8
 LIMIT   ?= 300
 
 RUMUR   ?= rumur
 CC      ?= gcc
 CFLAGS  ?= -std=gnu11 -O2 -mcx16
 
-MODELS  := messages messages_two_engines pipeline pipeline_two_engines
+MODELS  := messages messages_two_engines messages_host_sets \
+           pipeline pipeline_two_engines pipeline_host_sets
 
 .PHONY: all clean
 .DELETE_ON_ERROR:
@@ -26,6 +27,14 @@ $(BUILD)/%.m: %.m | $(BUILD)
 $(BUILD)/%_two_engines.m: %.m | $(BUILD)
 	sed 's/^  ENGINES    : 3;/  ENGINES    : 2;/' $< > $@
 	grep -q '^  ENGINES    : 2;' $@
+
+# QUARANTINE_SET on engines that work: two engines, no fault and two sets,
+# so that each engine can be the last healthy one.
+$(BUILD)/%_host_sets.m: %.m | $(BUILD)
+	sed -e 's/^  ENGINES    : 3;/  ENGINES    : 2;/' -e 's/^  MAX_FAULTS : 1;/  MAX_FAULTS : 0;/' \
+	    -e 's/^  SET_WORKING : false;/  SET_WORKING : true;/' -e 's/^  MAX_SETS    : 1;/  MAX_SETS    : 2;/' $< > $@
+	grep -q '^  SET_WORKING : true;' $@
+	grep -q '^  MAX_SETS    : 2;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --symmetry-reduction heuristic --output $@ $<

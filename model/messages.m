@@ -10,6 +10,11 @@ const
   SLOTS      : 2;
   MAX_FAULTS : 1;
 
+  -- QUARANTINE_SET acts on the faulty engine only, which a release then
+  -- clears, or with SET_WORKING on any engine up to MAX_SETS times
+  SET_WORKING : false;
+  MAX_SETS    : 1;
+
 type
   engine_t     : scalarset(ENGINES);
   slot_t       : 0..SLOTS-1;
@@ -104,6 +109,7 @@ var
   host_next  : slot_t;
   completion : completion_t;
   faults     : 0..MAX_FAULTS;
+  host_sets  : 0..MAX_SETS;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -284,6 +290,20 @@ begin
   end;
 end;
 
+-- The epoch is one bit, so a second release of an engine gives back the
+-- epoch that its finished copy of a sampled job recorded, and a rerun of
+-- that job could blame the engine again. The host is assumed not to
+-- release an engine twice while such a job is open. Without a third
+-- engine there is no rerun, and the assumption is not needed.
+function released_since(e : engine_t) : boolean;
+begin
+  return ENGINES >= 3 & exists s : slot_t do exists r : role_t do
+    jobs[s].state = SLOT_ACTIVE & jobs[s].sampled
+    & jobs[s].copies[r].state = COPY_DONE & jobs[s].copies[r].engine = e
+    & jobs[s].copies[r].epoch != ports[e].epoch
+  endexists endexists;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Start state
 -- ----------------------------------------------------------------------------
@@ -320,6 +340,7 @@ begin
   head      := 0;
   host_next := 0;
   faults    := 0;
+  host_sets := 0;
   undefine completion;
   completion.valid := false;
 end;
@@ -609,11 +630,24 @@ ruleset e : engine_t do
     request_quarantine(e);
   end;
 
+  -- QUARANTINE_SET, of no effect on an engine that is already
+  -- quarantined. Only a set that acts counts against the bound.
+  rule "host sets quarantine"
+    (SET_WORKING & host_sets < MAX_SETS) | (!SET_WORKING & devices[e].fault != FAULT_NONE)
+  ==>
+  begin
+    if SET_WORKING & !ports[e].quarantined then
+      host_sets := host_sets + 1;
+    end;
+    request_quarantine(e);
+  end;
+
   -- the host resets the engine, then releases it. A digest still in flight
   -- may cross one release only, and only with its true epoch bit, because
   -- the epoch is one bit.
   rule "release"
     ports[e].quarantined
+    & !released_since(e)
     & !(devices[e].outbox.valid & (devices[e].outbox.stale | devices[e].outbox.corrupt))
   ==>
   begin

@@ -12,6 +12,11 @@ const
   SLOTS      : 2;
   MAX_FAULTS : 1;
 
+  -- QUARANTINE_SET acts on the faulty engine only, which a release then
+  -- clears, or with SET_WORKING on any engine up to MAX_SETS times
+  SET_WORKING : false;
+  MAX_SETS    : 1;
+
 type
   engine_t     : 0..ENGINES-1;
   slot_t       : 0..SLOTS-1;
@@ -114,6 +119,11 @@ type
     role  : role_t;
   end;
 
+  search_t : record
+    valid : boolean;
+    slot  : slot_t;
+  end;
+
   assign_t : record
     valid  : boolean;
     slot   : slot_t;
@@ -157,6 +167,7 @@ type
     word     : wire_t;
     timeout  : boolean;
     release  : boolean;
+    set      : boolean;
   end;
 
 var
@@ -168,6 +179,7 @@ var
   intake      : array [engine_t] of intake_t;
   stage1      : stage1_t;
   stage2      : stage2_t;
+  search      : search_t;
   candidate   : candidate_t;
   token       : token_t;
   assign      : assign_t;
@@ -190,6 +202,7 @@ var
   in_block    : count_t;
   host_next   : slot_t;
   faults      : 0..MAX_FAULTS;
+  host_sets   : 0..MAX_SETS;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -324,6 +337,20 @@ begin
   end;
 end;
 
+-- The epoch is one bit, so a second release of an engine gives back the
+-- epoch that its finished copy of a sampled job recorded, and a rerun of
+-- that job could blame the engine again. The host is assumed not to
+-- release an engine twice while such a job is open. Without a third
+-- engine there is no rerun, and the assumption is not needed.
+function released_since(e : engine_t) : boolean;
+begin
+  return ENGINES >= 3 & exists s : slot_t do exists r : role_t do
+    jobs[s].live & !jobs[s].done & jobs[s].sampled
+    & jobs[s].copies[r].state = COPY_DONE & jobs[s].copies[r].engine = e
+    & jobs[s].copies[r].epoch != ports[e].epoch
+  endexists endexists;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Start state
 -- ----------------------------------------------------------------------------
@@ -369,6 +396,7 @@ begin
     devices[e].offer    := false;
     devices[e].timeout  := false;
     devices[e].release  := false;
+    devices[e].set      := false;
     for k : entry_t do
       devices[e].frames[k].valid := false;
     end;
@@ -377,6 +405,8 @@ begin
   stage1.valid := false;
   undefine stage2;
   stage2.valid := false;
+  undefine search;
+  search.valid := false;
   undefine candidate;
   candidate.valid := false;
   undefine token;
@@ -401,6 +431,7 @@ begin
   in_block  := 0;
   host_next := 0;
   faults    := 0;
+  host_sets := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -419,7 +450,9 @@ ruleset e : engine_t do
   -- the host resets the engine, then releases it (a digest in flight may
   -- cross one release only, and only with its true epoch bit)
   rule "release"
-    ports[e].quarantined & !devices[e].release
+    ports[e].quarantined
+    & !released_since(e) & !devices[e].release
+    & !exists f : engine_t do devices[f].set endexists
     & !(devices[e].offer & devices[e].word.stale)
     & !(intake[e].pin_held & intake[e].pin.stale)
     & !(intake[e].arrival & intake[e].pin.stale)
@@ -427,6 +460,16 @@ ruleset e : engine_t do
   ==>
   begin
     devices[e].release := true;
+  end;
+
+  -- QUARANTINE_SET, taken by the controller at the next edge. Writes are
+  -- several cycles apart, so a set and a release never share a cycle.
+  rule "host set"
+    ((SET_WORKING & host_sets < MAX_SETS) | (!SET_WORKING & devices[e].fault != FAULT_NONE))
+    & !exists f : engine_t do devices[f].set | devices[f].release endexists
+  ==>
+  begin
+    devices[e].set := true;
   end;
 end;
 
@@ -467,6 +510,7 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
     n_intake     : array [engine_t] of intake_t;
     n_stage1     : stage1_t;
     n_stage2     : stage2_t;
+    n_search     : search_t;
     n_candidate  : candidate_t;
     n_token      : token_t;
     n_assign     : assign_t;
@@ -714,12 +758,25 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
       end;
     end;
 
-    -- claim of a replay or rerun
-    if !candidate.valid & pending_any() then
+    -- search for the oldest slot with a pending copy (stage S)
+    undefine n_search;
+    n_search.valid := false;
+    if !search.valid & !candidate.valid & pending_any() then
       found := false;
       for age : slot_t do
         cs := (head + age) % SLOTS;
-        alias s : cs do
+        if !found & exists r : role_t do jobs[cs].copies[r].state = COPY_PEND endexists then
+          found := true;
+          n_search.valid := true;
+          n_search.slot  := cs;
+        end;
+      end;
+    end;
+
+    -- claim of its first pending copy (stage K), one edge after the search
+    if search.valid & !candidate.valid then
+      found := false;
+      alias s : search.slot do
         for r : role_t do
           if !found & jobs[s].copies[r].state = COPY_PEND then
             found := true;
@@ -738,7 +795,6 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
             end;
             n_jobs[s].copies[r].state := COPY_WAIT;
           end;
-        end;
         end;
       end;
     end;
@@ -780,7 +836,7 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         undefine n_candidate;
         n_candidate.valid := false;
       end;
-    elsif !pending_any() & ready_count > 0 then
+    elsif !pending_any() & !search.valid & ready_count > 0 then
       cs := next_job;
       if jobs[cs].sampled & two_healthy then
         if available(first) & available(second) & first != second then
@@ -857,6 +913,16 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         devices[e].timeout := false;
         if healthy(e) then
           n_ports[e].request := true;
+        end;
+      end;
+      -- only a set that acts counts against the bound
+      if devices[e].set then
+        devices[e].set := false;
+        if healthy(e) then
+          n_ports[e].request := true;
+          if SET_WORKING then
+            host_sets := host_sets + 1;
+          end;
         end;
       end;
       if released[e] then
@@ -1128,6 +1194,7 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
     intake     := n_intake;
     stage1     := n_stage1;
     stage2     := n_stage2;
+    search     := n_search;
     candidate  := n_candidate;
     token      := n_token;
     assign     := n_assign;
@@ -1164,6 +1231,11 @@ invariant "a job never runs twice on one engine"
     (q != r & jobs[s].live & live_copy(s, q) & live_copy(s, r)) ->
       jobs[s].copies[q].engine != jobs[s].copies[r].engine
   endforall endforall endforall;
+
+invariant "no request is pending on a quarantined engine"
+  forall e : engine_t do
+    !(ports[e].request & ports[e].quarantined)
+  endforall;
 
 invariant "a finished job has no copy outstanding"
   forall s : slot_t do
