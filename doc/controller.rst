@@ -53,6 +53,7 @@ Group                    Dir    Use
 ``dig_*``, ``cpl_*``     both   the block's digest and completion pins
 ``progress_limit``       in     timer limit from the register block
 ``release_pulse``        in     RELEASE write, one core cycle per write
+``quarantine_set_pulse`` in     QUARANTINE_SET write, one core cycle per write
 ``event_*``, ``count_*`` out    one-cycle pulses to the register block
 ``quarantined``          out    status of each engine
 ``epoch``                out    epoch bit of each engine
@@ -239,8 +240,8 @@ quarantined.
 7  Quarantine, Release and Timers
 =================================
 
-A quarantine request is set by a discarded digest, by the rerun compare or by
-a progress timer. From the next cycle the engine counts as unhealthy, so it is
+A quarantine request is set by a discarded digest, by the rerun compare, by
+a progress timer or by a ``QUARANTINE_SET`` write on ``quarantine_set_pulse``. From the next cycle the engine counts as unhealthy, so it is
 chosen for no dispatch, and its ``dig_ready`` drops one cycle later. The
 quarantine acts once the port has drained, that is once ``dig_ready`` is low,
 the pin and holding registers are empty and stage J holds no digest of the
@@ -251,6 +252,18 @@ comparing the engine field of each copy record. The quarantine acts 2 edges
 after the edge of its cause when no digest of the engine is waiting, and 20
 edges after it at most, when the port still holds two digests and every other
 port competes for the arbiter.
+
+The set pulse comes from the register block as the release pulse does, from
+a ``lite_clk`` strobe flop without reset into a core flop with ``core_reset``,
+and is high for one core cycle per write, 3 edges after the write is
+accepted. It joins the other causes in the request term, masked by the
+quarantine flag like them, so the request is set one edge later, and from
+there on nothing tells a set from the other causes. A set for an engine that
+is quarantined is dropped, and one for an engine with a request pending, or
+in the cycle in which its quarantine acts, merges with that request. The
+timer of a set engine stops with its health, so a timeout is reported only if
+it expired in the same cycle or earlier. The set adds 16 flops (8 strobe
+flops and 8 pulse flops) and one input to each engine's request term.
 
 A release pulse for a quarantined engine clears the flag and toggles the epoch
 at the same edge, and ``release_port`` follows one cycle later. A release
