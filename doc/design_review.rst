@@ -332,3 +332,91 @@ the routed design.
      - none
      - None needed.
      - runs r01 and r02; floorplan check in CI
+
+5  Review of Functional ECO 1
+=============================
+
+The plan of functional ECO 1 (Websterite-SCH Specification, section 15) and
+the host's quarantine that it adds (Websterite-SCH Interface, section 7.8, and
+the ``QUARANTINE_SET`` rows of sections 10 to 12) were reviewed with only the
+requirements and those texts. The review recomputed the patch table, the
+replay bound (H+14, or H+32 with digests waiting), the goals and the chain
+sizes, and found the function's rules sound in every case it worked: a set
+meeting a discard, a rerun compare, a progress timeout or a release of the
+same engine, the last healthy engines, a lockstep pair, both resets and the
+crossing from ``lite_clk``. Its findings on the ECO are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - A new register hung on the nearest leaf of its clock can take a leaf
+       behind one of the controller's clock gates, which opens only on
+       another register's write. A ``QUARANTINE_SET`` strobe there is never
+       taken, and the request is lost.
+     - serious
+     - A neighbour qualifies only if its clock pin reaches the ``clk`` port
+       or the lite clock gate through buffers and inverters alone, as the new
+       register's clock does in the patched netlist. The stage stops if none
+       is found. Section 15.3 states the rule.
+     - equivalence check of runs eco1-signoff-1 and 1ghz-eco1-signoff-1;
+       testbench run quarantine_set on the routed netlists (gate-level
+       simulation of sign-off)
+   * - 28
+     - The added clock pins load the chosen leaves, so the released
+       registers on them are clocked a few picoseconds later, and their hold
+       paths are not among the changed nets that the ECO repairs.
+     - minor
+     - Sign-off times the whole block at SS and FF after the ECO. Release
+       1.0 kept its hold slack of +5.8 ps against the released +5.9 ps.
+     - runs eco1-trial-8, eco1-signoff-1 and 1ghz-eco1-signoff-1 (slack,
+       clock targets)
+   * - 29
+     - The plan quoted hold as unchanged at the layout tool's +10.1 and
+       +11.7 ps, but sign-off reads about 4 ps less, and a new scan hop
+       missed hold by 12 ps in sign-off.
+     - serious
+     - The plan quotes sign-off's released figures, and hold is repaired
+       before and after routing with a margin of 15 ps on the routed
+       extraction.
+     - runs eco1-trial-6, eco1-trial-8 and the sign-off runs
+   * - 30
+     - Both netlists number their generated cells alike, so a copied cell
+       could take the name of a released one, or of a removed dead gate, and
+       the frozen check would see a moved cell.
+     - minor
+     - Copied cells and nets take the prefix ``eco1_``, registers keep their
+       RTL names, and the stage stops on a name that exists already.
+     - frozen check (``cells_moved`` 0) of the sign-off runs
+   * - 31
+     - The changed register inputs are found by random patterns. The ``ID``
+       bits differ only on a read of address 0, about one pattern in a
+       thousand, so a draw could miss them.
+     - minor
+     - A missed input keeps its old logic, and sign-off's equivalence check
+       against the patched netlist then fails. The patterns give each leaf
+       its own density in half of the blocks, which made both ``ID`` bits
+       differ in every trial. The cone matches are proved, by truth table
+       or by ABC.
+     - equivalence check of the sign-off runs
+   * - 32
+     - The spare-cell list did not follow from the patch table: it left out
+       the repair buffers and the NAND and NOR gates and the grade's XOR
+       gates, and put the share at 2% of the two units where it is under 1%.
+     - minor
+     - Section 15.6 derives the list for each grade from the patch and the
+       repair estimate.
+     - none needed
+   * - 33
+     - The goals and the plan's estimates rest on trials of the ECO stage
+       that were not recorded.
+     - minor
+     - The trials are recorded in runs/eco1.rst, and the plan says that its
+       estimates rest on them.
+     - runs/eco1.rst

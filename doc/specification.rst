@@ -843,8 +843,8 @@ databases of release 1.0 and of the 1 GHz grade, so that the chip keeps the
 floorplan, the pins and the timing views of each. The released RTL,
 testbench, scripts and databases stay as they are. This section is the plan of
 the ECO, written before its first run of record. Its figures come from the
-gate-level patch (``make eco1-patch``) and from trials of the ECO stage on the
-provisional patch, and they are estimates.
+gate-level patch (``make eco1-patch``) and from the trials of the ECO stage
+that developed it, which runs/eco1.rst records, and they are estimates.
 
 15.1  Change
 ------------
@@ -872,7 +872,12 @@ netlist back to nets of the layout that compute the same function. Each such
 match is proved over every assignment of its leaves, by a full truth table up
 to 22 leaves and by ABC's equivalence check above that, so that no wide
 compare is taken for another that random patterns cannot tell apart. The old
-cones' cells that then drive nothing are the dead gates.
+cones' cells that then drive nothing are the dead gates. The changed register
+inputs themselves are found by the random patterns alone. One that they miss
+keeps its old logic, and the ECO's equivalence check against the patched
+netlist then fails, so it cannot pass unseen. Copied logic cells and their nets
+take the prefix ``eco1_``, new registers keep their RTL names, and the stage
+stops if a name exists already.
 
 The patch is listed below by cell kind. Vt flavours are summed, since
 timing repair may change them.
@@ -905,8 +910,15 @@ is locked.
 
 No clock buffer is added. Each new register takes the leaf net of the nearest
 released register of its own clock, ``lite_clk`` for the strobes and ``clk``
-for the core registers, and the scan enable net of the same neighbour. The
-trials placed every new register within 8 um of that neighbour. The 16 new
+for the core registers, and the scan enable net of the same neighbour. A
+neighbour qualifies only if its clock pin reaches, through buffers and
+inverters alone, the ``clk`` port or the output of the lite clock gate, as the
+new register's clock does in the patched netlist, so that no new register
+hangs on a leaf behind one of the controller's clock gates. The trials placed
+every new register within 8 um of that neighbour, and the eight strobes share
+one leaf. The added load moves the clock of the released registers on those
+leaves by a few picoseconds, which sign-off judges with the whole block timed
+at SS and FF. The 16 new
 scan flops join the 10 chains behind the nearest member of a chain that still
 takes one, so that the chains grow from 1,204 and 1,205 flops to 1,206 and
 1,207, within one flop. The scan flush through the routed netlist covers every
@@ -918,11 +930,14 @@ chain.
 The changed paths are the controller's request logic, which now also reads
 the new pulse, and the ``ID`` bits of the read multiplexer. The trials gave a
 worst setup slack after the ECO of +78.7 ps at SS for release 1.0 (+199.7 ps
-released) and about +49 ps for the grade (+79.5 ps released), both on paths
-into ``request_q``, and hold at FF unchanged at the released +10.1 and
-+11.7 ps (the layout tool's own extraction). Scan hops from a new flop to a
-register of the other clock need hold buffers, which a repair after routing
-adds. Power and IR drop change by well under 1%.
+released) and about +55 ps for the grade (+79.5 ps released), both on paths
+into ``request_q`` and in the layout tool's own extraction. Hold must not fall
+below sign-off's released figures, +5.9 ps for release 1.0 and +10.8 ps for
+the grade at FF. The layout tool's extraction reads hold about 4 ps better than
+sign-off, and a scan hop from a new flop to a register of the other clock
+missed hold by 12 ps in sign-off in a trial, so hold is repaired once before
+routing and once after it on the routed extraction, each with a margin of
+15 ps on the changed nets. Power and IR drop change by well under 1%.
 
 15.5  Frozen design and goals
 -----------------------------
@@ -952,9 +967,20 @@ grade, unchanged.
 -----------------
 
 Release 1.0 holds no spare cells, so this ECO adds cells and changes the base
-layers. A metal-only ECO of the same change would have needed spares of each
-kind above within about 20 um of the register block and of the controller's
-request registers: 16 scan flops, about 35 inverters and buffers for the
-logic and the hold repair, and 150 to 190 two- to five-input gates of the
-AND, OR, AO and OA families, with a few XOR2. A spare area of that size is
-about 2% of the cells of those two units.
+layers. A metal-only ECO of the same change would have needed spares within
+about 20 um of the register block and of the controller's request registers,
+derived from the patch and the repair estimate of each grade as listed below.
+
+============================== ================ ================
+Spare cells                    Release 1.0      1 GHz grade
+============================== ================ ================
+Scan flops                     16               16
+Inverters and buffers          about 80         about 85
+AND, OR, AO and OA gates       110              111
+NAND, NOR, OAI and AOI gates   20               23
+XOR2 and XNOR2                 2                34
+Total                          about 230        about 270
+============================== ================ ================
+
+Against the about 32,000 cells of the controller and the register block,
+that is under 1% of their cells.
