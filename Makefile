@@ -226,7 +226,7 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # its own flow through global placement.
 ci:
 	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
-	    ci-grade-lock ci-grade-early ci-grade-floorplan
+	    ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -240,7 +240,17 @@ ci-grade-early:
 ci-grade-floorplan:
 	$(MAKE) check-floorplan GRADE=1ghz
 
-.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan
+# Functional ECO 1: the patched copies, the lock, the design description and
+# the testbench of the revision; its coverage and mutants run in make signoff
+ci-eco1:
+	$(MAKE) eco1-sources
+	signoff run $(ECO1_SIGNOFF) -j $(THREADS) --only lock,design,bench
+
+ci-grade-eco1:
+	$(MAKE) eco1-sources GRADE=1ghz
+	signoff run signoff/websterite_sch_1ghz_eco1.toml -j $(THREADS) --only lock,design
+
+.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
 
 # ============================================================================
 # Clock tree, routing and hand-off views
@@ -254,12 +264,13 @@ include flow/eco1.mk
 # ============================================================================
 
 # Every stage from the checkout to the GDS and the views, ECO included, then
-# the sign-off command and the project's own checks on the routed design.
-# Each step runs even after one has failed, and the target fails if any did.
+# the sign-off command and the project's own checks on the routed design,
+# and the same for functional ECO 1 on that design. Each step runs even
+# after one has failed, and the target fails if any did.
 SIGNOFF_STEPS := signoff-run power-sources scan-flush-routed xcheck clock-targets slvt-share check-floorplan boundary-timing
 
 signoff: backend
-	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	scripts/ci_steps.sh $(SIGNOFF_STEPS) $(ECO1_STEPS)
 
 signoff-run: backend
 	signoff run $(SIGNOFF) -j $(THREADS)

@@ -130,7 +130,7 @@ eco1-backend: $(ECO1_BACKEND)/final.gds $(ECO1_BACKEND)/views/websterite_sch.lef
 
 # The same own steps as the released layout, on the ECO's database, netlist,
 # chains, sources and views
-ECO1_STEPS := eco1-signoff-run eco1-scan-flush eco1-xcheck eco1-clock-targets eco1-slvt-share \
+ECO1_STEPS := eco1-signoff-run eco1-power-sources eco1-scan-flush eco1-xcheck eco1-clock-targets eco1-slvt-share \
     eco1-check-floorplan eco1-boundary-timing
 
 eco1-signoff-run: eco1-backend
@@ -183,3 +183,13 @@ eco1-frozen-except: $(ECO1_BACKEND)/eco.odb
 	print("except = [" + ", ".join("\"%s\"" % name for name in sorted(removed) + sorted(added)) + "]")'
 
 .PHONY: eco1-frozen-except
+
+# IR feed points of the committed sign-off file, against the ECO's straps;
+# the header names the DEF read, so it is left out of the comparison
+eco1-power-sources: $(ECO1_BACKEND)/final.odb
+	SOURCES_DEF=$(ECO1_BACKEND)/final.def SOURCES_OUT=$(ECO1_DIR)/power_sources.toml \
+	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
+	grep -v "^# Written by" signoff/power_sources.toml > $(ECO1_DIR)/power_sources.committed
+	grep -v "^# Written by" $(ECO1_DIR)/power_sources.toml | diff -u $(ECO1_DIR)/power_sources.committed -
+
+.PHONY: eco1-power-sources
