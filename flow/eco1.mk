@@ -122,7 +122,14 @@ $(ECO1_BACKEND)/routed.png: $(ECO1_BACKEND)/final.odb
 	    openroad -exit -no_init flow/routed_picture.tcl > $(ECO1_BACKEND)/routed_picture.log 2>&1 \
 	    || { tail -20 $(ECO1_BACKEND)/routed_picture.log; exit 1; }
 
-eco1-backend: $(ECO1_BACKEND)/final.gds $(ECO1_BACKEND)/views/websterite_sch.lef $(ECO1_BACKEND)/routed.png
+# Added cells in red and removed ones in blue over the macros
+$(ECO1_BACKEND)/eco_cells.png: $(ECO1_BACKEND)/final.odb
+	python3 flow/eco_picture.py --start $(BACKEND_DIR)/final.def --final $(ECO1_BACKEND)/final.def \
+	    --out $(ECO1_BACKEND)/eco_cells.svg $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	convert $(ECO1_BACKEND)/eco_cells.svg $@
+
+eco1-backend: $(ECO1_BACKEND)/final.gds $(ECO1_BACKEND)/views/websterite_sch.lef $(ECO1_BACKEND)/routed.png \
+    $(ECO1_BACKEND)/eco_cells.png
 
 # ============================================================================
 # Checks of the ECO

@@ -147,21 +147,21 @@ fails = "bench:run/test=lockstep"
 name  = "quarantine_without_replay"
 patch = "tests/faults/quarantine_without_replay.patch"
 build = "make eco1-sources THREADS=4"
-fails = "bench:run/test=quarantine_set"
+fails = "bench:run/test=registers"
 
-# The host's quarantine set: a request lost between the clocks, and the
-# revision left at 1
+# The host's quarantine set, which the register run goes on to test: a
+# request lost between the clocks, and the revision left at 1
 [[fault]]
 name  = "eco1_set_request_lost_between_clocks"
 patch = "tests/faults/eco1_set_request_lost_between_clocks.patch"
 build = "make eco1-sources THREADS=4"
-fails = "bench:run/test=quarantine_set"
+fails = "bench:run/test=registers"
 
 [[fault]]
 name  = "eco1_id_left_at_revision_1"
 patch = "tests/faults/eco1_id_left_at_revision_1.patch"
 build = "make eco1-sources THREADS=4"
-fails = "bench:run/test=quarantine_set"
+fails = "bench:run/test=registers"
 
 # Read latency: one added stage still meets the limit of 5 cycles, two do
 # not. Goals cannot catch a fault, so the latency run's own bound does.
