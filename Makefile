@@ -270,7 +270,7 @@ include flow/eco1.mk
 SIGNOFF_STEPS := signoff-run power-sources scan-flush-routed xcheck clock-targets slvt-share check-floorplan boundary-timing
 
 signoff: backend
-	scripts/ci_steps.sh $(SIGNOFF_STEPS) $(ECO1_STEPS)
+	CI_LOGS=$(BUILD)/ci/logs scripts/ci_steps.sh $(SIGNOFF_STEPS) $(ECO1_STEPS)
 
 signoff-run: backend
 	signoff run $(SIGNOFF) -j $(THREADS)

@@ -11,7 +11,7 @@ if [ $# -eq 0 ]; then
     exit 2
 fi
 
-logs=build/ci/logs
+logs=${CI_LOGS:-build/ci/logs}
 mkdir -p "$logs"
 passed=0
 failed=0
