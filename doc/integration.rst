@@ -19,7 +19,8 @@ Interface, and the outline and macro placement in Websterite-SCH Floorplan
 Note. The figures below come from the whole sign-off run release-1.0 of commit
 d0ceb55 and the project's own checks on the same layout. Figures that rest
 on the SRAM views are estimates, because those views are typical only. The
-1 GHz speed grade of the same layout is given in section 10.
+1 GHz speed grade of the same layout is given in section 10, and revision 2,
+which adds the host's quarantine to both, in section 11.
 
 2  Views
 ========
@@ -457,7 +458,49 @@ and polarities of section 9. A chip that takes the grade in place of release
 - Every port has less slack against its budget (table above).
 - Each slice takes 31.8 mW more at full load.
 
-11  Known Limits
+11  Revision 2 (Functional ECO 1)
+=================================
+
+Revision 2 adds the write-only register ``QUARANTINE_SET`` at offset 0x01C,
+through which the host takes an engine out of service, and its ``ID`` reads
+0x5753_0002 (Websterite-SCH Interface, sections 7.8 and 10.2). Revision 1,
+releases 1.0 and 1.1, reads 0x5753_0001 and ignores a write to 0x01C, so a
+driver reads ``ID`` before it uses the register. Nothing else changes at the
+ports: pins, pin order, every other register and every event edge stay as
+they were.
+
+Revision 2 is made by an ECO on the routed database of each grade, with the
+floorplan, macro and pin placement, clock tree and power grid kept. ``make
+eco1-backend`` (with ``GRADE=1ghz`` for the grade) writes the hand-off set to
+``build/eco1/backend/views/`` or ``build/1ghz/eco1/backend/views/``, as
+section 2 lists it. The abstract and the timing models are committed in
+``views/eco1/`` and ``views/1ghz_eco1/``. Each abstract equals its grade's
+released abstract line for line apart from the header line, so the chip's
+floorplan and pin routing serve either revision. The timing models' libraries
+are named ``websterite_sch_eco1_SS`` (TT, FF) and
+``websterite_sch_1ghz_eco1_SS`` (TT, FF), with the cell ``websterite_sch``, so
+the chip reads one revision's models and never both.
+
+The ECO's figures at the boundary are listed below, from the project's own
+checks on the ECO's layouts and the committed views at SS. They differ from
+the released ones by less than 1.5 ps.
+
+================================ ================== ==================
+Figure                           Release 1.0, rev 2 1 GHz grade, rev 2
+================================ ================== ==================
+``clk`` insertion delay, SS      272.5 to 302.4 ps  289.5 to 330.2 ps
+``lite_clk`` insertion delay, SS 279.5 to 286.9 ps  298.7 to 307.9 ps
+Skew over both clocks, SS        29.9 ps            40.7 ps
+Least port setup slack at SS     210.4 ps (engine   100.9 ps (engine
+                                 digest outputs)    feed outputs)
+================================ ================== ==================
+
+The 16 new registers are scan flops on the existing chains, which now hold
+1,206 or 1,207 flops each, so a test program must take the new chain lengths
+from the ECO's chain file (``scan_chains.txt`` beside its database) in place of
+the table of section 9.
+
+12  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and
