@@ -9,6 +9,10 @@ $(error NUM_BANKS: no default found in rtl/websterite_sch.sv)
 endif
 THREADS    ?= 8
 
+# Parallel checks of a whole sign-off run; lower it to run both grades side
+# by side in the machine's memory
+SIGNOFF_JOBS ?= $(THREADS)
+
 # Speed grade: empty for release 1.0 at 800 MHz, 1ghz for the 1 GHz grade.
 # The grade selects the build folder, the design description, the sign-off
 # configuration, and the clock periods through the SDC.
@@ -40,7 +44,7 @@ VIEWS_DIR := $(if $(GRADE),views/$(GRADE),views)
 
 SYNTH_NETLIST := $(SYNTH_DIR)/websterite_sch.synth.v
 
-export THREADS GRADE
+export THREADS GRADE SIGNOFF_JOBS
 
 # One stage at a time, each with THREADS threads
 .NOTPARALLEL:
@@ -273,7 +277,7 @@ signoff: backend
 	CI_LOGS=$(BUILD)/ci/logs scripts/ci_steps.sh $(SIGNOFF_STEPS) $(ECO1_STEPS)
 
 signoff-run: backend
-	signoff run $(SIGNOFF) -j $(THREADS)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # Scan shift through every chain of the routed netlist
 scan-flush-routed: $(BACKEND_DIR)/final.odb
