@@ -13,6 +13,9 @@ THREADS    ?= 8
 # by side in the machine's memory
 SIGNOFF_JOBS ?= $(THREADS)
 
+# More options of the whole sign-off runs, such as --release
+SIGNOFF_ARGS ?=
+
 # Speed grade: empty for release 1.0 at 800 MHz, 1ghz for the 1 GHz grade.
 # The grade selects the build folder, the design description, the sign-off
 # configuration, and the clock periods through the SDC.
@@ -44,7 +47,7 @@ VIEWS_DIR := $(if $(GRADE),views/$(GRADE),views)
 
 SYNTH_NETLIST := $(SYNTH_DIR)/websterite_sch.synth.v
 
-export THREADS GRADE SIGNOFF_JOBS
+export THREADS GRADE SIGNOFF_JOBS SIGNOFF_ARGS
 
 # One stage at a time, each with THREADS threads
 .NOTPARALLEL:
@@ -277,7 +280,7 @@ signoff: backend
 	CI_LOGS=$(BUILD)/ci/logs scripts/ci_steps.sh $(SIGNOFF_STEPS) $(ECO1_STEPS)
 
 signoff-run: backend
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Scan shift through every chain of the routed netlist
 scan-flush-routed: $(BACKEND_DIR)/final.odb

@@ -141,7 +141,7 @@ ECO1_STEPS := eco1-signoff-run eco1-power-sources eco1-scan-flush eco1-xcheck ec
     eco1-check-floorplan eco1-boundary-timing
 
 eco1-signoff-run: eco1-backend
-	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 eco1-bench: $(ECO1_SRC)/applied
 	{ grep '^models/' tb/files.f; python3 -c 'import json; d = json.load(open("$(ECO1_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))'; } \
