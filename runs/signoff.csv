@@ -31,3 +31,35 @@ websterite_sch_1ghz,setup_slack_ns,0.079478
 websterite_sch_1ghz,synth_cells,47718
 websterite_sch_1ghz,timed_endpoints,53204
 websterite_sch_1ghz,wire_length_um,969755
+websterite_sch_1ghz_eco1,bench_read_latency_cycles,4
+websterite_sch_1ghz_eco1,bench_residency_cycles,558
+websterite_sch_1ghz_eco1,bench_source_bytes_per_cycle,32
+websterite_sch_1ghz_eco1,cell_area_um2,9870.4
+websterite_sch_1ghz_eco1,core_area_um2,46063.1
+websterite_sch_1ghz_eco1,die_area_um2,47974.3
+websterite_sch_1ghz_eco1,excepted_endpoints,28
+websterite_sch_1ghz_eco1,exceptions,6
+websterite_sch_1ghz_eco1,hold_slack_ns,0.010822
+websterite_sch_1ghz_eco1,max_delays_ns,1
+websterite_sch_1ghz_eco1,period_ns,1
+websterite_sch_1ghz_eco1,power_mw,158.546
+websterite_sch_1ghz_eco1,setup_slack_ns,0.06873
+websterite_sch_1ghz_eco1,synth_cells,48138
+websterite_sch_1ghz_eco1,timed_endpoints,53268
+websterite_sch_1ghz_eco1,wire_length_um,975102
+websterite_sch_eco1,bench_read_latency_cycles,4
+websterite_sch_eco1,bench_residency_cycles,558
+websterite_sch_eco1,bench_source_bytes_per_cycle,32
+websterite_sch_eco1,cell_area_um2,9351.06
+websterite_sch_eco1,core_area_um2,46063.1
+websterite_sch_eco1,die_area_um2,47974.3
+websterite_sch_eco1,excepted_endpoints,28
+websterite_sch_eco1,exceptions,6
+websterite_sch_eco1,hold_slack_ns,0.005786
+websterite_sch_eco1,max_delays_ns,1.25
+websterite_sch_eco1,period_ns,1.25
+websterite_sch_eco1,power_mw,126.747
+websterite_sch_eco1,setup_slack_ns,0.090329
+websterite_sch_eco1,synth_cells,47482
+websterite_sch_eco1,timed_endpoints,53268
+websterite_sch_eco1,wire_length_um,957455
