@@ -200,3 +200,9 @@ eco1-power-sources: $(ECO1_BACKEND)/final.odb
 	grep -v "^# Written by" $(ECO1_DIR)/power_sources.toml | diff -u $(ECO1_DIR)/power_sources.committed -
 
 .PHONY: eco1-power-sources
+
+# Picture of the ECO's cells for the run record, scaled by ImageMagick
+eco1-readme-picture: $(ECO1_BACKEND)/eco_cells.png
+	convert $(ECO1_BACKEND)/eco_cells.png -resize 640x doc/images/eco1_cells$(if $(GRADE),_$(GRADE)).png
+
+.PHONY: eco1-readme-picture

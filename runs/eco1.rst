@@ -81,5 +81,107 @@ Figure             Trial 8
 
 The 1 GHz grade's layout of the same stage passed sign-off's size, frozen,
 equivalence, structure, crossings, placement, macros, grid, parasitics,
-electrical, slack, corners and LVS checks in trial 9, with sign-off's other
-layout checks still running when this record was written.
+electrical, slack, corners, LVS, power, routing, RTL, IR and DRC checks in
+trial 9, without the testbench checks, which waited for the bench patch.
+
+3  Whole sign-off runs eco1-signoff-1 and 1ghz-eco1-signoff-1
+==============================================================
+
+Both ECO configurations were run whole with ``--record`` at six parallel
+checks each, side by side, on commit 00c806c's scripts with the bench patch
+of that time. The first attempt failed only in the design check, because the
+bench is limited to twelve runs:
+
+.. code-block:: text
+
+   fail bench/runs: 13 runs (at most 12)
+
+Run quarantine_set was therefore folded into run registers, which now begins
+with the host's quarantine set and then brings the block up again for the
+register checks (commit f06c2e8 fixed that order, see section 4). The second
+attempt ended in SIGNOFF PASS for both, with 31 checks passed and antenna,
+levels and record not applicable:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS websterite_sch_eco1: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS websterite_sch_1ghz_eco1: 31 passed; not applicable: antenna, levels, record
+
+The figures before and after the ECO are listed below. The released figures
+are those of runs release-1.0 and 1ghz-signoff-2.
+
+============================== =========== =========== =========== ===========
+Figure                         Release 1.0 ECO on 1.0  1 GHz grade ECO on the
+                                                                   grade
+============================== =========== =========== =========== ===========
+Cells added                    \-          229         \-          266
+Cells removed                  \-          63          \-          50
+Cells moved or resized         \-          0           \-          0
+Nets rerouted                  \-          818         \-          835
+Placed cells                   61,802      61,968      69,299      69,515
+Cell area (um²)                9,331.6     9,351.1     9,844.9     9,870.4
+Setup slack, func, SS (ps)     +199.7      +90.3       +79.5       +68.7
+Hold slack, FF (ps)            +5.9        +5.8        +10.8       +10.8
+Power on the workload (mW)     126.7       126.7       158.5       158.5
+IR drop VDD / VSS (%)          2.60 / 2.48 2.60 / 2.48 2.68 / 2.62 2.68 / 2.62
+``clk`` mean arrival, SS (ps)  267.1       267.2       284.8       285.0
+Clock skew, sign-off (ps)      27          26.9        33.7        34.9
+Mutants caught, all / control  28 / 20     27 / 19     28 / 20     27 / 19
+============================== =========== =========== =========== ===========
+
+The worst setup path of each ECO runs into ``request_q[7]``, from
+``progress_limit_q[0]`` on release 1.0 and from a bank arbiter's priority
+register on the grade, through the copied request logic. Release 1.0's
+margin fell by 109 ps to +90.3 ps and the grade's by 11 ps, because the grade
+synthesized the copied cones for 1.0 ns. Every goal of the plan holds: no cell
+moved, 229 and 266 cells added against at most 480 and 540, 818 and 835 nets
+rerouted against at most 1,120 and 1,280, and 63 and 50 cells removed, which
+equal the patch's dead gates. The picture below shows release 1.0's added
+cells in red and its removed cells in blue over the macros.
+
+.. image:: ../doc/images/eco1_cells.png
+
+The project's own steps passed on both ECO layouts: IR feed points, scan flush
+through all ten chains of 1,206 to 1,207 flops, four-state reset check (with
+``ID`` 0x5753_0002), clock targets, SLVT share (2.9% and 1.7%), floorplan check
+(13 of 13) and port budgets against the ECO's committed views. The clock
+targets read ``clk`` insertion 272.5 to 302.4 ps and 289.5 to 330.2 ps at SS
+and skew 29.9 and 40.7 ps.
+
+4  Testbench order and mutants
+==============================
+
+In run eco1-signoff-1 the released missing-replay fault was caught in run
+registers by a drain watchdog of the register checks, after 5,000 cycles:
+
+.. code-block:: text
+
+   caught by bench:run/test=registers: ERROR cycle 7371: no drain after 5000 cycles
+
+The run now takes the host's quarantine set first, so the same fault is
+caught by the replay check of a plain job in mid-feed at its bound:
+
+.. code-block:: text
+
+   ERROR cycle 1111: plain job in mid-feed: no replay of job 32 ... within 14 edges of the write at edge 1097
+
+Coverage on the patched RTL is 100% of lines and 99.0% of branches (411 of
+415). The mutant draws on the patched RTL differ from the released ones,
+because line numbers moved. Of 30 drawn over all modules 27 were caught and 2
+proved equivalent, and of 20 in control logic 19 were caught and 1 proved
+equivalent. Four survived or were not proved: mutants 8 and 26, the released
+ones that are equivalent at the ports (README), mutant 24 (the role of a
+replayed copy written into the engine table, bit 0 stuck at 0) and mutant 95
+(port 7's advance request with its partner's credit term stuck at 1). Their
+analysis is given in the README.
+
+5  Not run or not judged
+========================
+
+The DRC deck ran on sign-off's sample of 98 of the die's 486 windows in each
+run, and no further draw was made on the ECO layouts. The SRAM views are
+typical only, so every figure that rests on them is an estimate. The rerun of
+the ECO runs with the final bench order is the release run of section 6.

@@ -24,3 +24,12 @@ release-1.0,2026-12-23,d0ceb55,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.
 1.0-drc-2-5,2026-12-23,c7677cc,drc,,,,,0,,,four more DRC draws (seeds 2 to 5) on release 1.0's layout: no violation; 258 of 486 windows checked in five draws; release.rst
 release-1.1,2026-12-23,c7677cc,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.1 from one clean clone: make signoff and --release SIGNOFF PASS (31 checks) with figures of release 1.0 unchanged; release.rst
 release-1.1-1ghz,2026-12-23,c7677cc,signoff,79.5,0.0,10.8,0,0,9844.9,69299,release 1.1 grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (31 checks) and 8 own steps; release.rst
+eco1-trial-1,2026-12-23,uncommitted,eco,,,,,,,,patch by structure: 6245 of 12062 register inputs differ after resynthesis; patch must be found by function; eco1.rst
+eco1-trial-2,2026-12-23,uncommitted,eco,,,,,,,,patch by random-pattern function: 10 changed inputs but equiv fails on r_data_q[1:0] (false match); matches must be proved; eco1.rst
+eco1-trial-3,2026-12-23,uncommitted,eco,,,,,,,,matches proved against synthesis's netlist: equiv fails on request_q (layout restructured by repair); match the layout's netlist; eco1.rst
+eco1-trial-4,2026-12-23,uncommitted,eco,,,,,,,,matches against the layout: equiv passes with 438 cells; ABC for wide cones gives 180; eco1.rst
+eco1-trial-5,2026-12-23,uncommitted,eco,-95.8,,,,,,,grade: new loads on a released INVx1 pair; nets fewest cells from a register preferred: +45.8 ps in the layout tool; eco1.rst
+eco1-trial-6,2026-12-23,1a7d680,eco,,,-12.1,,,,,release 1.0: sign-off hold miss on a new scan hop and 52 partly extracted nets; hold repair after routing; eco1.rst
+eco1-trial-8,2026-12-23,1a7d680,eco,90.3,0.0,5.8,0,,9351.1,61968,release 1.0: escaped register names and scan enable from the neighbour; sign-off frozen/slack/parasitics/power/IR pass; eco1.rst
+eco1-signoff-1,2026-12-23,00c806c,signoff,90.3,0.0,5.8,0,0,9351.1,61968,ECO 1 on release 1.0: SIGNOFF PASS with --record (31 checks); 229 added 63 removed 0 moved 818 nets rerouted; eco1.rst
+1ghz-eco1-signoff-1,2026-12-23,00c806c,signoff,68.7,0.0,10.8,0,0,9870.4,69515,ECO 1 on the 1 GHz grade: SIGNOFF PASS with --record (31 checks); 266 added 50 removed 0 moved 835 nets rerouted; eco1.rst
