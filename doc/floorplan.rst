@@ -112,3 +112,13 @@ small macro in place of 2 mW and 1 mW. Both rest on the SRAMs' typical-only
 figures and are estimates. The drop in the chip's M8 and M9 grid adds to the
 block's share.
 Signals route on M1 to M7, and M8 and M9 are left to the chip.
+
+6  Revision 2
+=============
+
+Functional ECO 1 keeps the floorplan, the macro and pin placement, the grid
+and the clock tree of both grades, and no released cell moved. It adds 229
+cells on release 1.0 and 266 on the grade, in the centre column of the die
+between the register block at the south edge and the controller's request
+registers, and removes 63 and 50 dead gates there (runs eco1-signoff-1 and
+1ghz-eco1-signoff-1). Static IR drop is unchanged at 2.60% and 2.68% on VDD.

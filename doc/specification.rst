@@ -984,3 +984,29 @@ Total                          about 230        about 270
 
 Against the about 32,000 cells of the controller and the register block,
 that is under 1% of their cells.
+
+15.7  Results
+-------------
+
+Both ECO configurations passed every sign-off check in their first whole runs
+of record, eco1-signoff-1 and 1ghz-eco1-signoff-1, and the project's own
+steps passed on both layouts. The plan's estimates are compared with the
+measured figures below.
+
+=============================== ===================== =====================
+Figure                          Release 1.0           1 GHz grade
+                                (plan / measured)     (plan / measured)
+=============================== ===================== =====================
+Cells added                     240 / 229             270 / 266
+Cells removed                   63 / 63               50 / 50
+Cells moved                     0 / 0                 0 / 0
+Nets rerouted                   560 / 818             640 / 835
+Setup slack, SS                 +78.7 / +90.3 ps      about +55 / +68.7 ps
+Hold slack, FF                  +5.9 / +5.8 ps        +10.8 / +10.8 ps
+Chains                          1,206 to 1,207        1,206 to 1,207
+=============================== ===================== =====================
+
+Sign-off counts more rerouted nets than the stage's own count, 818 against
+548, but both stay within the goal of twice the estimate. The setup margin of
+release 1.0 fell from +199.7 ps to +90.3 ps, on the copied request logic from
+``progress_limit_q`` into ``request_q``. The plan's other figures held.
