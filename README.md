@@ -1,6 +1,6 @@
 # Websterite-SCH
 
-Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot.
+Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -16,35 +16,35 @@ Release 1.1 is commit c7677cc, with annotated tag v1.1. On one clean clone of it
 
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of run release-1.0 for release 1.0 and of run 1ghz-signoff-2 for the 1 GHz grade. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
-| Target | Limit | Release 1.0 | 1 GHz grade |
-|---|---|---|---|
-| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns |
-| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate |
-| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) |
-| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF |
-| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps |
-| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS |
-| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS |
-| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF |
-| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) |
-| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same |
-| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's |
-| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same |
-| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT |
-| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS |
-| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 |
-| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 |
-| Read latency, every bank to every port | at most 5 cycles | 4 | 4 |
-| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed |
-| Power on the workload run | not bounded | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros |
+| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade |
+|---|---|---|---|---|---|
+| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns |
+| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate | 2.5 ns | 2.0 ns |
+| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) | +90.3 ps | +68.7 ps |
+| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF | +5.8 ps at FF | +10.8 ps at FF |
+| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps | met, port skew 12.1 ps | met, port skew 13.1 ps |
+| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS | 272.5 to 302.4 ps at SS | 289.5 to 330.2 ps at SS |
+| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS | 279.5 to 286.9 ps at SS | 298.7 to 307.9 ps at SS |
+| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF | 29.9 ps at SS, 30.4 ps at FF | 40.7 ps at SS, 27.7 ps at FF |
+| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) | unchanged | unchanged |
+| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same | unchanged | unchanged |
+| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's | unchanged, abstract equal to release 1.0's | unchanged, abstract equal to the grade's |
+| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same | 10 chains of 1,206 to 1,207 flops, each shifted through | the same |
+| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT | 2.9% (1,802 of 61,968) | 1.7% (1,176 of 69,515) |
+| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS | 2.60% on VDD, 2.48% on VSS | 2.68% on VDD, 2.62% on VSS |
+| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 | 32.0 | 32.0 |
+| Read latency, every bank to every port | at most 5 cycles | 4 | 4 | 4 | 4 |
+| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed | 47,482 after synthesis, 61,968 placed (229 added, 63 removed, none moved) | 48,138 after synthesis, 69,515 placed (266 added, 50 removed, none moved) |
+| Power on the workload run | not bounded | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros | 126.7 mW | 158.5 mW |
 
 Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught in both configurations (sign-off's faults check).
 
 ## 3 Hand-off Views
 
-`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences.
+`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line.
 
 ## 4 Tools
 
@@ -52,7 +52,7 @@ The sign-off tool `signoff` must be installed, and its configuration is in signo
 
 ## 5 Building and Testing
 
-The test command runs the sign-off checks of the design description, testbench, coverage and mutants, the flow through global placement, the equivalence check of its netlist, the early sign-off run on the placed design and the floorplan check. For the 1 GHz grade it adds the lock check, the flow through global placement with the early sign-off run, and the floorplan check:
+The test command runs the sign-off checks of the design description, testbench, coverage and mutants, the flow through global placement, the equivalence check of its netlist, the early sign-off run on the placed design and the floorplan check. For the 1 GHz grade it adds the lock check, the flow through global placement with the early sign-off run, and the floorplan check. For revision 2 it applies the patches and adds the lock and design checks of both ECO configurations and the ECO's testbench:
 
     make ci
 
@@ -63,6 +63,12 @@ The whole design is rebuilt from a clean checkout to GDS and hand-off views, sig
 The 1 GHz grade is built in build/1ghz and signed off against its own configuration by the same command with the grade named, which took 31 minutes:
 
     make signoff GRADE=1ghz THREADS=8
+
+`make signoff` also builds and signs off revision 2 of the grade: the patches in eco/ are applied to copies of the RTL and testbench in the build folder, the patched RTL is synthesized with the released script, the gate-level patch is found against the released layout's netlist (flow/eco_patch.py), and the ECO stage (flow/eco1.tcl) applies it to the released routed database, followed by fill, GDS and views. The ECO's own sign-off configuration (signoff/websterite_sch_eco1.toml, signoff/websterite_sch_1ghz_eco1.toml) holds the frozen table and the ECO's own goals, and the same own steps run on its layout. The ECO alone is built by:
+
+    make eco1-backend THREADS=8
+
+The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
 Results repeat exactly only at the same thread count. Every make target takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
