@@ -78,7 +78,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6).
@@ -89,4 +89,9 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
 - Two mutants of the fixed draw survive, and both are equivalent at the ports:
   - Mutant 8 (`clock_gate.sv` line 12, the clock inverted at the clock gate of slot 62's job information). The tag, start and chunk count load half a cycle early with the same values, and nothing reads them before the job's dispatch or completion, at least two cycles later.
   - Mutant 26 (`dispatch_control.sv` line 593, bit 1 of the rerun copy's state stuck at 0 where the replay candidate's exclusions are formed). It only makes a pending rerun copy count as running, and a rerun copy is pending only after both pair copies are done, when no pair copy can be claimed.
+- Revision 2 (runs eco1-signoff-1 and 1ghz-eco1-signoff-1, runs/eco1.rst):
+  - Its mutant draws differ from the released ones, because line numbers moved, and catch 27 of 30 and 19 of 20. Mutants 8 and 26 are the released ones above, now at `dispatch_control.sv` line 594. Mutant 95 (`address_generator.sv` line 221, port 7's advance request with the term `partner_two | solo_next` stuck at 1) is equivalent at the ports: port 7's partner is always a lower port, so while it is paired and not alone it never leads, and when it is alone the term is 1 anyway. Mutant 24 (`dispatch_control.sv` line 774, bit 0 of a replayed copy's role stuck at 0 where the engine table is written) is not equivalent: a shadow copy replayed as primary leaves its job hanging, and the bench kills it when it is planted for every engine, but a single engine's copy of it survived the draw.
+  - The host's quarantine set is tested in run registers, which runs it first and then the register checks, because the bench holds at most twelve runs.
+  - The changed register inputs of the gate-level patch are found by random patterns, and the cone matches are proved by truth table or by ABC's equivalence check, not by the project's equivalence tool. Sign-off's equivalence check proves the ECO's whole layout against the patched netlist.
+  - Interface section 2 says that a `RELEASE` write takes effect at the `clk` edge after the next `lite_clk` edge, where the release pulse register loads. The quarantine bit itself clears one edge later, so a digest at that edge is still judged as from a quarantined engine. This is the released behaviour of both revisions and was left as it is.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
