@@ -175,8 +175,23 @@ proved equivalent, and of 20 in control logic 19 were caught and 1 proved
 equivalent. Four survived or were not proved: mutants 8 and 26, the released
 ones that are equivalent at the ports (README), mutant 24 (the role of a
 replayed copy written into the engine table, bit 0 stuck at 0) and mutant 95
-(port 7's advance request with its partner's credit term stuck at 1). Their
-analysis is given in the README.
+(port 7's advance request with its partner's credit term stuck at 1).
+
+Mutant 95 is equivalent at the ports. Port 7's partner is always a lower
+port, so while port 7 is paired and not alone it never leads and its advance
+request is 0 whatever the term, and when it is alone the term is 1 anyway.
+
+Mutant 24 is not equivalent. A shadow copy replayed with the primary's role
+in the engine table is judged as a second primary digest, its compare never
+starts, and the job hangs. Planted for every engine, it failed six runs,
+registers among them. The draw planted it in one engine's multiplexer, and no
+run replayed a shadow copy onto that engine. The register run now replays a
+shadow copy onto each engine in turn (commit 1c67949): the pair runs on the
+two engines after the target, all others are set through ``QUARANTINE_SET``,
+and once the primary's digest is taken the target is released and the shadow
+set. Planted by hand on each single engine 0 to 7, the mutant then fails run
+registers, also with the RTL's assertions removed. The release run of
+section 6 draws the same mutants on the same RTL.
 
 5  Not run or not judged
 ========================
