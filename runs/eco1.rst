@@ -190,14 +190,14 @@ shadow copy onto each engine in turn (commit 1c67949): the pair runs on the
 two engines after the target, all others are set through ``QUARANTINE_SET``,
 and once the primary's digest is taken the target is released and the shadow
 set. Planted by hand on each single engine 0 to 7, the mutant then fails run
-registers, also with the RTL's assertions removed. The release run of
-section 7 of the release record draws the same mutants on the same RTL.
+registers, also with the RTL's assertions removed. The release 1.2 run
+(runs/release.rst, section 7) draws the same mutants on the same RTL.
 
 5  Not run or not judged
 ========================
 
 The DRC deck ran on sign-off's sample of 98 of the die's 486 windows in each
 run, and no further draw was made on the ECO layouts. The SRAM views are
-typical only, so every figure that rests on them is an estimate. The rerun of
-the ECO runs with the final bench is the release 1.2 run, in section 7 of
-the release record.
+typical only, so every figure that rests on them is an estimate. The ECO
+configurations ran again with the final bench in the release 1.2 run
+(runs/release.rst, section 7).
