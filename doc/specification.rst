@@ -1009,4 +1009,7 @@ Chains                          1,206 to 1,207        1,206 to 1,207
 Sign-off counts more rerouted nets than the stage's own count, 818 against
 548, but both stay within the goal of twice the estimate. The setup margin of
 release 1.0 fell from +199.7 ps to +90.3 ps, on the copied request logic from
-``progress_limit_q`` into ``request_q``. The plan's other figures held.
+``progress_limit_q`` into ``request_q``. Hold at FF on release 1.0 fell
+0.1 ps below the released +5.9 ps, which section 15.4 said it must not, and
+stays 5.8 ps above the limit of 0. The plan's other figures held. Run
+release-1.2 repeated every figure of both ECO configurations.

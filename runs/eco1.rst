@@ -115,7 +115,7 @@ are those of runs release-1.0 and 1ghz-signoff-2.
 
 ============================== =========== =========== =========== ===========
 Figure                         Release 1.0 ECO on 1.0  1 GHz grade ECO on the
-                                                                   grade
+                                                                    grade
 ============================== =========== =========== =========== ===========
 Cells added                    \-          229         \-          266
 Cells removed                  \-          63          \-          50
@@ -191,7 +191,9 @@ two engines after the target, all others are set through ``QUARANTINE_SET``,
 and once the primary's digest is taken the target is released and the shadow
 set. Planted by hand on each single engine 0 to 7, the mutant then fails run
 registers, also with the RTL's assertions removed. The release 1.2 run
-(runs/release.rst, section 7) draws the same mutants on the same RTL.
+(runs/release.rst, section 7) drew the same mutants on the same RTL, and in
+both ECO configurations caught 28 of 30 and 19 of 20, mutant 24 among them.
+The survivors are mutants 8, 26 and 95, each equivalent at the ports.
 
 5  Not run or not judged
 ========================
@@ -200,4 +202,4 @@ The DRC deck ran on sign-off's sample of 98 of the die's 486 windows in each
 run, and no further draw was made on the ECO layouts. The SRAM views are
 typical only, so every figure that rests on them is an estimate. The ECO
 configurations ran again with the final bench in the release 1.2 run
-(runs/release.rst, section 7).
+(runs/release.rst, section 7), with the same figures.

@@ -196,3 +196,99 @@ beyond the rules that stock blocks break. With the release run's own draw they
 checked 258 of the 486 windows, as ``scripts/drc_windows.py`` counts them. The
 other windows of each layout were not checked. What section 5 lists as not run
 or not judged holds for both grades.
+
+7  Release 1.2, commit eaa6c89
+==============================
+
+Release 1.2 adds revision 2 of both grades, functional ECO 1 (Websterite-SCH
+Specification, section 15, and runs/eco1.rst). One clean clone of commit
+eaa6c89, with the build folder a link to an empty folder, ran the six commands
+below at eight threads for the flow. The two ``make signoff`` commands ran side
+by side with five parallel checks each (``SIGNOFF_JOBS=5``), the second
+started 45 s after the first, so that both fit in the machine's 47 GB; each
+took longer than alone. The four ``--release`` runs then followed on the same
+builds, two at a time at five parallel checks, each with its own output
+folder.
+
+=============================================================== ============ ==================================
+Command                                                         Time         Result
+=============================================================== ============ ==================================
+``make signoff THREADS=8 SIGNOFF_JOBS=5``                       113 min      websterite_sch: SIGNOFF PASS, 31
+                                                                             checks; websterite_sch_eco1:
+                                                                             SIGNOFF PASS, 32 checks; 16 own
+                                                                             steps passed
+``make signoff GRADE=1ghz THREADS=8 SIGNOFF_JOBS=5``            122 min      websterite_sch_1ghz: SIGNOFF PASS,
+                                                                             31 checks;
+                                                                             websterite_sch_1ghz_eco1: SIGNOFF
+                                                                             PASS, 32 checks; 16 own steps
+                                                                             passed
+``signoff run signoff/websterite_sch.toml --release``           52 min       SIGNOFF PASS, 31 checks
+``signoff run signoff/websterite_sch_1ghz.toml --release``      54 min       SIGNOFF PASS, 31 checks
+``signoff run signoff/websterite_sch_eco1.toml --release``      58 min       SIGNOFF PASS, 32 checks
+``signoff run signoff/websterite_sch_1ghz_eco1.toml --release`` 58 min       SIGNOFF PASS, 32 checks
+=============================================================== ============ ==================================
+
+Record passed with all 18 items in each configuration, so the figures of
+release 1.0, of the grade and of both ECO revisions did not move from runs
+release-1.1, eco1-signoff-1 and 1ghz-eco1-signoff-1. The ECO configurations
+now judge record too (32 checks, where their first runs had nothing recorded
+yet). The ECO of release 1.0 ended as follows in ``make signoff`` (excerpt,
+with the mutants' build paths and texts shortened):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 212 s
+   PASS  mutants      2 of 2 items passed, 2511 s
+           note: survivor 8 (all): rtl/clock_gate.sv:12: ...
+           note: survivor 26 (all): rtl/dispatch_control.sv:594: ...
+           note: survivor 95 (control): rtl/address_generator.sv:221: ...
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 611 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_eco1: 32 passed; not applicable: antenna, levels
+
+The ``--release`` run of the grade's ECO ended as follows (excerpt):
+
+.. code-block:: text
+
+   signoff run signoff/websterite_sch_1ghz_eco1.toml -j 5 --release --out build/release/websterite_sch_1ghz_eco1
+   PASS  rebuilt      4 of 4 items passed, 8 s
+   PASS  frozen       7 of 7 items passed, 283 s
+           note: placement: frozen.except allows 50 changes
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 707 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_1ghz_eco1: 32 passed; not applicable: antenna, levels
+
+The release bars left nothing open in any of the four configurations, and
+their figures equal those of the ``make signoff`` runs.
+
+The figures of the four configurations are listed below.
+
+=============================== =========== =========== =========== ===========
+Figure                          Release 1.0 ECO on 1.0  1 GHz grade ECO on the
+                                                                    grade
+=============================== =========== =========== =========== ===========
+Setup slack, func, SS (ps)      +199.7      +90.3       +79.5       +68.7
+Hold slack, FF (ps)             +5.9        +5.8        +10.8       +10.8
+Placed cells                    61,802      61,968      69,299      69,515
+Cells added / removed / moved   \-          229 / 63 /  \-          266 / 50 /
+                                            0                       0
+Nets rerouted                   \-          818         \-          835
+Power on the workload (mW)      126.7       126.7       158.5       158.5
+IR drop, VDD (%)                2.60        2.60        2.68        2.68
+Coverage, lines / branches (%)  99.8 / 98.8 100 / 99.0  99.8 / 98.8 100 / 99.0
+Mutants caught, all / control   28 / 20     28 / 19     28 / 20     28 / 19
+Planted faults caught           7 of 7      9 of 9      7 of 7      9 of 9
+``clk`` insertion at SS (ps)    272.1-302.4 272.5-302.4 289.4-329.1 289.5-330.2
+Skew, both clocks, SS (ps)      30.2        29.9        39.7        40.7
+SLVT share                      2.9%        2.9%        1.7%        1.7%
+Scan chains (flops)             1,204-1,205 1,206-1,207 1,204-1,205 1,206-1,207
+=============================== =========== =========== =========== ===========
+
+Mutant 24 of the ECO's draw, which survived runs eco1-signoff-1 and
+1ghz-eco1-signoff-1, is caught in both ECO configurations by the shadow-copy
+replay of run registers (runs/eco1.rst, section 4). The survivors are mutants
+8, 26 and 95, each equivalent at the ports (README, status). What section 5
+lists as not run or not judged holds for all four configurations: no DRC draw
+beyond sign-off's sample was made on the ECO layouts.

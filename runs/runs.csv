@@ -33,3 +33,7 @@ eco1-trial-6,2026-12-23,1a7d680,eco,,,-12.1,,,,,release 1.0: sign-off hold miss 
 eco1-trial-8,2026-12-23,1a7d680,eco,90.3,0.0,5.8,0,,9351.1,61968,release 1.0: escaped register names and scan enable from the neighbour; sign-off frozen/slack/parasitics/power/IR pass; eco1.rst
 eco1-signoff-1,2026-12-23,00c806c,signoff,90.3,0.0,5.8,0,0,9351.1,61968,ECO 1 on release 1.0: SIGNOFF PASS with --record (31 checks); 229 added 63 removed 0 moved 818 nets rerouted; eco1.rst
 1ghz-eco1-signoff-1,2026-12-23,00c806c,signoff,68.7,0.0,10.8,0,0,9870.4,69515,ECO 1 on the 1 GHz grade: SIGNOFF PASS with --record (31 checks); 266 added 50 removed 0 moved 835 nets rerouted; eco1.rst
+release-1.2,2026-12-24,eaa6c89,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.2 from one clean clone: make signoff (side by side with the grade) and --release SIGNOFF PASS (31 checks) with release 1.0's figures unchanged; release.rst
+release-1.2-eco1,2026-12-24,eaa6c89,signoff,90.3,0.0,5.8,0,0,9351.1,61968,release 1.2 ECO on release 1.0: make signoff and --release SIGNOFF PASS (32 checks with record) and 8 own steps; mutants 28/30 and 19/20 (mutant 24 caught); release.rst
+release-1.2-1ghz,2026-12-24,eaa6c89,signoff,79.5,0.0,10.8,0,0,9844.9,69299,release 1.2 grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (31 checks) with the grade's figures unchanged; release.rst
+release-1.2-1ghz-eco1,2026-12-24,eaa6c89,signoff,68.7,0.0,10.8,0,0,9870.4,69515,release 1.2 ECO on the grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (32 checks with record) and 8 own steps; mutants 28/30 and 19/20 (mutant 24 caught); release.rst

@@ -14,9 +14,11 @@ Release 1.1 adds the 1 GHz grade (`GRADE=1ghz`). Its sign-off configuration is s
 
 Release 1.1 is commit c7677cc, with annotated tag v1.1. On one clean clone of it, `make signoff` and `make signoff GRADE=1ghz` each ended in SIGNOFF PASS with 31 checks and all eight own steps passing, and `--release` on each build passed too. Release 1.0's figures did not move. The run is recorded as release-1.1 in runs/release.rst and runs/runs.csv.
 
+Release 1.2 adds revision 2 of both grades, functional ECO 1 on their signed-off layouts: the write-only register `QUARANTINE_SET` (offset 0x01C), through which the host quarantines an engine, and `ID` 0x5753_0002. The RTL change stands as a patch in eco/, and the layouts keep their floorplan, pins, placement and clock tree (section 5). Release 1.2 is commit eaa6c89, with annotated tag v1.2. On one clean clone of it, `make signoff` and `make signoff GRADE=1ghz`, run side by side, each signed off the released layout (SIGNOFF PASS, 31 checks) and its ECO (SIGNOFF PASS, 32 checks) and passed all sixteen own steps. `--release` on each of the four configurations then passed too. Releases 1.0's and 1.1's figures did not move. The run is recorded as release-1.2 in runs/release.rst and runs/runs.csv.
+
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
 | Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade |
 |---|---|---|---|---|---|
@@ -56,11 +58,11 @@ The test command runs the sign-off checks of the design description, testbench, 
 
     make ci
 
-The whole design is rebuilt from a clean checkout to GDS and hand-off views, signed off, and held to the project's own checks (IR feed points, scan flush through every chain, four-state reset check, clock targets, SLVT share, floorplan, port budgets against the committed views) by the following command, which took about 30 minutes and 22 GB at eight threads:
+The whole design is rebuilt from a clean checkout to GDS and hand-off views, signed off, and held to the project's own checks (IR feed points, scan flush through every chain, four-state reset check, clock targets, SLVT share, floorplan, port budgets against the committed views) by the following command, which took about 30 minutes and 22 GB at eight threads before revision 2 was added (release 1.1). With revision 2 it also builds and signs off the ECO, and in run release-1.2, side by side with the grade at five parallel checks each, it took 113 minutes:
 
     make signoff THREADS=8
 
-The 1 GHz grade is built in build/1ghz and signed off against its own configuration by the same command with the grade named, which took 31 minutes:
+The 1 GHz grade is built in build/1ghz and signed off against its own configuration by the same command with the grade named, which took 31 minutes before revision 2 and 122 minutes in run release-1.2:
 
     make signoff GRADE=1ghz THREADS=8
 
@@ -89,8 +91,8 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
 - Two mutants of the fixed draw survive, and both are equivalent at the ports:
   - Mutant 8 (`clock_gate.sv` line 12, the clock inverted at the clock gate of slot 62's job information). The tag, start and chunk count load half a cycle early with the same values, and nothing reads them before the job's dispatch or completion, at least two cycles later.
   - Mutant 26 (`dispatch_control.sv` line 593, bit 1 of the rerun copy's state stuck at 0 where the replay candidate's exclusions are formed). It only makes a pending rerun copy count as running, and a rerun copy is pending only after both pair copies are done, when no pair copy can be claimed.
-- Revision 2 (runs eco1-signoff-1 and 1ghz-eco1-signoff-1, runs/eco1.rst):
-  - Its mutant draws differ from the released ones, because line numbers moved, and catch 27 of 30 and 19 of 20. Mutants 8 and 26 are the released ones above, now at `dispatch_control.sv` line 594. Mutant 95 (`address_generator.sv` line 221, port 7's advance request with the term `partner_two | solo_next` stuck at 1) is equivalent at the ports: port 7's partner is always a lower port, so while it is paired and not alone it never leads, and when it is alone the term is 1 anyway. Mutant 24 (`dispatch_control.sv` line 774, bit 0 of a replayed copy's role stuck at 0 where the engine table is written) is not equivalent: a shadow copy replayed as primary leaves its job hanging, and the bench kills it when it is planted for every engine, but a single engine's copy of it survived the draw.
+- Revision 2 (runs eco1-signoff-1, 1ghz-eco1-signoff-1 and release-1.2, runs/eco1.rst and runs/release.rst):
+  - Its mutant draws differ from the released ones, because line numbers moved. In run release-1.2 they catch 28 of 30 and 19 of 20 in both ECO configurations; the first runs of record (eco1-signoff-1, 1ghz-eco1-signoff-1) caught 27 of 30, before the test below. Mutants 8 and 26 are the released ones above, now at `dispatch_control.sv` line 594. Mutant 95 (`address_generator.sv` line 221, port 7's advance request with the term `partner_two | solo_next` stuck at 1) survives and is equivalent at the ports: port 7's partner is always a lower port, so while it is paired and not alone it never leads, and when it is alone the term is 1 anyway. Mutant 24 (`dispatch_control.sv` line 774, bit 0 of a replayed copy's role stuck at 0 where the engine table is written) survived the first runs, because no run replayed a shadow copy onto the one engine where the draw planted it. Run registers now replays a shadow copy onto each engine in turn, and the mutant is caught in run release-1.2.
   - The host's quarantine set is tested in run registers, which runs it first and then the register checks, because the bench holds at most twelve runs.
   - The changed register inputs of the gate-level patch are found by random patterns, and the cone matches are proved by truth table or by ABC's equivalence check, not by the project's equivalence tool. Sign-off's equivalence check proves the ECO's whole layout against the patched netlist.
   - Interface section 2 says that a `RELEASE` write takes effect at the `clk` edge after the next `lite_clk` edge, where the release pulse register loads. The quarantine bit itself clears one edge later, so a digest at that edge is still judged as from a quarantined engine. This is the released behaviour of both revisions and was left as it is.
