@@ -199,7 +199,13 @@ The survivors are mutants 8, 26 and 95, each equivalent at the ports.
 ========================
 
 The DRC deck ran on sign-off's sample of 98 of the die's 486 windows in each
-run, and no further draw was made on the ECO layouts. The SRAM views are
+run. On the layouts of run release-1.2, ``signoff run CONFIGURATION --only drc
+--seed N`` was then run for seeds 2 and 3 on each ECO configuration, four runs
+side by side at three threads in 24 to 26 minutes each, and each passed with
+no violation beyond the rules that stock blocks break. With the sign-off
+run's own draw, ``scripts/drc_windows.py`` counts 217 of the 486 windows for
+the ECO on release 1.0 and 211 for the ECO on the grade. The other windows of
+the ECO layouts were not checked, and seeds 4 and 5 were not run on them. The SRAM views are
 typical only, so every figure that rests on them is an estimate. The ECO
 configurations ran again with the final bench in the release 1.2 run
 (runs/release.rst, section 7), with the same figures.

@@ -290,5 +290,6 @@ Mutant 24 of the ECO's draw, which survived runs eco1-signoff-1 and
 1ghz-eco1-signoff-1, is caught in both ECO configurations by the shadow-copy
 replay of run registers (runs/eco1.rst, section 4). The survivors are mutants
 8, 26 and 95, each equivalent at the ports (README, status). What section 5
-lists as not run or not judged holds for all four configurations: no DRC draw
-beyond sign-off's sample was made on the ECO layouts.
+lists as not run or not judged holds for all four configurations. Two more
+DRC draws on each ECO layout (seeds 2 and 3, runs/eco1.rst, section 5) passed
+and raised the windows checked to 217 and 211 of 486.

@@ -37,3 +37,5 @@ release-1.2,2026-12-24,eaa6c89,signoff,199.7,0.0,5.9,0,0,9331.6,61802,release 1.
 release-1.2-eco1,2026-12-24,eaa6c89,signoff,90.3,0.0,5.8,0,0,9351.1,61968,release 1.2 ECO on release 1.0: make signoff and --release SIGNOFF PASS (32 checks with record) and 8 own steps; mutants 28/30 and 19/20 (mutant 24 caught); release.rst
 release-1.2-1ghz,2026-12-24,eaa6c89,signoff,79.5,0.0,10.8,0,0,9844.9,69299,release 1.2 grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (31 checks) with the grade's figures unchanged; release.rst
 release-1.2-1ghz-eco1,2026-12-24,eaa6c89,signoff,68.7,0.0,10.8,0,0,9870.4,69515,release 1.2 ECO on the grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (32 checks with record) and 8 own steps; mutants 28/30 and 19/20 (mutant 24 caught); release.rst
+eco1-drc-2-3,2026-12-24,eaa6c89,drc,,,,,0,9351.1,61968,ECO on release 1.0: DRC draws --seed 2 and 3 on the release-1.2 layout passed; 217 of 486 windows with the sign-off draw; eco1.rst
+1ghz-eco1-drc-2-3,2026-12-24,eaa6c89,drc,,,,,0,9870.4,69515,ECO on the grade: DRC draws --seed 2 and 3 on the release-1.2 layout passed; 211 of 486 windows with the sign-off draw; eco1.rst

@@ -83,7 +83,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
-- The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6).
+- The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6). Two more draws on each revision-2 layout raised it to 217 windows for the ECO on release 1.0 and 211 for the ECO on the grade, with no violation (runs/eco1.rst, section 5).
 - Release 1.0: synthesis maps most logic to RVT cells (57,588 of 61,802), against the plan's LVT default. The specification bounds only the SLVT share. The 1 GHz grade bars RVT and follows the plan.
 - 1 GHz grade: the engine feed outputs keep 100.4 ps of their 625 ps budget against the grade's views at SS, the least of any interface, and hold at FF keeps +10.8 ps.
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
