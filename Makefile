@@ -36,6 +36,12 @@ endif
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 
+# Revision 3 and later place spare cells between placement and the clock
+# tree. The floorplan and placement stages then write PLACE_DIR, and the
+# spare stage writes the placed database in LAYOUT_DIR.
+PLACE_DIR ?= $(LAYOUT_DIR)
+SPARES    ?=
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/websterite_sch.sdc
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
@@ -79,11 +85,11 @@ $(BUILD)/stamps/synth: FORCE
 $(BUILD)/stamps/floorplan: FORCE | $(SYNTH_NETLIST)
 	$(call content_stamp,$(SYNTH_NETLIST) $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl)
 
-$(BUILD)/stamps/scan_swap: FORCE | $(LAYOUT_DIR)/floorplan.odb
-	$(call content_stamp,$(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl)
+$(BUILD)/stamps/scan_swap: FORCE | $(PLACE_DIR)/floorplan.odb
+	$(call content_stamp,$(PLACE_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl)
 
-$(BUILD)/stamps/place: FORCE | $(LAYOUT_DIR)/scan_swap.odb
-	$(call content_stamp,$(LAYOUT_DIR)/scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_chains.tcl flow/metrics.tcl flow/port_buffers.tcl)
+$(BUILD)/stamps/place: FORCE | $(PLACE_DIR)/scan_swap.odb
+	$(call content_stamp,$(PLACE_DIR)/scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_chains.tcl flow/metrics.tcl flow/port_buffers.tcl)
 
 FORCE:
 
@@ -105,29 +111,44 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 # ============================================================================
 
 # run_stage NAME: one layout script with its log, checked for dropped names
-LAYOUT_ENV = FLOW_BUILD=$(LAYOUT_DIR) NUM_BANKS=$(NUM_BANKS) SYNTH_NETLIST=$(SYNTH_NETLIST)
+LAYOUT_ENV = FLOW_BUILD=$(PLACE_DIR) NUM_BANKS=$(NUM_BANKS) SYNTH_NETLIST=$(SYNTH_NETLIST)
 define run_stage
-	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
-	$(LAYOUT_LOG_CHECK) $(LAYOUT_DIR)/$(1).log
+	@mkdir -p $(PLACE_DIR)
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(1).tcl > $(PLACE_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/$(1).log; exit 1; }
+	$(LAYOUT_LOG_CHECK) $(PLACE_DIR)/$(1).log
 endef
 
-floorplan: $(LAYOUT_DIR)/floorplan.odb
+floorplan: $(PLACE_DIR)/floorplan.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(BUILD)/stamps/floorplan
+$(PLACE_DIR)/floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call run_stage,floorplan)
-	@grep "^floorplan:" $(LAYOUT_DIR)/floorplan.log
+	@grep "^floorplan:" $(PLACE_DIR)/floorplan.log
 
-$(LAYOUT_DIR)/scan_swap.odb: $(BUILD)/stamps/scan_swap
+$(PLACE_DIR)/scan_swap.odb: $(BUILD)/stamps/scan_swap
 	$(call run_stage,scan_swap)
-	@grep "^scan_swap:" $(LAYOUT_DIR)/scan_swap.log
+	@grep "^scan_swap:" $(PLACE_DIR)/scan_swap.log
 
 place: $(LAYOUT_DIR)/place.odb
 
-$(LAYOUT_DIR)/place.odb: $(BUILD)/stamps/place
+$(PLACE_DIR)/place.odb: $(BUILD)/stamps/place
 	$(call run_stage,place)
-	@grep "^scan_chains:\|^metrics:" $(LAYOUT_DIR)/place.log
+	@grep "^scan_chains:\|^metrics:" $(PLACE_DIR)/place.log
+
+# Spare cells over the placed rows, in the chains and on the clock root,
+# ahead of the clock tree
+ifneq ($(SPARES),)
+$(BUILD)/stamps/spares: FORCE | $(PLACE_DIR)/place.odb
+	$(call content_stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.txt $(FLOW_COMMON) flow/spares.tcl)
+
+$(LAYOUT_DIR)/place.odb: $(BUILD)/stamps/spares
+	@mkdir -p $(LAYOUT_DIR)
+	FLOW_BUILD=$(PLACE_DIR) SPARES_BUILD=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/spares.tcl > $(LAYOUT_DIR)/spares.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/spares.log; exit 1; }
+	$(LAYOUT_LOG_CHECK) $(LAYOUT_DIR)/spares.log
+	cp $(PLACE_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.def
+	@grep "^spares:" $(LAYOUT_DIR)/spares.log
+endif
 
 # Picture of the placed layout
 picture: $(LAYOUT_DIR)/placed.png
@@ -145,8 +166,8 @@ early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(LAYOUT_DIR)/place.def
 
 check-floorplan: $(LAYOUT_DIR)/place.odb
-	FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/place.def \
-	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+	FLOORPLAN_DEF=$(PLACE_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/place.def \
+	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SPARES=$(SPARES) \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Worst slack of each path class, at a stage's database: place, cts, route,
@@ -162,8 +183,8 @@ check-failures:
 	scripts/show_failures.sh
 
 # IR feed points of the committed sign-off file, against the floorplan's M7 straps
-power-sources: $(LAYOUT_DIR)/floorplan.odb
-	SOURCES_DEF=$(LAYOUT_DIR)/floorplan.def SOURCES_OUT=$(BUILD)/power_sources.toml \
+power-sources: $(PLACE_DIR)/floorplan.odb
+	SOURCES_DEF=$(PLACE_DIR)/floorplan.def SOURCES_OUT=$(BUILD)/power_sources.toml \
 	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
 	diff -u signoff/power_sources.toml $(BUILD)/power_sources.toml
 
@@ -265,6 +286,8 @@ ci-grade-eco1:
 
 include flow/backend.mk
 include flow/eco1.mk
+include flow/rev3.mk
+include flow/eco2.mk
 
 # ============================================================================
 # Sign-off

@@ -87,17 +87,20 @@ $(BACKEND_DIR)/final.gds: $(BUILD)/stamps/gds
 # extraction rules, so one SPEF serves every corner.
 VIEW_CORNERS := SS TT FF
 
+# A later revision's views name it in their header line
+VIEW_REVISION ?=
+
 views: $(BACKEND_DIR)/views/websterite_sch.lef
 
 $(BACKEND_DIR)/views/websterite_sch.lef: $(BUILD)/stamps/views $(BACKEND_DIR)/final.gds
 	@mkdir -p $(BACKEND_DIR)/views
-	$(BACKEND_ENV) $(LAYOUT_RUN) flow/views.tcl > $(BACKEND_DIR)/views.log 2>&1 \
+	$(BACKEND_ENV) VIEW_ECO="$(VIEW_REVISION)" $(LAYOUT_RUN) flow/views.tcl > $(BACKEND_DIR)/views.log 2>&1 \
 	    || { tail -20 $(BACKEND_DIR)/views.log; exit 1; }
 	$(LAYOUT_LOG_CHECK) $(BACKEND_DIR)/views.log
 	@grep "^views:" $(BACKEND_DIR)/views.log
 	@for session in VIEW_MODE=func VIEW_MODE=shift $(addprefix VIEW_CORNER=,$(VIEW_CORNERS)); do \
 	    log=$(BACKEND_DIR)/views_$${session#*=}.log; \
-	    $(BACKEND_ENV) env $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
+	    $(BACKEND_ENV) VIEW_ECO="$(VIEW_REVISION)" env $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    $(LAYOUT_LOG_CHECK) $$log || exit 1; \
 	    grep "^views:" $$log; \
