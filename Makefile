@@ -139,7 +139,7 @@ $(PLACE_DIR)/place.odb: $(BUILD)/stamps/place
 # ahead of the clock tree
 ifneq ($(SPARES),)
 $(BUILD)/stamps/spares: FORCE | $(PLACE_DIR)/place.odb
-	$(call content_stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.txt $(FLOW_COMMON) flow/spares.tcl)
+	$(call content_stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.txt $(FLOW_COMMON) flow/spares.tcl flow/spare_settings.tcl)
 
 $(LAYOUT_DIR)/place.odb: $(BUILD)/stamps/spares
 	@mkdir -p $(LAYOUT_DIR)
@@ -165,9 +165,13 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/place.odb
 early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(LAYOUT_DIR)/place.def
 
+# The placed design by default; CHECK_DEF may name a routed one
+CHECK_DEF ?= $(LAYOUT_DIR)/place.def
+
 check-floorplan: $(LAYOUT_DIR)/place.odb
-	FLOORPLAN_DEF=$(PLACE_DIR)/floorplan.def PLACED_DEF=$(LAYOUT_DIR)/place.def \
-	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SPARES=$(SPARES) \
+	FLOORPLAN_DEF=$(PLACE_DIR)/floorplan.def PLACED_DEF=$(CHECK_DEF) \
+	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+	SPARES=$(SPARES) SPARE_SETTINGS=flow/spare_settings.tcl \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Worst slack of each path class, at a stage's database: place, cts, route,

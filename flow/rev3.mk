@@ -39,7 +39,7 @@ $(REV3_SRC)/applied: $(BUILD)/stamps/rev3_sources
 # ============================================================================
 
 # Each runs the released target in the revision's build folder
-REV3_FLOW := synth floorplan place picture early check-floorplan equivalence cts route eco finish gds views \
+REV3_FLOW := synth floorplan place picture early check-floorplan scan-flush equivalence cts route eco finish gds views \
     routed-picture backend power-sources clock-targets slvt-share scan-flush-routed boundary-timing
 
 $(addprefix rev3-,$(REV3_FLOW)): rev3-%: $(REV3_SRC)/applied

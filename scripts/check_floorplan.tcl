@@ -596,6 +596,147 @@ if {![info exists ::env(SCAN_CHAINS)] || $::env(SCAN_CHAINS) eq ""} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Revision 3 and later: complete sets, tied inputs, open outputs, none in a
+# halo, and the least set count of each region
+if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
+    skip spare_cells "a revision without spare cells"
+} else {
+    set plan [interp create]
+    $plan eval [list source [required_file SPARE_SETTINGS]]
+    foreach name {spare_pitch control_share control_minimum control_units spare_sets_minimum spare_flops set_cells tie_low_cell tie_high_cell flop_cell} {
+        if {![$plan eval [list info exists $name]]} {
+            error "check_floorplan: the spare plan sets no $name"
+        }
+        set spare($name) [$plan eval [list set $name]]
+    }
+    interp delete $plan
+
+    # Control registers by quarter tile
+    set quarter [expr {round($spare(spare_pitch) / 2.0 * $dbu)}]
+    lassign [box_of [$block getCoreArea]] core_x0 core_y0
+    set tile_registers [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set key [list [expr {($x - $core_x0) / $quarter}] [expr {($y - $core_y0) / $quarter}]]
+        set control 0
+        foreach pattern $spare(control_units) {
+            if {[string match $pattern [$inst getName]]} { set control 1 }
+        }
+        if {![dict exists $tile_registers $key]} { dict set tile_registers $key {0 0} }
+        lassign [dict get $tile_registers $key] all controls
+        dict set tile_registers $key [list [expr {$all + 1}] [expr {$controls + $control}]]
+    }
+
+    # Spares by set
+    set sets [dict create]
+    set kinds [dict create]
+    foreach {label master} $spare(set_cells) { dict set kinds $master [expr {[dict exists $kinds $master] ? [dict get $kinds $master] + 1 : 1}] }
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_\d+)_(\S+)$} [$inst getName] -> set_name label]} continue
+        dict lappend sets $set_name $inst
+    }
+
+    set incomplete {}
+    set open_inputs {}
+    set driven_outputs {}
+    set in_halo {}
+    set flops {}
+    set region_sets [dict create control 0 other 0]
+    set region_kinds [dict create]
+    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+    dict for {set_name members} $sets {
+        set found [dict create]
+        set tie_net ""
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            set master [[$inst getMaster] getName]
+            dict incr found $master
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            if {$master eq $spare(tie_low_cell)} { set tie_net [[$inst findITerm L] getNet] }
+            foreach macro $macros {
+                if {[overlap [box_of [$inst getBBox]] [macro_keep_out $macro]]} {
+                    lappend in_halo "[$inst getName] in the halo of [$macro getName]"
+                }
+            }
+        }
+        set center [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        set key [list [expr {([lindex $center 0] - $core_x0) / $quarter}] [expr {([lindex $center 1] - $core_y0) / $quarter}]]
+        set region other
+        if {[dict exists $tile_registers $key]} {
+            lassign [dict get $tile_registers $key] all controls
+            if {$controls >= $spare(control_minimum) && $controls >= $spare(control_share) * $all} { set region control }
+        }
+        dict incr region_sets $region
+
+        # Kinds of the set
+        set expected [dict merge $kinds [dict create $spare(tie_low_cell) 1 $spare(tie_high_cell) 1]]
+        set flop_count [expr {[dict exists $found $spare(flop_cell)] ? [dict get $found $spare(flop_cell)] : 0}]
+        dict unset found $spare(flop_cell)
+        if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $expected]} {
+            lappend incomplete "$set_name holds [dict size $found] kinds, the plan [dict size $expected]"
+        }
+        dict for {master count} $found {
+            dict set region_kinds $region $master [expr {[dict exists $region_kinds $region $master] ? [dict get $region_kinds $region $master] + $count : $count}]
+        }
+
+        # Inputs on the set's tie-low net, outputs open but a flop's scan hop
+        foreach inst $members {
+            set master [[$inst getMaster] getName]
+            if {$master in [list $spare(tie_low_cell)]} continue
+            foreach pin [$inst getITerms] {
+                set mterm [$pin getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set name [$mterm getName]
+                set net [$pin getNet]
+                if {[$pin isInputSignal]} {
+                    if {$master eq $spare(flop_cell) && $name in {SI SE CLK}} {
+                        if {$net eq "NULL"} { lappend open_inputs "[$inst getName]/$name" }
+                    } elseif {$tie_net eq "" || $tie_net eq "NULL" || $net ne $tie_net} {
+                        lappend open_inputs "[$inst getName]/$name"
+                    }
+                } elseif {[$pin isOutputSignal] && $net ne "NULL"} {
+                    if {$master eq $spare(flop_cell)} {
+                        set loads [lsearch -all -inline -not [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [[$load getMTerm] getName] : ""} }] ""]
+                        if {$loads ne "SI"} { lappend driven_outputs "[$inst getName]/$name drives [join $loads]" }
+                    } else {
+                        lappend driven_outputs "[$inst getName]/$name"
+                    }
+                }
+            }
+            if {$master eq $spare(flop_cell)} { lappend flops [$inst getName] }
+        }
+    }
+
+    set cell_count 0
+    dict for {set_name members} $sets { incr cell_count [llength $members] }
+    verdict [expr {[dict size $sets] > 0 && [llength $incomplete] == 0}] spare_sets \
+        "[dict size $sets] sets, $cell_count cells, [llength $incomplete] sets unlike the plan" $incomplete
+    set short {}
+    dict for {region least} $spare(spare_sets_minimum) {
+        if {[dict get $region_sets $region] < $least} { lappend short "$region: [dict get $region_sets $region] sets, at least $least planned" }
+    }
+    verdict [expr {[llength $short] == 0}] spare_regions \
+        "[dict get $region_sets control] sets over the control units, [dict get $region_sets other] elsewhere" $short
+    foreach region {control other} {
+        if {[dict exists $region_kinds $region]} {
+            puts "     $region: [join [lmap {master count} [dict get $region_kinds $region] { format "%d %s" $count $master }] {, }]"
+        }
+    }
+    verdict [expr {[llength $open_inputs] == 0}] spare_ties "[llength $open_inputs] spare inputs off their tie cell" $open_inputs
+    verdict [expr {[llength $driven_outputs] == 0}] spare_outputs "[llength $driven_outputs] spare outputs in use" $driven_outputs
+    verdict [expr {[llength $in_halo] == 0}] spare_halos "[llength $in_halo] spare cells inside a macro halo" $in_halo
+    verdict [expr {[llength $flops] == $spare(spare_flops)}] spare_flops \
+        "[llength $flops] spare flops, [expr {$spare(spare_flops)}] planned, each on a chain" 
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

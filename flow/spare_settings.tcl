@@ -1,0 +1,40 @@
+# ============================================================================
+# spare_settings.tcl: spare cell plan of revision 3
+# ============================================================================
+
+# Sites
+#   One set at the centre of every tile of the base pitch that is clear of
+#   the macros, and one more at the centre of every quarter tile where the
+#   control units hold most of the registers (and at least the minimum)
+set spare_pitch       24.0
+set control_share     0.5
+set control_minimum   8
+set control_units     {u_dispatch_control.* u_register_block.* g_port*u_address_generator.*}
+
+# Least sets by region, which the floorplan check holds the layout to
+set spare_sets_minimum {control 100 other 10}
+
+# Flops
+set spare_flops       20
+set flops_per_chain   2
+set flop_cell         SDFHx1_ASAP7_75t_R
+
+# Cells of one set
+#   The tie-low cell drives every input of the logic cells and the flop's D.
+#   The tie-high cell's output stays open for a later fix that needs a 1.
+set set_cells {
+    inv_a   INVx1_ASAP7_75t_R
+    inv_b   INVx1_ASAP7_75t_R
+    buf     BUFx2_ASAP7_75t_R
+    nand2   NAND2x1_ASAP7_75t_R
+    nor2    NOR2x1_ASAP7_75t_R
+    and2    AND2x2_ASAP7_75t_R
+    or2     OR2x2_ASAP7_75t_R
+    aoi21   AOI21x1_ASAP7_75t_R
+    oai21   OAI21x1_ASAP7_75t_R
+    ao22    AO22x1_ASAP7_75t_R
+    xor2    XOR2x1_ASAP7_75t_R
+    xnor2   XNOR2x1_ASAP7_75t_R
+}
+set tie_low_cell      TIELOx1_ASAP7_75t_R
+set tie_high_cell     TIEHIx1_ASAP7_75t_R
