@@ -42,6 +42,10 @@ LAYOUT_DIR := $(BUILD)/layout
 PLACE_DIR ?= $(LAYOUT_DIR)
 SPARES    ?=
 
+# Setup margin of the clock tree stage's repair in ps; empty for the
+# released 20 ps
+CTS_SETUP_MARGIN ?=
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/websterite_sch.sdc
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
@@ -53,7 +57,7 @@ VIEWS_DIR := $(if $(GRADE),views/$(GRADE),views)
 
 SYNTH_NETLIST := $(SYNTH_DIR)/websterite_sch.synth.v
 
-export THREADS GRADE SIGNOFF_JOBS SIGNOFF_ARGS
+export THREADS GRADE SIGNOFF_JOBS SIGNOFF_ARGS CTS_SETUP_MARGIN
 
 # One stage at a time, each with THREADS threads
 .NOTPARALLEL:
@@ -73,7 +77,7 @@ include tools/tools.mk
 # their sha256 sums and is rewritten only when these differ.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "NUM_BANKS=$(NUM_BANKS)"; [ -z "$(GRADE)" ] || echo "GRADE=$(GRADE)"; sha256sum $(1); } > $@.new
+	@{ echo "NUM_BANKS=$(NUM_BANKS)"; [ -z "$(GRADE)" ] || echo "GRADE=$(GRADE)"; $(2) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 

@@ -1013,3 +1013,141 @@ release 1.0 fell from +199.7 ps to +90.3 ps, on the copied request logic from
 0.1 ps below the released +5.9 ps, which section 15.4 said it must not, and
 stays 5.8 ps above the limit of 0. The plan's other figures held. Run
 release-1.2 repeated every figure of both ECO configurations.
+
+16  Revision 3
+==============
+
+Revision 3 is revision 2 laid out again for the next tape-out, with spare
+cells designed into the placement. Its RTL is revision 2's with ``ID``
+0x5753_0003, and each grade keeps the released floorplan: outline, macro
+places, pins and pin order, power grid and settings. The released RTL,
+testbench, scripts and databases stay as they are, and every earlier
+revision still builds to the same routed database. This section is the plan
+of the revision, written before its first sign-off run. Its figures come
+from trials of the spare stage and of the clock stage on revision 3's
+netlist, which runs/rev3.rst records, and they are estimates.
+
+16.1  Flow
+----------
+
+The released stages run in the revision's own build folder. One stage is
+added after placement, whose global placement, scan stitching, repair and
+legal placement are the released ones, and before the clock tree. It places
+the spare sets by query, with no coordinate written in the script, ties
+their inputs, hangs the spare flops on the clock root and the scan chains,
+and legalizes. The only changed setting is the setup margin of the repair
+after the clock tree, 150 ps in place of 20 ps (section 16.6).
+
+16.2  Spare sets
+----------------
+
+A fix in a control unit usually changes a condition, a compare bit, a
+multiplexer input or the timing of one signal. ECO 1 (section 15.6) shows
+the mix of such a patch, mostly two- and three-input AND, OR and AO terms
+with inverters, which a patch mapped to simple cells rebuilds from NAND,
+NOR, AND, OR, AOI and OAI gates. Each set therefore holds the twelve gates
+below, all RVT, at the smallest size that the flow allows. A tie-low cell
+drives every input of the set, and a tie-high cell with an open output is
+kept for a fix that needs a constant 1.
+
+===================== ======================== =====
+Function              Cell                     Count
+===================== ======================== =====
+Inverter              ``INVx1``                2
+Buffer                ``BUFx2``                1
+NAND2, NOR2           ``NAND2x1``, ``NOR2x1``  1 each
+AND2, OR2             ``AND2x2``, ``OR2x2``    1 each
+AOI21, OAI21          ``AOI21x1``, ``OAI21x1`` 1 each
+AO22 (multiplexer)    ``AO22x1``               1
+XOR2, XNOR2           ``XOR2x1``, ``XNOR2x1``  1 each
+Tie low, tie high     ``TIELOx1``, ``TIEHIx1`` 1 each
+===================== ======================== =====
+
+Every spare cell is named ``spare_NNN_KIND`` after its set. Gates and ties
+carry the do-not-touch flag, so that no repair removes or resizes them.
+
+16.3  Spread
+------------
+
+Sets follow a regular pattern over the standard-cell rows and are denser
+over the control units, where a later fix is most likely.
+
+* One set at the centre of every 24 um tile whose centre lies 2 um or more
+  outside every macro's halo.
+* One more set at the centre of every 12 um quarter tile in which the
+  registers of the controller, the register block and the address
+  generators are at least half of the registers, and at least 8.
+
+The controller's job state is spread over the whole core, so most sets
+count as being over the control units. On revision 3's placement the pattern
+gives 36 base and 89 dense sets, 125 in all, of which 113 lie over the
+control units. Within 20 um of the register block's registers and of the
+controller's request registers, where ECO 1 placed its cells, lie 216 spare
+gates, against the about 214 logic cells of ECO 1's patch and repair.
+
+16.4  Spare flops
+-----------------
+
+Twenty scan flops (``SDFHx1``) stand in the 20 dense sets with the most
+control registers, two for each chain. Each is clocked from the ``clk``
+root, so that the clock tree balances it like any register, and a fix that
+takes it into use changes only its data and output wires. Each joins the
+chain of its nearest root-clocked register, ahead of it, so that a flop
+taken into use is scanned and the chains stay within one flop of each other
+(1,208 to 1,209). Its D input is tied low and its output drives only the
+next scan input. The flops are not flagged do-not-touch, because the tree
+builder stops on a flagged sink, and the floorplan check counts them on the
+routed layout instead. A fix that needs a ``lite_clk`` register moves one
+flop's clock pin to a ``lite_clk`` leaf, which changes that leaf's wire only.
+
+16.5  Cost
+----------
+
+The spares add the following to the layout.
+
+======================= ===========================================
+Item                    Revision 3 at 800 MHz
+======================= ===========================================
+Cells                   1,770 (1,500 gates, 250 ties, 20 flops)
+Cell area               171.3 um2, about 1.8% of the cells' area
+Utilization             about 0.4 points of the core
+Leakage                 about 2%, in proportion to the area
+Clock sinks             20 more on the ``clk`` root
+======================= ===========================================
+
+16.6  Timing and clock
+----------------------
+
+ECO 1's copied cones took the setup margin of release 1.0 from +199.7 ps to
++90.3 ps at SS, on the progress timers' 20-bit compare into ``request_q``.
+Synthesized afresh, that path is a chain of ten OA332 gates, all RVT, which
+the released repair margin of 20 ps after the clock tree leaves as it is. A
+trial with the released margin gave +119.0 ps in the layout tool's
+extraction. With 150 ps of margin the repair moves the chain to faster
+cells, and a trial gave +193.9 ps at 800 MHz with 554 fewer cells, and
++107.0 ps on the 1 GHz grade (+58.5 ps with the released margin) with 374
+more. Revision 3 aims at +190 ps and +100 ps in sign-off, hold not below
+the released +5.9 ps and +10.8 ps at FF, and SLVT under 4% of the cells.
+
+The grade's ``clk`` insertion delay, 330.2 ps of 350 ps after ECO 1, is its
+thinnest clock figure. The clock enters at the southwest corner, and the
+released clock stage runs a trunk from the entry towards the die centre
+before the balanced tree. Both trials of revision 3 built the tree afresh
+with that stage and gave at most 311 ps in the layout tool's own
+extraction, against 329 ps for release 1.0 of the grade in the same
+measure. Revision 3 keeps the stage and aims at 320 ps or less in the
+project's clock check, which leaves 30 ps to the limit.
+
+16.7  Frozen design and checks
+------------------------------
+
+Each revision 3 configuration compares its layout with revision 2 of its
+grade as make rebuilds it, and keeps ports, pins, pin order and outline, so
+that the chip's slot is shown unchanged. Equivalence is proved against
+revision 3's netlist, and the abstract equals the released one but for its
+header line. The floorplan check adds the spare items: every set complete,
+at least 100 sets over the control units and 10 elsewhere, inputs on the
+set's tie-low net, outputs open but a flop's scan output, no spare cell
+inside a macro halo, and 20 spare flops on the chains. It fails on a layout
+whose spare XOR2 and XNOR2 cells have open inputs, which is planted as a
+fault.

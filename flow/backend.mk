@@ -3,6 +3,9 @@
 # ============================================================================
 
 BACKEND_DIR    := $(BUILD)/backend
+
+# A margin other than the released one is part of the clock stage's stamp
+CTS_MARGIN_LINE = $(if $(CTS_SETUP_MARGIN),echo "CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN)";)
 BACKEND_COMMON := $(FLOW_COMMON) flow/timing.tcl flow/port_buffers.tcl $(SDC)
 LAYOUT_HOOKS   := tools/layout_hooks.tcl
 
@@ -28,7 +31,7 @@ endef
 # ============================================================================
 
 $(BUILD)/stamps/cts: FORCE | $(LAYOUT_DIR)/place.odb
-	$(call content_stamp,$(LAYOUT_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl)
+	$(call content_stamp,$(LAYOUT_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl,$(CTS_MARGIN_LINE))
 
 $(BUILD)/stamps/route: FORCE | $(BACKEND_DIR)/cts.odb
 	$(call content_stamp,$(BACKEND_DIR)/cts.odb $(BACKEND_COMMON) flow/route.tcl $(LAYOUT_HOOKS))

@@ -166,8 +166,12 @@ puts [format "cts: %d SRAM clock pins within the registers' %.1f to %.1f ps" \
 
 # Margins leave room for the routed wires. Port inputs are timed from the
 # mean clock arrival, so every input register clocked later than the mean
-# takes hold buffers here.
+# takes hold buffers here. A revision laid out again may ask for a wider
+# setup margin (CTS_SETUP_MARGIN, in ps).
 set setup_margin 20
+if {[info exists ::env(CTS_SETUP_MARGIN)] && $::env(CTS_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(CTS_SETUP_MARGIN)
+}
 set hold_margin  15
 
 repair_design

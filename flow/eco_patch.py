@@ -504,6 +504,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that scan rewired")
+    parser.add_argument("--spares", default=None, help="pattern of the old netlist's spare cells")
     parser.add_argument("liberty", nargs="+")
     arguments = parser.parse_args()
 
@@ -517,7 +518,8 @@ def main():
     old_endpoints = old.endpoints()
     new_endpoints = new.endpoints()
     removed = sorted(set(old_endpoints) - set(new_endpoints))
-    removed_registers = sorted({instance for instance, _ in removed if instance not in new.netlist.cells})
+    removed_registers = sorted({instance for instance, _ in removed if instance not in new.netlist.cells
+                                and not (arguments.spares and fnmatch.fnmatch(instance, arguments.spares))})
     if removed_registers:
         raise SystemExit(f"eco_patch: registers removed: {removed_registers[:5]}")
 
@@ -614,7 +616,8 @@ def main():
         live.add(driver[0])
         stack.extend(input_net for _, input_net in old.inputs(driver[0]))
     dead = sorted(instance for instance in old.netlist.cells
-                  if old.combinational(instance) and instance not in live)
+                  if old.combinational(instance) and instance not in live
+                  and not (arguments.spares and fnmatch.fnmatch(instance, arguments.spares)))
 
     # Tcl description for the layout script
     def tcl_source(source):

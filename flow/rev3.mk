@@ -14,7 +14,12 @@ REV3_PATCHES  := eco/rtl.patch eco/bench.patch eco/rev3/rtl.patch eco/rev3/bench
 REV3_BACKEND  := $(REV3_DIR)/backend
 
 REV3_MAKE = $(MAKE) BUILD=$(REV3_DIR) DESIGN=$(REV3_DESIGN) SIGNOFF=$(REV3_SIGNOFF) VIEWS_DIR=$(REV3_VIEWS) \
-    PLACE_DIR=$(REV3_DIR)/global SPARES=1 VIEW_REVISION="revision 3"
+    PLACE_DIR=$(REV3_DIR)/global SPARES=1 VIEW_REVISION="revision 3" CTS_SETUP_MARGIN=$(REV3_CTS_SETUP_MARGIN)
+
+# The relayout repairs setup after the clock tree with 150 ps of margin in
+# place of the released 20 ps, which takes back the margin that revision 2
+# lost on the progress timers' compare into the quarantine requests
+REV3_CTS_SETUP_MARGIN := 150
 
 # ============================================================================
 # Patched sources

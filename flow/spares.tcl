@@ -158,7 +158,7 @@ foreach site $sites {
 
     set tie_low [new_cell ${prefix}_tie_low $tie_low_cell $x $y]
     set tie_high [new_cell ${prefix}_tie_high $tie_high_cell $x $y]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set tie_net [odb::dbNet_create $block ${prefix}_zero]
     [$tie_low findITerm L] connect $tie_net
     lappend spare_insts $tie_low $tie_high
 
