@@ -505,6 +505,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that scan rewired")
     parser.add_argument("--spares", default=None, help="pattern of the old netlist's spare cells")
+    parser.add_argument("--avoid", default=None, help="file of old nets that the patch must not read")
     parser.add_argument("liberty", nargs="+")
     arguments = parser.parse_args()
 
@@ -547,8 +548,14 @@ def main():
         drive = int(found.group(1)) if found else 1
         return (1, old.depth(net), -drive)
 
+    avoided = set()
+    if arguments.avoid:
+        avoided = {unescape(line.strip()).replace("\\", "") for line in open(arguments.avoid) if line.strip()}
     old_nets = {}
     for net, driver in old.driver.items():
+        if (avoided and driver[0] != "<port>" and net.replace("\\", "") in avoided
+                and old.combinational(driver[0])):
+            continue
         value = old.signature(net)
         if not informative(value):
             continue

@@ -38,3 +38,6 @@ set set_cells {
 }
 set tie_low_cell      TIELOx1_ASAP7_75t_R
 set tie_high_cell     TIEHIx1_ASAP7_75t_R
+
+# Most loads of one spare gate in a patch; a gate with more is cloned
+set spare_fanout      2
