@@ -47,10 +47,21 @@ on those edges.
 
 Every transfer between the two clocks is a synchronous, single-cycle path.
 A register write is accepted at the ``lite_clk`` edge of the later of its
-address and data handshakes. A write to a configuration register takes effect
-at the next ``lite_clk`` edge. A write that acts on the core (``STATUS``, a
-counter, ``RELEASE`` or ``QUARANTINE_SET``) takes effect exactly once, at the
-``clk`` edge that follows that next ``lite_clk`` edge.
+address and data handshakes. That edge is called H, and later edges are
+counted in ``clk`` edges from it. A write to a configuration register takes
+effect at the next ``lite_clk`` edge, H+2. A write that acts on the core
+(``STATUS``, a counter, ``RELEASE`` or ``QUARANTINE_SET``) is taken by the core
+exactly once, at the ``clk`` edge that follows, H+3. A ``STATUS`` clear, a
+counter clear and a ``RELEASE`` take effect at H+3.
+
+A ``QUARANTINE_SET`` bit takes effect one edge later, when it sets the
+engine's quarantine request at H+4 (section 7.8). The set joins the three
+other causes of a quarantine in the request register, which ignores every
+cause for an engine that is already quarantined and merges the causes of one
+engine that meet into one quarantine (section 12). Its effect is that request,
+and the quarantine itself acts only once the port has drained (section 7.3).
+In revisions 1 to 3 a ``RELEASE`` also takes effect one edge later, at H+4
+(section 7.6).
 
 In the scan shift mode (``scan_en`` high) the clock gate is held open, so both
 clock domains shift on ``clk``. Function is not defined in that mode, and both
@@ -511,11 +522,35 @@ A quarantine is cleared only by writing 1 to the engine's bit of ``RELEASE``.
 The release clears the quarantine, restores the port's credit count to 8 and
 toggles the port's epoch bit, so that no digest of a job sent before the
 release can be accepted after it. Such a digest is discarded and quarantines
-the engine again. A digest taken on the port at or before the edge at which
-the release acts is judged as from a quarantined engine: it is discarded and
-counted, with no further effect. Writing 1 for an engine that is not
-quarantined, or whose quarantine has not yet acted, has no effect. The epochs
-are 0 after a core reset and can be read in ``QUARANTINE``.
+the engine again. The epochs are 0 after a core reset and can be read in
+``QUARANTINE``.
+
+The release acts at edge H+3 of its write (section 2). From that edge
+``QUARANTINE`` shows the engine as not quarantined and with its new epoch, and
+the engine can be chosen for a dispatch. The credit count is 8 from edge H+4,
+before the port can launch the first beat of a new frame. A digest taken on
+the port at or before H+3 is judged as from a quarantined engine: it is
+discarded and counted, with no further effect. A digest taken at H+4 or later
+is judged as from a healthy engine under the new epoch.
+
+Up to and including H+3 no cause quarantines the engine again. Its digests
+taken by then are discarded without effect, its progress timer does not run,
+a ``QUARANTINE_SET`` bit for it has no effect and a rerun does not blame it. A
+discarded digest, a progress timeout or a ``QUARANTINE_SET`` bit whose cause
+edge (section 7.3) is H+4 or later quarantines it again. A rerun does not
+blame it after the release either, because its epoch has changed
+(section 7.2), except after two releases as given below.
+
+Writing 1 for an engine whose quarantine has not acted before H+3 has no
+effect. This covers an engine that works, one whose quarantine is requested
+and still pending, and one whose quarantine acts at H+3 itself. The credit
+count, the epoch and ``QUARANTINE`` stay as they are, and no ``STATUS`` bit is
+set. The host writes ``RELEASE`` again once ``QUARANTINE`` shows the engine.
+
+In revisions 1 to 3 the release acts one edge later. The quarantine clears and
+the epoch toggles at H+4, the credit count is 8 from H+5, and a digest taken
+at H+4 is still judged as from a quarantined engine. The rules above hold
+there with H+4 in place of H+3.
 
 The epoch is one bit, so it tells apart the jobs of one release only. The
 host must therefore reset the engine before it releases it, so that no digest
@@ -645,7 +680,7 @@ only, any write with a strobe set clears the whole register).
 ====== ===================== ====== ============= ==========================================
 Offset Name                  Access Reset         Contents
 ====== ===================== ====== ============= ==========================================
-0x000  ``ID``                RO     0x5753_0002   block identifier and version
+0x000  ``ID``                RO     0x5753_0004   block identifier and version
 0x004  ``SAMPLE_RATE``       RW     0x0000_0008   [7:0] N, 0 samples flagged jobs only
 0x008  ``PROGRESS_LIMIT``    RW     0x0000_1000   [19:0] limit in core cycles, 0 disables
 0x00C  ``IRQ_ENABLE``        RW     0x0000_00FF   [7:0] mask of ``STATUS``
@@ -664,11 +699,22 @@ Offset Name                  Access Reset         Contents
 Unlisted bits read 0. The counters are 32 bits wide, count every event even
 when several fall in one cycle, and wrap at 2\ :sup:`32`.
 
-This document describes revision 2 of the slice, whose ``ID`` reads
-0x5753_0002. Revision 1 (releases 1.0 and 1.1) reads 0x5753_0001 and has no
-``QUARANTINE_SET``. Offset 0x01C is unmapped there, so it reads 0 and a write
-to it is ignored. A driver uses ``QUARANTINE_SET`` only after it has read
-revision 2 in ``ID``.
+This document describes revision 4 of the slice. The ``ID`` of each
+revision and its difference from revision 4 are listed below.
+
+======== ============= =======================================================
+Revision ``ID``        Difference from revision 4
+======== ============= =======================================================
+4        0x5753_0004   none
+3        0x5753_0003   the function of revision 2, in which a ``RELEASE``
+                       acts one edge later, at H+4 (section 7.6)
+2        0x5753_0002   as revision 3
+1        0x5753_0001   as revision 2, and no ``QUARANTINE_SET``: offset 0x01C
+                       is unmapped, so it reads 0 and a write to it is ignored
+======== ============= =======================================================
+
+Revision 1 is releases 1.0 and 1.1. A driver uses ``QUARANTINE_SET`` only
+after it has read 0x5753_0002 or a later revision in ``ID``.
 
 10.3  STATUS bits
 -----------------
@@ -700,9 +746,10 @@ one-cycle core event is never lost, because it is held in ``STATUS``.
 10.5  Event timing
 ------------------
 
-An event reaches ``STATUS`` and its counter at a fixed edge after the port
-transfer that causes it. The edges are listed below for a transfer at edge H,
-with no other digest waiting in the block. The block judges one digest per
+An event reaches ``STATUS`` and its counter, and a register write the state
+that it changes, at a fixed edge after the port transfer that causes it. The
+edges are listed below for a transfer at edge H, with no other digest waiting
+in the block. The block judges one digest per
 cycle, taking the ports in round-robin order (section 12), so a digest that
 meets others is judged later and every figure that follows from it moves by
 the same number of edges. A copy that is given up (section 7.3) takes one of
@@ -722,6 +769,16 @@ second digest of a pair, unequal ``STATUS.MISMATCH`` set, ``MISMATCHES``      H+
                                  counts
 rerun digest that blames an      quarantine acts                              H+6
 engine
+``STATUS`` write, bit b set      ``STATUS`` bit b cleared                     H+3
+write to a counter               counter cleared                              H+3
+``RELEASE`` write, bit p set,    quarantine of engine p cleared and its       H+3
+engine p quarantined             epoch toggled (``QUARANTINE``), engine p
+                                 can be chosen for a dispatch
+``RELEASE`` write, as above      last edge at which a digest taken on port p  H+3
+                                 is judged as from a quarantined engine
+``RELEASE`` write, as above      credit count of port p at 8, first edge at   H+4
+                                 which a digest taken on port p is judged
+                                 under the new epoch
 ``QUARANTINE_SET`` write, bit p  quarantine request of engine p set (cause    H+4
 set                              edge, section 7.8)
 ``QUARANTINE_SET`` write, bit p  quarantine of engine p acts                  H+6
@@ -729,14 +786,14 @@ set, no digest of p waiting
 any quarantine acting at edge Q  ``STATUS.QUARANTINE`` set                    Q+1
 ================================ ============================================ =======
 
-A ``QUARANTINE_SET`` write crosses from ``lite_clk`` to ``clk`` as a
-``RELEASE`` write does. The core takes it at H+3 (section 2), and the request
-is set one edge later. ``QUARANTINE`` shows the engine from the edge at which
-the quarantine acts, H+6 here, and ``STATUS.QUARANTINE`` from H+7.
+A ``RELEASE`` write acts at the edge at which the core takes it, H+3
+(section 2). In revisions 1 to 3 each ``RELEASE`` row is one edge later. A
+``QUARANTINE_SET`` write crosses from ``lite_clk`` to ``clk`` in the same way,
+and its request is set one edge after the core takes it. ``QUARANTINE`` shows
+the engine from the edge at which the quarantine acts, H+6 here, and
+``STATUS.QUARANTINE`` from H+7.
 
-These are the edges that the same-cycle cases of section 12 refer to. A
-``STATUS`` clear or counter clear acts at the ``clk`` edge given in
-section 2.
+These are the edges that the same-cycle cases of section 12 refer to.
 
 11  Resets
 ==========
@@ -782,13 +839,15 @@ of a core register may return the value before or after the reset. The first
 AXI4-Lite transfer after the core reset can be accepted no earlier than
 E1+4.
 
-No ``QUARANTINE_SET`` write acts across a core reset. A request or quarantine
-that it raised before the reset is cleared at E0+4 with every other one, and
-the last write that the port can accept before the reset is taken by the core
-in reset and dropped. After the reset every engine is healthy. A write
+No ``RELEASE`` or ``QUARANTINE_SET`` write acts across a core reset. A
+write whose H+3 falls at E0+4 or later is taken by the core in reset and
+dropped, and so is the last write that the port can accept before the reset.
+Every quarantine, request and epoch is cleared at E0+4, so after the reset
+every engine is healthy, with epoch 0 and 8 feed credits. A ``RELEASE`` write
 accepted at the first possible edge after the reset, E1+4 or the first
-``lite_clk`` edge after it, acts as section 7.8 gives, with its cause edge 4
-edges after its acceptance.
+``lite_clk`` edge after it, therefore has no effect (section 7.6). A
+``QUARANTINE_SET`` write accepted there acts as section 7.8 gives, with its
+cause edge 4 edges after its acceptance.
 
 11.2  Register interface reset
 ------------------------------
@@ -809,10 +868,12 @@ are low after F0+2 until after F1+2. The last transfer before the reset can
 take place at F0+2, the register logic is in reset from F0+3 to F1+2, and the
 first transfer after it can take place at F1+3. A write accepted at F0 or
 earlier takes effect. One accepted at F0+1 or F0+2 may take effect or be
-abandoned, and its response is then not given. This holds for
-``QUARANTINE_SET`` as for every other register. Quarantines and requests
-pending in the core are kept, and a ``QUARANTINE_SET`` write accepted at F1+3,
-the first possible edge, acts as section 7.8 gives.
+abandoned, and its response is then not given. This holds for ``RELEASE``
+and ``QUARANTINE_SET`` as for every other register, and a write that takes
+effect acts at the edges that sections 7.6 and 7.8 give from its acceptance.
+Quarantines, requests and epochs in the core are kept. A ``RELEASE`` or
+``QUARANTINE_SET`` write accepted at F1+3, the first possible edge, acts as
+sections 7.6 and 7.8 give.
 
 11.3  Both resets
 -----------------
@@ -916,9 +977,23 @@ resource in one cycle, or states that the order is free.
        from a healthy engine, and the quarantine then replays the jobs that
        remain.
    * - A release and a digest from the same engine
-     - A digest taken at or before the edge at which the release acts is
-       judged against the state before the release. It is discarded and
-       counted, with no further effect, and the release takes effect.
+     - A digest taken at or before the edge at which the release acts, H+3 of
+       the ``RELEASE`` write, is judged against the state before the release.
+       It is discarded and counted, with no further effect, and the release
+       takes effect. A digest taken at H+4 or later is judged under the new
+       epoch (section 7.6).
+   * - A release and a cause of a quarantine of the same engine: a discarded
+       digest, a rerun that blames it, a progress timer expiry or a
+       ``QUARANTINE_SET`` bit
+     - If the engine is quarantined, no cause acts on it up to and including
+       H+3, and the release takes effect. A cause whose cause edge is H+4 or
+       later quarantines the engine again, except a rerun, which no longer
+       blames it (section 7.6). If the quarantine of the engine has not acted
+       before H+3, because it is pending or acts at H+3, the release has no
+       effect and the quarantine goes on as section 7.3 gives.
+   * - A release of an engine that is not quarantined
+     - No effect. The credit count, the epoch and ``QUARANTINE`` stay as they
+       are, and no ``STATUS`` bit is set.
    * - A release and a ``feed_credit`` pulse on the same port
      - The credit count becomes 8.
    * - A beat launch and a ``feed_credit`` pulse on the same port
@@ -948,14 +1023,18 @@ resource in one cycle, or states that the order is free.
        would expire later. The engine is quarantined once in either case.
    * - A ``QUARANTINE_SET`` write and a ``RELEASE`` write for the same
        engine
-     - Writes are at least 6 core cycles apart on the AXI4-Lite port, so the
-       two never act in one cycle, and each acts in the order written. A set
-       taken after the release has acted quarantines the engine again, under
-       its new epoch. A set taken while the engine is still quarantined has
-       no effect, and the release then clears the quarantine. A release taken
-       while the set's quarantine is pending has no effect (section 7.6), and
-       the quarantine acts afterwards, so the host writes ``RELEASE`` again
-       once ``QUARANTINE`` shows the engine.
+     - Writes are at least 6 core cycles apart on the AXI4-Lite port. The
+       set's cause edge is H+4 of its write and the release acts at H+3 of
+       its own, so the two are at least 5 edges apart and act in the order
+       written. A set whose cause edge follows the release quarantines the
+       engine again, under its new epoch. A set whose cause edge falls while
+       the engine is still quarantined has no effect, and the release then
+       clears the quarantine. A release that meets the set's quarantine still
+       pending, or acting at H+3 of the release, has no effect (section 7.6),
+       and the quarantine acts afterwards, so the host writes ``RELEASE``
+       again once ``QUARANTINE`` shows the engine. With no digest of the
+       engine waiting, the set's quarantine acts at H+6 of the set, before a
+       release written next can act, at H+9 of the set or later.
    * - A ``QUARANTINE_SET`` bit for the second-to-last healthy engine
      - The write is carried out. From the cause edge one engine is healthy.
        Sampled jobs are then dispatched as plain jobs and set
