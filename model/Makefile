@@ -21,12 +21,14 @@ all: $(MODELS:%=$(BUILD)/%.log)
 
 # Two engines is the smallest size at which a rerun or a lost pair copy
 # finds no third engine, so each model also runs with one engine fewer.
+# The pipeline model's repeated digest fault runs there only.
 $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@
 
 $(BUILD)/%_two_engines.m: %.m | $(BUILD)
-	sed 's/^  ENGINES    : 3;/  ENGINES    : 2;/' $< > $@
+	sed -e 's/^  ENGINES    : 3;/  ENGINES    : 2;/' -e 's/^  REPEAT_FAULT : false;/  REPEAT_FAULT : true;/' $< > $@
 	grep -q '^  ENGINES    : 2;' $@
+	! grep -q '^  REPEAT_FAULT : false;' $@
 
 # QUARANTINE_SET on engines that work: two engines, no fault and two sets,
 # so that each engine can be the last healthy one.

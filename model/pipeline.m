@@ -17,6 +17,15 @@ const
   SET_WORKING : false;
   MAX_SETS    : 1;
 
+  -- Edges from the core taking a RELEASE write to the release acting: 0 in
+  -- revision 4, 1 in revisions 1 to 3, where the controller read the
+  -- write from a pulse register
+  RELEASE_DELAY : 0;
+
+  -- The repeated digest fault is left out at three engines, to keep that
+  -- run within five minutes on four threads, and is checked at two
+  REPEAT_FAULT : false;
+
 type
   engine_t     : 0..ENGINES-1;
   slot_t       : 0..SLOTS-1;
@@ -203,6 +212,11 @@ var
   host_next   : slot_t;
   faults      : 0..MAX_FAULTS;
   host_sets   : 0..MAX_SETS;
+
+  -- release pulse register (RELEASE_DELAY 1), and the engines whose
+  -- release the core took at the last edge
+  release_pulse : array [engine_t] of boolean;
+  release_taken : array [engine_t] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -397,6 +411,8 @@ begin
     devices[e].timeout  := false;
     devices[e].release  := false;
     devices[e].set      := false;
+    release_pulse[e]    := false;
+    release_taken[e]    := false;
     for k : entry_t do
       devices[e].frames[k].valid := false;
     end;
@@ -451,7 +467,7 @@ ruleset e : engine_t do
   -- cross one release only, and only with its true epoch bit)
   rule "release"
     ports[e].quarantined
-    & !released_since(e) & !devices[e].release
+    & !released_since(e) & !devices[e].release & !release_pulse[e]
     & !exists f : engine_t do devices[f].set endexists
     & !(devices[e].offer & devices[e].word.stale)
     & !(intake[e].pin_held & intake[e].pin.stale)
@@ -466,7 +482,7 @@ ruleset e : engine_t do
   -- several cycles apart, so a set and a release never share a cycle.
   rule "host set"
     ((SET_WORKING & host_sets < MAX_SETS) | (!SET_WORKING & devices[e].fault != FAULT_NONE))
-    & !exists f : engine_t do devices[f].set | devices[f].release endexists
+    & !exists f : engine_t do devices[f].set | devices[f].release | release_pulse[f] endexists
   ==>
   begin
     devices[e].set := true;
@@ -475,7 +491,7 @@ end;
 
 ruleset e : engine_t; kind : fault_t do
   rule "engine fault"
-    kind != FAULT_NONE & faults < MAX_FAULTS & devices[e].fault = FAULT_NONE & healthy(e)
+    kind != FAULT_NONE & (REPEAT_FAULT | kind != FAULT_REPEAT) & faults < MAX_FAULTS & devices[e].fault = FAULT_NONE & healthy(e)
   ==>
   begin
     faults := faults + 1;
@@ -616,6 +632,8 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         if i.ready then
           if devices[e].offer then
             assert !n.pin_held "digest overwritten in the pin register";
+            assert !(release_taken[e] & ports[e].quarantined)
+              "digest taken one edge after the core took a release judged as from a quarantined engine";
             n.pin := devices[e].word;
             n.pin.blocked := ports[e].quarantined;
             devices[e].offer := false;
@@ -906,7 +924,11 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
 
     -- progress timeout and release
     for e : engine_t do
-      released[e] := devices[e].release & ports[e].quarantined;
+      if RELEASE_DELAY = 0 then
+        released[e] := devices[e].release & ports[e].quarantined;
+      else
+        released[e] := release_pulse[e] & ports[e].quarantined;
+      end;
     end;
     for e : engine_t do
       if devices[e].timeout then
@@ -928,6 +950,10 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
       if released[e] then
         n_ports[e].quarantined := false;
         n_ports[e].epoch := !ports[e].epoch;
+      end;
+
+      -- the host reset the engine before its write reached the core
+      if devices[e].release then
         devices[e].fault := FAULT_NONE;
         for k : entry_t do
           undefine devices[e].frames[k];
@@ -942,6 +968,10 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         if n_intake[e].hold then
           n_intake[e].held.stale := true;
         end;
+      end;
+      release_taken[e] := devices[e].release & ports[e].quarantined;
+      if RELEASE_DELAY > 0 then
+        release_pulse[e] := devices[e].release;
       end;
       devices[e].release := false;
     end;
