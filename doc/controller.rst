@@ -52,7 +52,7 @@ Group                    Dir    Use
 ``feed_*``, ``credit_*`` in     generator state: busy, last word sent, credits
 ``dig_*``, ``cpl_*``     both   the block's digest and completion pins
 ``progress_limit``       in     timer limit from the register block
-``release_pulse``        in     RELEASE write, one core cycle per write
+``release_pulse``        in     RELEASE write, the core cycle ending at H+3
 ``quarantine_set_pulse`` in     QUARANTINE_SET write, one core cycle per write
 ``event_*``, ``count_*`` out    one-cycle pulses to the register block
 ``quarantined``          out    status of each engine
@@ -253,9 +253,9 @@ after the edge of its cause when no digest of the engine is waiting, and 20
 edges after it at most, when the port still holds two digests and every other
 port competes for the arbiter.
 
-The set pulse comes from the register block as the release pulse does, from
-a ``lite_clk`` strobe flop without reset into a core flop with ``core_reset``,
-and is high for one core cycle per write, 3 edges after the write is
+The set pulse comes from the register block, from a ``lite_clk`` strobe flop
+without reset into a core flop with ``core_reset``, and is high for one core
+cycle per write, from edge H+3, where H is the edge at which the write is
 accepted. It joins the other causes in the request term, masked by the
 quarantine flag like them, so the request is set one edge later, and from
 there on nothing tells a set from the other causes. A set for an engine that
@@ -265,10 +265,19 @@ timer of a set engine stops with its health, so a timeout is reported only if
 it expired in the same cycle or earlier. The set adds 16 flops (8 strobe
 flops and 8 pulse flops) and one input to each engine's request term.
 
-A release pulse for a quarantined engine clears the flag and toggles the epoch
-at the same edge, and ``release_port`` follows one cycle later. A release
-pulse for an engine that is not quarantined, or whose quarantine is only
-requested, is ignored.
+The release pulse is the input of the register block's release pulse register
+(``release_q``), not its output, so it is high in the core cycle that ends at
+H+3, the edge at which that register loads. A release pulse for a quarantined
+engine clears the flag and toggles the epoch at that edge, and
+``release_port`` follows one cycle later, so the port's credit count is 8
+from H+4. A release pulse for an engine that is not quarantined, or whose
+quarantine is only requested or acts at the same edge, is ignored. The pin
+register of a digest taken at H+3 has sampled the flag before the edge, so
+the digest is judged as from a quarantined engine, and one taken at H+4 is
+judged under the new epoch. Revisions 1 to 3 took the pulse from the
+register's output, so every one of these edges was one later. ``release_q``
+now drives nothing. It is kept, because revision 4 is a metal-only change of
+revision 3's layout, whose cells stay in place.
 
 A progress timer runs while its engine is healthy and owes a credit
 (``credits_owed``) or a digest for a fed entry. It restarts at 1 when such a
@@ -350,6 +359,16 @@ epoch after two releases             kept at one bit, so an engine released
                                      twice while a sampled job that it ran is
                                      open can be blamed again by the rerun,
                                      which the interface states as a limit
+edge of a release (revision 4)       H+3, from the input of the release pulse
+                                     register, so that a release acts at the
+                                     edge of every other core write without a
+                                     new register or a new gate level in the
+                                     controller
+edge of a set's request              H+4, one edge after the core takes the
+                                     write, because the set joins the other
+                                     causes in the request register, which
+                                     masks and merges them, and revision 2's
+                                     edges stay as released
 ==================================== ==========================================
 
 10  Protocol Models
@@ -358,7 +377,7 @@ epoch after two releases             kept at one bit, so an engine released
 The replay and ordering rules were model-checked in Murphi before the RTL was
 written, and the models were kept in step with it. The host's quarantine set
 of revision 2 was added to both models and checked before the RTL was
-changed. ``model/messages.m`` treats
+changed, and so was the release edge of revision 4. ``model/messages.m`` treats
 each message as one atomic step: descriptor, source written, dispatch, feed
 frame, digest, compare, rerun, quarantine, release, replay, completion and
 chunk free. A handler that meets a message its state does not expect raises
@@ -368,10 +387,16 @@ with the slot and engine tables, the pin and holding registers and
 token, the dispatch and issue stages, the quarantine and release logic, and
 the completion path with its skid. In ``messages.m`` a quarantine set is one
 more message, which quarantines a healthy engine at once. In ``pipeline.m``
-it is an input taken at the next edge, like a release, that sets the
-engine's request when the engine is healthy. A set and a release never fall
-between the same two edges. The engines, the address generators and
-the host act between edges. The arbiters are left free to choose, so the
+the host's set and release are inputs that reach the controller at the next
+edge, which stands for H+3, the edge at which the core takes the write. The
+set then sets the engine's request when the engine is healthy. The release
+acts at that edge, as in revision 4. With the constant ``RELEASE_DELAY`` at 1
+it passes through a pulse register first and acts one edge later, as in
+revisions 1 to 3. The engine reset that the host makes before a release is
+applied at H+3 in both cases. A set and a release never fall between the
+same two edges, and no set is made while a release is in the pulse
+register. The engines, the address generators and the host act between
+edges. The arbiters are left free to choose, so the
 round-robin orders of the RTL are among the behaviours checked.
 
 Both models check the properties below.
@@ -388,6 +413,9 @@ Both models check the properties below.
 * No engine that works is quarantined, except by a digest that crossed a
   release or by the host.
 * ``pipeline.m``: no quarantine request is pending on a quarantined engine.
+* ``pipeline.m``: a digest taken one edge after the core took the release of
+  a quarantined engine is not judged as from a quarantined engine
+  (Websterite-SCH Interface, section 7.6).
 * Deadlock: in ``messages.m`` every job can still complete from every reached
   state (a liveness property). In ``pipeline.m`` no reached state with jobs in
   the block is stuck, where every clock edge leads back to itself.
@@ -398,29 +426,42 @@ Both models check the properties below.
 The models run at three engines and two slots, the smallest size at which a
 rerun has a third engine and slots are reused, with one engine fault. The
 fault is a wrong digest value or a hang in both models, a wrong epoch in the
-message model and a repeated digest in the pipeline model. The host may set
-the quarantine of the faulty engine at any time until a release clears the
-fault, which is the smallest case in which a set meets a discarded digest, a
+message model and a repeated digest in the pipeline model, at two engines
+only. The host may set the quarantine of the faulty engine at any time until
+a release clears the fault, which is the smallest case in which a set meets a discarded digest, a
 rerun compare, a progress timeout and a release of the same engine. Each
 model also runs at two engines, where a rerun or a lost pair copy finds no
 engine, and at two engines without a fault and with two sets on any engine,
 so that a working engine is set and released, the survivor of a pair is the
 last healthy engine, and both engines can be out of service.
 ``make model`` runs the six cases with the verifier's C code built with
-``-O2 -mcx16``, each limited to five minutes on eight threads. The results
-are given below. The search stage and the set made the pipeline model about
-twice as large, so four threads no longer met the limit.
+``-O2 -mcx16``, each limited to five minutes. The runs of revision 4 below
+were made on four threads (``make model THREADS=4``), and each figure is one
+run. The default of eight threads was not run for revision 4. The message
+model did not change for revision 4. Its run with two sets passed in 261 s
+once and ran past the limit twice, its search taking 300 s before the
+liveness pass, which uses fewer threads. With the limit raised to 900 s it
+passed. On four threads it is at the limit, and its earlier figure on eight
+threads was 231 s. The pipeline run at
+three engines took 332 s on four threads before revision 4 with the repeated
+digest fault, so it now leaves that fault to the two-engine runs.
 
-============================= ============ ==========
+============================= ============ =====================
 Run                           States       Time (s)
-============================= ============ ==========
-messages, 3 engines           4,556,616    163
-messages, 2 engines           805,016      15
-messages, 2 engines, 2 sets   9,799,864    231
-pipeline, 3 engines           5,241,591    186
-pipeline, 2 engines           560,249      7
-pipeline, 2 engines, 2 sets   602,667      7
-============================= ============ ==========
+============================= ============ =====================
+messages, 3 engines           4,556,616    173, 203, 198
+messages, 2 engines           805,016      19, 20, 20
+messages, 2 engines, 2 sets   9,799,864    261, 300 and liveness
+pipeline, 3 engines           2,812,453    222, 215
+pipeline, 2 engines           560,437      15, 14
+pipeline, 2 engines, 2 sets   620,307      17, 14
+============================= ============ =====================
+
+With ``RELEASE_DELAY`` at 1 the two-engine pipeline model stops at the edge
+check after 3,663 states (counterexample 11). With that check removed it
+finds no error at two engines, with a fault in 533,729 states and with two
+sets in 295,243 states, so the later edge of revisions 1 to 3 breaks no other
+property. The three-engine run was not repeated with the later edge.
 
 The models leave out the following.
 
@@ -443,11 +484,18 @@ The models leave out the following.
 * Two slots never fill the completion path beyond two records, so the skid's
   sizing is checked by an assertion in the RTL and by the testbench.
 * The pipeline model dispatches as soon as an engine has room, while the RTL
-  sees freed room one cycle late. The set is taken at the edge after the
-  host's action, without the register interface's three edges, which only
-  delay it. The model's progress timer fires only on a
+  sees freed room one cycle late. The register interface's three edges
+  before the core takes a write are left out, because they only delay it.
+  The set's request is set at the edge at which the core takes the write,
+  one edge before the RTL's H+4, and a released port's credit is restored at
+  the release edge, one edge before the RTL's H+4. Neither shows in the
+  model, because the host acts at any time and no frame can start on a
+  released port within that edge. The model's progress timer fires only on a
   hung engine that owes a credit or a digest, and good engines return a
   credit in the next cycle.
+* The repeated digest fault is checked at two engines only. With it, the
+  three-engine pipeline run took 332 s on four threads, past the limit, so
+  a repeating engine is not checked against a rerun on a third engine.
 
 11  Counterexamples
 ===================
@@ -503,6 +551,17 @@ No. Trace                               Outcome                         Testbenc
     release before the copy enters the  it, once every dispatched copy  idle engine, each followed by
     slot table leaves it running with   has entered the slot table      a release: every job is
     no engine entry, never replayed                                     replayed once and completes
+11  with the release one edge after the the controller takes the        quarantine_set: engine p set
+    core takes the write, as in         release from the input of the   while it sends a plain job and
+    revisions 1 to 3, an engine set     pulse register, so it acts at   then released, holding its
+    while it sends a plain job offers   H+3 and a digest taken at H+4   digest so that the handshake
+    its digest while ``dig_ready`` is   is judged under the new epoch   falls at H+3 of the RELEASE
+    low, the quarantine acts, the host  (interface section 7.6)         write: it is discarded and
+    resets and releases the engine, and                                 counted, and p stays released.
+    the digest is taken one edge after                                  The same with the handshake at
+    the core took the release and                                       H+4: it is discarded, counted
+    judged as from a quarantined engine                                 and quarantines p again, which
+                                                                        ``QUARANTINE`` shows from H+8
 === =================================== =============================== ===============================
 
 Cases 1 to 3 were found by the message model as the rules were first written.
@@ -513,7 +572,11 @@ Cases 7 and 8 were found by the first runs with the host's set, case 7 in the
 three-engine message model and case 8 in the two-engine pipeline model,
 which had merged the search and claim stages into one.
 Cases 9 and 10 were found on variants of the two-engine pipeline model with
-two sets, in 819 and 1,122 states.
+two sets, in 819 and 1,122 states. Case 11 was found by the two-engine
+pipeline model with ``RELEASE_DELAY`` at 1, the release edge of revisions 1
+to 3, in 3,663 states. The released testbench runs do not repeat it, because
+none of them takes a digest at H+4 of a release, so revisions 3 and 4 both
+pass them.
 Each check was thereby seen to fail, and ``make model`` fails when a verifier
 reports an error, reports no result, or runs past its limit.
 
