@@ -1,6 +1,6 @@
 diff -ruN a/tb/websterite_sch_model_pkg.sv b/tb/websterite_sch_model_pkg.sv
---- a/tb/websterite_sch_model_pkg.sv	2026-12-24 09:23:32.687598529 +0000
-+++ b/tb/websterite_sch_model_pkg.sv	2026-12-24 09:23:32.690907026 +0000
+--- a/tb/websterite_sch_model_pkg.sv	2026-12-24 08:19:07.735337610 +0000
++++ b/tb/websterite_sch_model_pkg.sv	2026-12-24 08:29:26.272811297 +0000
 @@ -347,6 +347,7 @@
      bit         deferring;
      int         deferred_port [$];
@@ -121,8 +121,8 @@ diff -ruN a/tb/websterite_sch_model_pkg.sv b/tb/websterite_sch_model_pkg.sv
        end
        bench_note($sformatf("port %0d released", port));
 diff -ruN a/tb/websterite_sch_tb.sv b/tb/websterite_sch_tb.sv
---- a/tb/websterite_sch_tb.sv	2026-12-24 09:23:32.687686173 +0000
-+++ b/tb/websterite_sch_tb.sv	2026-12-24 09:23:32.691011401 +0000
+--- a/tb/websterite_sch_tb.sv	2026-12-24 08:19:07.735395979 +0000
++++ b/tb/websterite_sch_tb.sv	2026-12-24 09:18:14.513358779 +0000
 @@ -675,7 +675,7 @@
          if (request.strb[0]) begin
            for (int p = 0; p < PORTS; p++) begin
@@ -155,8 +155,8 @@ diff -ruN a/tb/websterite_sch_tb.sv b/tb/websterite_sch_tb.sv
          fail($sformatf("unknown test %s", test_name));
        end
 diff -ruN a/tb/websterite_sch_tb_pkg.sv b/tb/websterite_sch_tb_pkg.sv
---- a/tb/websterite_sch_tb_pkg.sv	2026-12-24 09:23:32.687898531 +0000
-+++ b/tb/websterite_sch_tb_pkg.sv	2026-12-24 09:23:32.691215654 +0000
+--- a/tb/websterite_sch_tb_pkg.sv	2026-12-24 08:19:07.735577599 +0000
++++ b/tb/websterite_sch_tb_pkg.sv	2026-12-24 09:18:14.512712949 +0000
 @@ -37,7 +37,7 @@
    localparam bit [11:0] REG_JOBS_REPLAYED     = 12'h030;
    localparam bit [11:0] REG_OCCUPANCY         = 12'h034;
@@ -179,9 +179,41 @@ diff -ruN a/tb/websterite_sch_tb_pkg.sv b/tb/websterite_sch_tb_pkg.sv
    // Run state shared with the top
    // ==========================================================================
 diff -ruN a/tb/websterite_sch_tb_tests.svh b/tb/websterite_sch_tb_tests.svh
---- a/tb/websterite_sch_tb_tests.svh	2026-12-24 09:23:32.687751095 +0000
-+++ b/tb/websterite_sch_tb_tests.svh	2026-12-24 09:23:32.843870681 +0000
-@@ -2994,7 +2994,7 @@
+--- a/tb/websterite_sch_tb_tests.svh	2026-12-24 08:19:07.735428901 +0000
++++ b/tb/websterite_sch_tb_tests.svh	2026-12-24 09:18:14.512024520 +0000
+@@ -1382,6 +1382,11 @@
+         expect_register(REG_QUARANTINE, 32'h0);
+         check_registers();
+       end
++
++      // a RELEASE around the reset and in the first cycle after it
++      for (int offset = -3; offset <= 1; offset++) begin
++        release_across_core_reset((offset + 3) % PORTS, offset);
++      end
+     endtask
+ 
+     // a plain job whose engine will return a wrong slot
+@@ -1559,6 +1564,9 @@
+       end
+       wait_idle(20000);
+       check_registers();
++
++      // a RELEASE before the reset and in the first cycle after it
++      release_across_lite_reset(2, 6);
+     endtask
+ 
+     // ==========================================================================
+@@ -1638,6 +1646,9 @@
+         expect_quarantine((scenario % 2) ? 8'h1 << ((scenario + 6) % PORTS) : 8'h1 << ((scenario + 2) % PORTS));
+         release_all();
+       end
++
++      // a RELEASE crossing into both resets and in the first cycle after them
++      release_across_both_resets(3);
+     endtask
+ 
+     // ==========================================================================
+@@ -2994,7 +3005,7 @@
        write_register(REG_SAMPLE_RATE, 0);
  
        // identifier of this revision, and the register reads 0
@@ -190,16 +222,10 @@ diff -ruN a/tb/websterite_sch_tb_tests.svh b/tb/websterite_sch_tb_tests.svh
        expect_register(REG_QUARANTINE_SET, 0);
  
        // 0 bits and a cleared byte strobe do nothing
-@@ -3051,6 +3051,548 @@
-       write_register(REG_SAMPLE_RATE, 4);
-       repeat (40) begin
-         void'(submit(random.range(4, 64), random.percent(20)));
-+      end
-+      wait_idle(40000);
-+      check_registers();
-+    endtask
-+
-+    // ==========================================================================
+@@ -3057,6 +3068,680 @@
+     endtask
+ 
+     // ==========================================================================
 +    // release: the RELEASE edge and the requests that meet it
 +    // ==========================================================================
 +
@@ -736,6 +762,258 @@ diff -ruN a/tb/websterite_sch_tb_tests.svh b/tb/websterite_sch_tb_tests.svh
 +      write_register(REG_SAMPLE_RATE, 4);
 +      repeat (40) begin
 +        void'(submit(random.range(4, 64), random.percent(20)));
++      end
++      wait_idle(40000);
++      check_registers();
++    endtask
++
++    // ==========================================================================
++    // RELEASE writes around the resets
++    // ==========================================================================
++
++    task set_for_release(int port);
++      longint accept;
++      wait_idle(20000);
++      set_engines(8'h1 << port, accept);
++      wait_set_acted(accept);
++      engine[port].reset();
++      gag_uid[port] = 0;
++    endtask
++
++    // A RELEASE accepted at H while the core reset is sampled from
++    // H+offset for 8 cycles, and a RELEASE of every engine queued in the
++    // reset's last cycle, so that it is accepted at the first edge after it.
++    // No release acts across the reset, and the late one finds every engine
++    // healthy with epoch 0.
++    task release_across_core_reset(int port, int offset);
++      lite_request request;
++      lite_request late;
++      longint      planned;
++      longint      start;
++      set_for_release(port);
++      while (lite.busy()) begin
++        tick();
++      end
++      planned = lite_edge_from(cycle + 12);
++      request = null;
++      start = -1;
++      while (start < 0 || cycle < planned) begin
++        if (request == null && lite_edge_from(cycle + 2) >= planned) begin
++          request = queue_write(REG_RELEASE, 32'h1 << port, 4'hF, ORDER_TOGETHER);
++        end
++        if (start < 0 && cycle + 2 >= planned + offset) begin
++          rst_n_request = 1'b0;
++          start = cycle;
++        end
++        tick();
++      end
++      while (cycle < start + 7) begin
++        tick();
++      end
++      late = queue_write(REG_RELEASE, 32'hFF, 4'hF, ORDER_TOGETHER);
++      tick();
++      rst_n_request = 1'b1;
++      wait_lite(request);
++      wait_lite(late);
++      if (request.accept_edge != planned) begin
++        fail($sformatf("setup: RELEASE accepted at edge %0d, planned for %0d", request.accept_edge, planned));
++      end
++      if (late.accept_edge < core_e1 + 4) begin
++        fail($sformatf("RELEASE accepted at edge %0d, before E1+4 of a core reset with E1 %0d", late.accept_edge, core_e1));
++      end
++      bench_note($sformatf("RELEASE at edge %0d, core reset E0 %0d E1 %0d, RELEASE after it at %0d", planned, core_e0,
++                           core_e1, late.accept_edge));
++      traffic(100, 1, 16, 0);
++      wait_idle(20000);
++      expect_register(REG_QUARANTINE, 32'h0);
++      check_registers();
++    endtask
++
++    // A RELEASE accepted one lite_clk edge before the register interface
++    // reset is sampled, and one queued in the reset and accepted at the
++    // first edge after it, F1+3. Both act at H+3 of their own write.
++    task release_across_lite_reset(int early_port, int late_port);
++      lite_request request;
++      lite_request late;
++      longint      accept;
++      bit          early_epoch;
++      bit          late_epoch;
++      set_for_release(early_port);
++      set_for_release(late_port);
++      early_epoch = model.epoch[early_port];
++      late_epoch = model.epoch[late_port];
++      request = queue_write(REG_RELEASE, 32'h1 << early_port, 4'hF, ORDER_TOGETHER);
++      while (request.accept_edge == 0) begin
++        tick();
++      end
++      accept = request.accept_edge;
++      while (cycle + 2 + ((cycle + 2 - accept) % 2) < accept + 2) begin
++        tick();
++      end
++      lite_rst_n_request = 1'b0;
++      wait_cycles(8);
++      late = queue_write(REG_RELEASE, 32'h1 << late_port, 4'hF, ORDER_TOGETHER);
++      wait_cycles(8);
++      lite_rst_n_request = 1'b1;
++      wait_lite(late);
++      if (lite_f0 != accept + 2) begin
++        fail($sformatf("setup: register interface reset sampled at edge %0d, RELEASE accepted at %0d", lite_f0, accept));
++      end
++      if (late.accept_edge != lite_f1 + 6) begin
++        fail($sformatf("setup: RELEASE accepted at edge %0d, not at F1+3 (edge %0d)", late.accept_edge, lite_f1 + 6));
++      end
++      wait_cycles(SET_LAG + ACT_LIMIT);
++      expect_engine(early_port, 1'b0, !early_epoch, "RELEASE accepted a lite_clk edge before the register interface reset");
++      expect_engine(late_port, 1'b0, !late_epoch, "RELEASE accepted at F1+3 of the register interface reset");
++      clear_status();
++      check_registers();
++    endtask
++
++    // Both resets together at their minimum lengths, with a RELEASE crossing
++    // into them and a RELEASE of every engine accepted at the first edge
++    // after them
++    task release_across_both_resets(int port);
++      lite_request request;
++      lite_request late;
++      set_for_release(port);
++      request = queue_write(REG_RELEASE, 32'h1 << port, 4'hF, ORDER_TOGETHER);
++      while (request.accept_edge == 0) begin
++        tick();
++      end
++      rst_n_request = 1'b0;
++      lite_rst_n_request = 1'b0;
++      wait_cycles(8);
++      rst_n_request = 1'b1;
++      wait_cycles(7);
++      late = queue_write(REG_RELEASE, 32'hFF, 4'hF, ORDER_TOGETHER);
++      tick();
++      lite_rst_n_request = 1'b1;
++      wait_lite(late);
++      if (late.accept_edge < core_e1 + 4 || late.accept_edge < lite_f1 + 6) begin
++        fail($sformatf("RELEASE accepted at edge %0d, before E1+4 (%0d) or F1+3 (%0d)", late.accept_edge, core_e1 + 4,
++                       lite_f1 + 6));
++      end
++      traffic(100, 1, 16, 0);
++      wait_idle(20000);
++      expect_register(REG_QUARANTINE, 32'h0);
++      check_registers();
++    endtask
++
++    // ==========================================================================
+     // random: mixed traffic with engine faults
+     // ==========================================================================
+ 
+@@ -3065,6 +3750,11 @@
+       int          length;
+       int          share;
+       longint      quarantined_since [PORTS];
++      int          release_after [PORTS];
++      longint      set_written [PORTS];
++      int          releases_quarantined;
++      int          releases_working;
++      int          port;
+       int          cycles;
+ 
+       bring_up(1'b0);
+@@ -3073,7 +3763,11 @@
+       for (int p = 0; p < PORTS; p++) begin
+         engine[p].drain_percent = random.range(60, 100);
+         quarantined_since[p] = -1;
++        release_after[p] = 400;
++        set_written[p] = -1000;
        end
-       wait_idle(40000);
++      releases_quarantined = 0;
++      releases_working = 0;
+       dma.descriptor_gap = 10;
+       dma.source_gap = 10;
+       cpl_ready_percent = 70;
+@@ -3114,6 +3808,7 @@
+             quarantined_since[p] = -1;
+           end else if (quarantined_since[p] < 0) begin
+             quarantined_since[p] = cycle;
++            release_after[p] = random.range(QUARANTINE_SETTLE + 16, 400);
+           end
+ 
+           // digests it still owed arrive late and are discarded
+@@ -3121,12 +3816,13 @@
+             engine[p].gagged = 0;
+           end
+ 
+-          // released once no late digest can be in the block
+-          if (model.quarantined[p] && cycle > quarantined_since[p] + 400 && !lite.busy()) begin
++          // released, reset first, once its quarantine has certainly acted
++          if (model.quarantined[p] && cycle > quarantined_since[p] + release_after[p] && !lite.busy()) begin
+             engine[p].reset();
+             gag_uid[p] = 0;
+             void'(queue_write(REG_RELEASE, 32'h1 << p, 4'hF, random.below(3)));
+             quarantined_since[p] = longint'(1) << 40;
++            releases_quarantined++;
+           end
+         end
+ 
+@@ -3138,10 +3834,23 @@
+             2: void'(queue_read(REG_JOBS_COMPLETED));
+             3: void'(queue_read(REG_MISMATCHES));
+             4: void'(queue_write(REG_STATUS, 32'hFF, 4'hF, ORDER_TOGETHER));
+-            default: void'(queue_write(REG_QUARANTINE_SET, 32'h1 << random.below(PORTS), 4'hF, random.below(3)));
++            default: begin
++              port = random.below(PORTS);
++              void'(queue_write(REG_QUARANTINE_SET, 32'h1 << port, 4'hF, random.below(3)));
++              set_written[port] = cycle;
++            end
+           endcase
+         end
+ 
++        // a RELEASE of a working engine, which has no effect
++        if (!lite.busy() && random.percent(1)) begin
++          port = random.below(PORTS);
++          if (release_harmless(port, set_written[port])) begin
++            void'(queue_write(REG_RELEASE, 32'h1 << port, 4'hF, random.below(3)));
++            releases_working++;
++          end
++        end
++
+         tick();
+         cycles++;
+       end
+@@ -3166,6 +3875,40 @@
+       wait_idle(1000);
+       release_all();
        check_registers();
++      $display("NOTE random: %0d releases of quarantined engines, %0d of working engines", releases_quarantined,
++               releases_working);
+     endtask
+ 
++    // A working engine whose release cannot meet a quarantine of it: none is
++    // pending or can be caused within the next edges by a faulty digest, a
++    // rerun, its progress timer or a recent QUARANTINE_SET.
++    function bit release_harmless(int port, longint set_cycle);
++      if (model.quarantined[port] || model.request_pending(port, cycle + ACT_LIMIT) || model.set_cause[port] >= 0) begin
++        return 0;
++      end
++      if (engine[port].hung || engine[port].gagged || cycle < set_cycle + 2 * QUARANTINE_SETTLE) begin
++        return 0;
++      end
++      if ((engine[port].dig_valid && engine[port].dig_fault != FAULT_NONE)
++          || (engine[port].in_frame && engine[port].frame_fault != FAULT_NONE)) begin
++        return 0;
++      end
++      foreach (engine[port].queue_fault[i]) begin
++        if (engine[port].queue_fault[i] != FAULT_NONE) begin
++          return 0;
++        end
++      end
++      if (model.debt[port] && model.progress_limit != 0
++          && cycle + 2 * QUARANTINE_SETTLE >= model.timer_restart[port] + model.progress_limit) begin
++        return 0;
++      end
++      foreach (model.in_block[i]) begin
++        if (!model.in_block[i].done && model.in_block[i].rerun
++            && (model.in_block[i].role_port[0] == port || model.in_block[i].role_port[1] == port)) begin
++          return 0;
++        end
++      end
++      return 1;
++    endfunction
++
+   endclass
