@@ -262,7 +262,8 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # its own flow through global placement.
 ci:
 	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
-	    ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
+	    ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1 \
+	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -285,6 +286,29 @@ ci-eco1:
 ci-grade-eco1:
 	$(MAKE) eco1-sources GRADE=1ghz
 	signoff run signoff/websterite_sch_1ghz_eco1.toml -j $(THREADS) --only lock,design
+
+# Revision 3: its flow through the spare stage with the early run and the
+# floorplan check, and the lock and design checks of both grades
+ci-rev3:
+	$(MAKE) rev3-early
+	$(MAKE) rev3-check-floorplan
+	signoff run $(REV3_SIGNOFF) -j $(THREADS) --only lock,design
+
+ci-grade-rev3:
+	$(MAKE) rev3-sources GRADE=1ghz
+	signoff run signoff/websterite_sch_1ghz_rev3.toml -j $(THREADS) --only lock,design
+
+# Revision 4: the patched copies, the lock, the design description and the
+# testbench; the metal-only layout and its sign-off run in make signoff-eco2
+ci-eco2:
+	$(MAKE) eco2-sources
+	signoff run $(ECO2_SIGNOFF) -j $(THREADS) --only lock,design,bench
+
+ci-grade-eco2:
+	$(MAKE) eco2-sources GRADE=1ghz
+	signoff run signoff/websterite_sch_1ghz_eco2.toml -j $(THREADS) --only lock,design
+
+.PHONY: ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
 
 .PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
 

@@ -163,13 +163,13 @@ patch = "tests/faults/eco1_set_request_lost_between_clocks.patch"
 build = "make eco2-sources THREADS=4 GRADE=1ghz"
 fails = "bench:run/test=registers"
 
-# The release's edge, which the register run tests: the release acting one
-# edge late again, and the revision left at 3
+# The release's edge, which the lockstep run tests, and the revision left
+# at 3, which the register run tests
 [[fault]]
 name  = "eco2_release_at_old_edge"
 patch = "tests/faults/eco2_release_at_old_edge.patch"
 build = "make eco2-sources THREADS=4 GRADE=1ghz"
-fails = "bench:run/test=registers"
+fails = "bench:run/test=lockstep"
 
 [[fault]]
 name  = "eco2_id_left_at_revision_3"
