@@ -39,3 +39,8 @@ release-1.2-1ghz,2026-12-24,eaa6c89,signoff,79.5,0.0,10.8,0,0,9844.9,69299,relea
 release-1.2-1ghz-eco1,2026-12-24,eaa6c89,signoff,68.7,0.0,10.8,0,0,9870.4,69515,release 1.2 ECO on the grade: make signoff GRADE=1ghz and --release SIGNOFF PASS (32 checks with record) and 8 own steps; mutants 28/30 and 19/20 (mutant 24 caught); release.rst
 eco1-drc-2-3,2026-12-24,eaa6c89,drc,,,,,0,9351.1,61968,ECO on release 1.0: DRC draws --seed 2 and 3 on the release-1.2 layout passed; 217 of 486 windows with the sign-off draw; eco1.rst
 1ghz-eco1-drc-2-3,2026-12-24,eaa6c89,drc,,,,,0,9870.4,69515,ECO on the grade: DRC draws --seed 2 and 3 on the release-1.2 layout passed; 211 of 486 windows with the sign-off draw; eco1.rst
+rev3-trial-1,2026-12-24,0d94859,finish,119.0,0.0,11.4,0,0,9632.7,64993,revision 3 with 125 spare sets and the released clock-stage margin; layout tool's extraction; rev3.rst
+rev3-trial-2,2026-12-24,853d2e5,finish,193.9,0.0,10.4,0,0,9518.1,64439,revision 3 with a 150 ps setup margin after the clock tree; 1 GHz +107.0 ps; rev3.rst
+rev3-signoff-1,2026-12-24,a3989d4,signoff,206.9,0.0,6.6,0,0,9518.1,64439,revision 3: 31 checks passed; record failed for want of a row; rev3.rst
+1ghz-rev3-signoff-1,2026-12-24,a3989d4,signoff,105.6,0.0,11.6,0,0,10156.0,72370,revision 3 of the grade: 31 checks passed; record failed for want of a row; rev3.rst
+eco2-trial-7,2026-12-24,818f61a,finish,185.9,0.0,10.4,0,0,9518.1,64439,ECO 2 at 800 MHz on revision 3: 0 cells added or moved, 381 nets routed on M2-M5, frozen check passed; not signed off; rev3.rst

@@ -1,0 +1,109 @@
+..
+   ============================================================================
+   rev3.rst: revision 3 with spare cells, and ECO 2 trials
+   ============================================================================
+
+===========================================
+Revision 3 and Metal-Only ECO 2: Run Record
+===========================================
+
+1  Revision 3
+=============
+
+Revision 3 is revision 2's RTL (``ID`` 0x5753_0003) laid out again in the
+released floorplan of each grade, with the spare stage of Websterite-SCH
+Specification, section 16, between placement and the clock tree.
+
+1.1  Trials
+-----------
+
+The spare stage was first run on revision 3's placement alone, to count the
+sets of the plan (36 base and 89 dense, 1,770 cells, 171.3 um2). The whole
+flow then gave the figures below in the layout tool's own extraction. With
+the released repair margin of 20 ps after the clock tree, the progress
+timers' compare into ``request_q`` stayed a chain of ten RVT OA332 gates.
+A margin of 150 ps moved it to faster cells and took back the setup margin
+of release 1.0. Releases 1.0 and 1.1, whose margin stays 20 ps, rebuilt to
+the same ``final.odb``, ``final.def`` and ``final.gds`` by checksum after
+the clock stage script changed.
+
+============================ ============== ============== ===============
+Trial                        800 MHz setup  1 GHz setup    Cells (800 MHz)
+============================ ============== ============== ===============
+rev3-trial-1, margin 20 ps   +119.0 ps      +58.5 ps       64,993
+rev3-trial-2, margin 150 ps  +193.9 ps      +107.0 ps      64,439
+============================ ============== ============== ===============
+
+A first sign-off trial of the ECO stage on revision 3 failed in the frozen
+check before it reached any layout figure. Its netlist reader stopped
+because each set's tie net bore its tie cell's name, which Verilog does not
+allow. The tie nets are now ``spare_NNN_zero`` and ``spare_NNN_one``.
+
+1.2  Sign-off
+-------------
+
+Runs rev3-signoff-1 and 1ghz-rev3-signoff-1 (commit 853d2e5 with the views
+of a3989d4) passed 31 checks each. Their record check failed only because
+runs/signoff.csv has no row for the two configurations yet, which a run
+with ``--record`` writes.
+
+::
+
+   SIGNOFF FAIL websterite_sch_rev3 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+   SIGNOFF FAIL websterite_sch_1ghz_rev3 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+The figures against the revisions before are listed next.
+
+=================== ============ ============ ============ ============
+Figure              Revision 2   Revision 3   Revision 2   Revision 3
+                    800 MHz      800 MHz      1 GHz        1 GHz
+=================== ============ ============ ============ ============
+Setup at SS         +90.3 ps     +206.9 ps    +68.7 ps     +105.6 ps
+Hold at FF          +5.8 ps      +6.6 ps      +10.8 ps     +11.6 ps
+Cell area           9,351.1 um2  9,518.1 um2  9,870.4 um2  10,156 um2
+Power               126.7 mW     126.8 mW     158.5 mW     159.1 mW
+Mutants             28/30, 19/20 28/30, 19/20 28/30, 19/20 28/30, 19/20
+Faults              9 of 9       10 of 10     9 of 9       10 of 10
+=================== ============ ============ ============ ============
+
+The frozen check kept ports, pins, pin order and outline of revision 2, and
+equivalence passed with the 20 spare flops in the chains. The mutant draw
+set mutant 95 aside by its own rule and drew another. The project's own
+steps on the revision 3 layouts (clock targets, scan flush, SLVT share,
+boundary timing, IR feed points) were not run yet, and neither was a run
+with ``--release``.
+
+2  ECO 2 Trials
+===============
+
+The ECO stage takes the gate-level patch of revision 4 (27 changed register
+inputs), rebuilds it from the spare kinds with ABC, proved equal by ABC's
+``cec``, and takes spares on revision 3's routed database of 800 MHz. Each
+trial below changed one thing after reading the worst paths or the frozen
+check's list.
+
+========================================= ========== ======== =====================
+Trial                                     Setup      Nets     Frozen layers
+========================================= ========== ======== =====================
+Nearest spare per gate, area mapping      +46.9 ps   311      not run
+Wire-length moves after the first choice  +123.9 ps  311      not run
+Spare buffer beside far sources           +138.9 ps  431      not run
+Gates cloned above 2 loads, chains weigh  +167.4 ps  389      V5 to M7: 38 nets
+Wires of nets that only gain loads kept   +169.3 ps  389      V5 to M7: 35 nets
+Held sources read from equal nets         +188.3 ps  381      V5, M6: 3 nets
+Held nets kept out of the routing         +185.9 ps  381      passed, 15 of 15
+========================================= ========== ======== =====================
+
+The first trials lost setup on long wires between spares of one cone, which
+the moves and the clones shortened. The frozen check then showed nets with
+wires on M6 and M7 that the ECO had touched. Most were register outputs that
+gained a load, whose scan hop runs on M6. The patch now reads such a source
+through an equal net behind buffers or an inverter pair, through a spare
+inverter from an inverse net, or, for ``lite_edge_q``, from a spare flop
+that copies the register. Two register inputs whose old nets run on M6
+keep those nets, and their idle old drivers pass the new logic. The last
+three nets were neighbours that the router took up again, which are now made
+special while it routes.
+
+The 1 GHz grade was tried with the earlier forms of the stage only
+(+61.7 ps at its best, 389 nets). Neither grade of ECO 2 has been signed off.

@@ -70,7 +70,12 @@ The 1 GHz grade is built in build/1ghz and signed off against its own configurat
 
     make eco1-backend THREADS=8
 
-The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
+Revision 3 (spare cells) and revision 4 (metal-only ECO 2) are built in build/rev3 and build/eco2 (build/1ghz/rev3 and build/1ghz/eco2 for the grade) from the patches in eco/rev3 and eco/eco2. Revision 3 runs the released flow with the spare stage (flow/spares.tcl, flow/spare_settings.tcl) and a 150 ps setup margin after the clock tree, and revision 4 takes revision 3's spares into use (flow/eco_patch.py, flow/spare_map.py, flow/eco2.tcl). They are built and signed off, with the same own steps, by:
+
+    make rev3-backend THREADS=8 && make signoff-rev3 THREADS=8
+    make eco2-backend THREADS=8 && signoff run signoff/websterite_sch_eco2.toml
+
+CI adds revision 3's flow through the spare stage with its early run and floorplan check, and the lock, design and testbench checks of revision 4. The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
 Results repeat exactly only at the same thread count. Every make target takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
@@ -95,5 +100,8 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
   - Its mutant draws differ from the released ones, because line numbers moved. In run release-1.2 they catch 28 of 30 and 19 of 20 in both ECO configurations; the first runs of record (eco1-signoff-1, 1ghz-eco1-signoff-1) caught 27 of 30, before the test below. Mutants 8 and 26 are the released ones above, now at `dispatch_control.sv` line 594. Mutant 95 (`address_generator.sv` line 221, port 7's advance request with the term `partner_two | solo_next` stuck at 1) survives and is equivalent at the ports: port 7's partner is always a lower port, so while it is paired and not alone it never leads, and when it is alone the term is 1 anyway. Mutant 24 (`dispatch_control.sv` line 774, bit 0 of a replayed copy's role stuck at 0 where the engine table is written) survived the first runs, because no run replayed a shadow copy onto the one engine where the draw planted it. Run registers now replays a shadow copy onto each engine in turn, and the mutant is caught in run release-1.2.
   - The host's quarantine set is tested in run registers, which runs it first and then the register checks, because the bench holds at most twelve runs.
   - The changed register inputs of the gate-level patch are found by random patterns, and the cone matches are proved by truth table or by ABC's equivalence check, not by the project's equivalence tool. Sign-off's equivalence check proves the ECO's whole layout against the patched netlist.
-  - Interface section 2 says that a `RELEASE` write takes effect at the `clk` edge after the next `lite_clk` edge, where the release pulse register loads. The quarantine bit itself clears one edge later, so a digest at that edge is still judged as from a quarantined engine. This is the released behaviour of both revisions and was left as it is.
+  - In revisions 1 to 3 a `RELEASE` write clears the quarantine bit one edge after the release pulse register loads (H+4), so a digest at that edge is still judged as from a quarantined engine. Revision 4 brings it to H+3, the edge that interface section 2 gives for every write that acts on the core.
+- Revisions 3 and 4 (runs/rev3.rst) are work in progress and not released:
+  - Revision 3 passed 31 sign-off checks in both grades (runs rev3-signoff-1 and 1ghz-rev3-signoff-1: setup +206.9 and +105.6 ps, hold +6.6 and +11.6 ps). Its record check fails until a run with `--record` writes its rows in runs/signoff.csv, and its own steps and a `--release` run have not been run.
+  - Revision 4 at 800 MHz routed with no cell added, removed, moved or resized, 381 nets routed on M2 to M5, setup +185.9 ps in the layout tool's extraction, and sign-off's frozen check passed with V5 to M9 unchanged (trial eco2-trial-7). The 1 GHz grade has not been tried with the final form of the ECO stage. Neither grade of revision 4 has been signed off, and the goal on rerouted nets (at most 800) is not yet set from a written plan.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
