@@ -1151,3 +1151,23 @@ set's tie-low net, outputs open but a flop's scan output, no spare cell
 inside a macro halo, and 20 spare flops on the chains. It fails on a layout
 whose spare XOR2 and XNOR2 cells have open inputs, which is planted as a
 fault.
+
+16.8  Results
+-------------
+
+Both revision 3 configurations passed every sign-off check but the record
+in runs rev3-signoff-1 and 1ghz-rev3-signoff-1, whose rows in the record
+file are still to be written. The plan's aims are compared with the
+measured figures below.
+
+======================= ===================== =====================
+Figure                  800 MHz (aim / run)   1 GHz (aim / run)
+======================= ===================== =====================
+Setup slack, SS         +190 / +206.9 ps      +100 / +105.6 ps
+Hold slack, FF          +5.9 / +6.6 ps        +10.8 / +11.6 ps
+Cell area               9,518.1 um2           10,156 um2
+Power                   126.8 mW              159.1 mW
+======================= ===================== =====================
+
+The clock insertion delay, the SLVT share and the other own steps have not
+been measured on the signed-off layouts yet.
