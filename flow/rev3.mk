@@ -68,10 +68,14 @@ rev3-commit-views: rev3-views
 
 # The released own steps on the revision's layout, sources and views
 REV3_STEPS := rev3-signoff-run rev3-power-sources rev3-scan-flush-routed rev3-xcheck rev3-clock-targets \
-    rev3-slvt-share rev3-check-floorplan rev3-boundary-timing
+    rev3-slvt-share rev3-check-floorplan-routed rev3-boundary-timing
+
+# The floorplan check with the spare items on the routed layout
+rev3-check-floorplan-routed: rev3-backend
+	$(REV3_MAKE) check-floorplan CHECK_DEF=$(REV3_BACKEND)/final.def
 
 signoff-rev3: rev3-backend
 	CI_LOGS=$(REV3_DIR)/ci/logs scripts/ci_steps.sh $(REV3_STEPS)
 
 .PHONY: rev3-sources $(addprefix rev3-,$(REV3_FLOW)) rev3-signoff-run rev3-bench rev3-xcheck rev3-commit-views \
-    signoff-rev3
+    rev3-check-floorplan-routed signoff-rev3

@@ -47,6 +47,22 @@ websterite_sch_1ghz_eco1,setup_slack_ns,0.06873
 websterite_sch_1ghz_eco1,synth_cells,48138
 websterite_sch_1ghz_eco1,timed_endpoints,53268
 websterite_sch_1ghz_eco1,wire_length_um,975102
+websterite_sch_1ghz_rev3,bench_read_latency_cycles,4
+websterite_sch_1ghz_rev3,bench_residency_cycles,558
+websterite_sch_1ghz_rev3,bench_source_bytes_per_cycle,32
+websterite_sch_1ghz_rev3,cell_area_um2,10156
+websterite_sch_1ghz_rev3,core_area_um2,46063.1
+websterite_sch_1ghz_rev3,die_area_um2,47974.3
+websterite_sch_1ghz_rev3,excepted_endpoints,28
+websterite_sch_1ghz_rev3,exceptions,6
+websterite_sch_1ghz_rev3,hold_slack_ns,0.011625
+websterite_sch_1ghz_rev3,max_delays_ns,1
+websterite_sch_1ghz_rev3,period_ns,1
+websterite_sch_1ghz_rev3,power_mw,159.099
+websterite_sch_1ghz_rev3,setup_slack_ns,0.105559
+websterite_sch_1ghz_rev3,synth_cells,47807
+websterite_sch_1ghz_rev3,timed_endpoints,53308
+websterite_sch_1ghz_rev3,wire_length_um,952616
 websterite_sch_eco1,bench_read_latency_cycles,4
 websterite_sch_eco1,bench_residency_cycles,558
 websterite_sch_eco1,bench_source_bytes_per_cycle,32
@@ -63,3 +79,19 @@ websterite_sch_eco1,setup_slack_ns,0.090329
 websterite_sch_eco1,synth_cells,47482
 websterite_sch_eco1,timed_endpoints,53268
 websterite_sch_eco1,wire_length_um,957455
+websterite_sch_rev3,bench_read_latency_cycles,4
+websterite_sch_rev3,bench_residency_cycles,558
+websterite_sch_rev3,bench_source_bytes_per_cycle,32
+websterite_sch_rev3,cell_area_um2,9518.12
+websterite_sch_rev3,core_area_um2,46063.1
+websterite_sch_rev3,die_area_um2,47974.3
+websterite_sch_rev3,excepted_endpoints,28
+websterite_sch_rev3,exceptions,6
+websterite_sch_rev3,hold_slack_ns,0.006562
+websterite_sch_rev3,max_delays_ns,1.25
+websterite_sch_rev3,period_ns,1.25
+websterite_sch_rev3,power_mw,126.777
+websterite_sch_rev3,setup_slack_ns,0.206866
+websterite_sch_rev3,synth_cells,47971
+websterite_sch_rev3,timed_endpoints,53308
+websterite_sch_rev3,wire_length_um,930366

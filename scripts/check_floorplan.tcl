@@ -614,6 +614,24 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
     }
     interp delete $plan
 
+    # The repair after the clock tree may size a spare flop up, or buffer
+    # its scan hop for hold, so a spare flop is any size of the planned
+    # scan flop, and its output may reach the next scan input through
+    # buffers
+    regsub {x\d+(p\d+)?_} $spare(flop_cell) {x*_} flop_family
+    proc scan_hop_only {net depth} {
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+            set inst [$load getInst]
+            if {$depth >= 6 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal]} continue
+                if {[$output getNet] eq "NULL" || ![scan_hop_only [$output getNet] [expr {$depth + 1}]]} { return 0 }
+            }
+        }
+        return 1
+    }
+
     # Control registers by quarter tile
     set quarter [expr {round($spare(spare_pitch) / 2.0 * $dbu)}]
     lassign [box_of [$block getCoreArea]] core_x0 core_y0
@@ -639,6 +657,19 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
         if {![regexp {^(spare_\d+)_(\S+)$} [$inst getName] -> set_name label]} continue
         dict lappend sets $set_name $inst
     }
+
+    # Spares that a metal-only ECO took into use, from its list
+    set taken {}
+    if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+        set file [open [required_file SPARES_TAKEN]]
+        foreach line [split [read $file] "\n"] {
+            if {[llength $line] > 0} { lappend taken [lindex $line 0] }
+        }
+        close $file
+        if {$taken eq {}} { error "check_floorplan: the list of spares taken is empty" }
+    }
+    set taken_faults {}
+    set taken_kinds [dict create]
 
     set incomplete {}
     set open_inputs {}
@@ -677,8 +708,9 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
 
         # Kinds of the set
         set expected [dict merge $kinds [dict create $spare(tie_low_cell) 1 $spare(tie_high_cell) 1]]
-        set flop_count [expr {[dict exists $found $spare(flop_cell)] ? [dict get $found $spare(flop_cell)] : 0}]
-        dict unset found $spare(flop_cell)
+        foreach master [dict keys $found] {
+            if {[string match $flop_family $master]} { dict unset found $master }
+        }
         if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $expected]} {
             lappend incomplete "$set_name holds [dict size $found] kinds, the plan [dict size $expected]"
         }
@@ -686,9 +718,33 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
             dict set region_kinds $region $master [expr {[dict exists $region_kinds $region $master] ? [dict get $region_kinds $region $master] + $count : $count}]
         }
 
+        # A spare in use has every input on a net and its output loaded
+        foreach inst $members {
+            if {[$inst getName] ni $taken} continue
+            set master [[$inst getMaster] getName]
+            dict incr taken_kinds $master
+            foreach pin [$inst getITerms] {
+                if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+                set net [$pin getNet]
+                if {[$pin isInputSignal] && $net eq "NULL"} {
+                    lappend taken_faults "[$inst getName]/[[$pin getMTerm] getName] open"
+                }
+                if {[$pin isOutputSignal]} {
+                    set loads [expr {$net eq "NULL" ? {} : [lsearch -all -inline -not [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [[$load getMTerm] getName] : ""} }] ""]}]
+                    if {$loads eq {} || $loads eq "SI"} {
+                        lappend taken_faults "[$inst getName]/[[$pin getMTerm] getName] drives nothing in use"
+                    }
+                }
+            }
+        }
+
         # Inputs on the set's tie-low net, outputs open but a flop's scan hop
         foreach inst $members {
             set master [[$inst getMaster] getName]
+            if {[$inst getName] in $taken} {
+                if {[string match $flop_family $master]} { lappend flops [$inst getName] }
+                continue
+            }
             if {$master in [list $spare(tie_low_cell)]} continue
             foreach pin [$inst getITerms] {
                 set mterm [$pin getMTerm]
@@ -696,21 +752,23 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
                 set name [$mterm getName]
                 set net [$pin getNet]
                 if {[$pin isInputSignal]} {
-                    if {$master eq $spare(flop_cell) && $name in {SI SE CLK}} {
+                    if {[string match $flop_family $master] && $name in {SI SE CLK}} {
                         if {$net eq "NULL"} { lappend open_inputs "[$inst getName]/$name" }
                     } elseif {$tie_net eq "" || $tie_net eq "NULL" || $net ne $tie_net} {
                         lappend open_inputs "[$inst getName]/$name"
                     }
                 } elseif {[$pin isOutputSignal] && $net ne "NULL"} {
-                    if {$master eq $spare(flop_cell)} {
-                        set loads [lsearch -all -inline -not [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [[$load getMTerm] getName] : ""} }] ""]
-                        if {$loads ne "SI"} { lappend driven_outputs "[$inst getName]/$name drives [join $loads]" }
+                    if {[string match $flop_family $master]} {
+                        if {![scan_hop_only $net 0]} {
+                            set loads [lsearch -all -inline -not [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [[$load getMTerm] getName] : ""} }] ""]
+                            lappend driven_outputs "[$inst getName]/$name drives [join $loads]"
+                        }
                     } else {
                         lappend driven_outputs "[$inst getName]/$name"
                     }
                 }
             }
-            if {$master eq $spare(flop_cell)} { lappend flops [$inst getName] }
+            if {[string match $flop_family $master]} { lappend flops [$inst getName] }
         }
     }
 
@@ -729,8 +787,14 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
             puts "     $region: [join [lmap {master count} [dict get $region_kinds $region] { format "%d %s" $count $master }] {, }]"
         }
     }
-    verdict [expr {[llength $open_inputs] == 0}] spare_ties "[llength $open_inputs] spare inputs off their tie cell" $open_inputs
-    verdict [expr {[llength $driven_outputs] == 0}] spare_outputs "[llength $driven_outputs] spare outputs in use" $driven_outputs
+    if {$taken ne {}} {
+        set missing [lsearch -all -inline -not -regexp [lmap name $taken { expr {[$block findInst $name] eq "NULL" ? $name : ""} }] {^$}]
+        verdict [expr {[llength $taken_faults] == 0 && [llength $missing] == 0}] spare_taken \
+            "[llength $taken] spares taken into use ([join [lmap {master count} $taken_kinds { format "%d %s" $count $master }] {, }]), [llength $taken_faults] with an open input or no load, [llength $missing] not in the layout" \
+            [concat $taken_faults $missing]
+    }
+    verdict [expr {[llength $open_inputs] == 0}] spare_ties "[llength $open_inputs] free spare inputs off their tie cell" $open_inputs
+    verdict [expr {[llength $driven_outputs] == 0}] spare_outputs "[llength $driven_outputs] free spare outputs in use" $driven_outputs
     verdict [expr {[llength $in_halo] == 0}] spare_halos "[llength $in_halo] spare cells inside a macro halo" $in_halo
     verdict [expr {[llength $flops] == $spare(spare_flops)}] spare_flops \
         "[llength $flops] spare flops, [expr {$spare(spare_flops)}] planned, each on a chain" 
