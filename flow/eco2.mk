@@ -149,3 +149,62 @@ $(ECO2_BACKEND)/routed.png: $(ECO2_BACKEND)/final.odb
 eco2-backend: $(ECO2_BACKEND)/final.gds $(ECO2_BACKEND)/views/websterite_sch.lef $(ECO2_BACKEND)/routed.png
 
 .PHONY: eco2-layout eco2-views eco2-backend
+
+# ============================================================================
+# Checks of the ECO
+# ============================================================================
+
+# The same own steps as revision 3, on the ECO's database, netlist, chains,
+# sources and views; the floorplan check takes the list of spares in use
+ECO2_STEPS := eco2-signoff-run eco2-power-sources eco2-scan-flush eco2-xcheck eco2-clock-targets eco2-slvt-share \
+    eco2-check-floorplan eco2-boundary-timing
+
+eco2-signoff-run: eco2-backend
+	signoff run $(ECO2_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+eco2-scan-flush: $(ECO2_BACKEND)/final.odb
+	$(MAKE) scan-flush-run SCAN_NETLIST=$(ECO2_BACKEND)/final.v SCAN_CHAINS=$(ECO2_BACKEND)/scan_chains.txt \
+	    SCAN_DIR=$(ECO2_DIR)/scan_routed
+
+eco2-clock-targets: $(ECO2_BACKEND)/final.odb
+	CLOCK_DEF=$(ECO2_BACKEND)/final.def CLOCK_SPEF=$(ECO2_BACKEND)/final.spef \
+	    openroad -exit -no_init -no_splash scripts/clock_targets.tcl
+
+eco2-slvt-share: $(ECO2_BACKEND)/final.odb
+	SHARE_DEF=$(ECO2_BACKEND)/final.def openroad -exit -no_init -no_splash scripts/slvt_share.tcl
+
+eco2-check-floorplan: $(ECO2_BACKEND)/final.odb
+	FLOORPLAN_DEF=$(REV3_DIR)/global/floorplan.def PLACED_DEF=$(ECO2_BACKEND)/final.def \
+	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(ECO2_BACKEND)/scan_chains.txt \
+	SPARES=1 SPARE_SETTINGS=flow/spare_settings.tcl SPARES_TAKEN=$(ECO2_BACKEND)/eco2_spares.txt \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+eco2-boundary-timing:
+	BOUNDARY_LEF=$(ECO2_VIEWS)/websterite_sch.lef BOUNDARY_LIB=$(ECO2_VIEWS)/websterite_sch_SS.lib \
+	BOUNDARY_DIR=$(ECO2_DIR)/boundary BOUNDARY_PERIOD_PS=$(PERIOD_PS) \
+	    openroad -exit -no_init -no_splash scripts/boundary_timing.tcl
+
+# IR feed points of the committed sign-off file, against the ECO's straps
+eco2-power-sources: $(ECO2_BACKEND)/final.odb
+	SOURCES_DEF=$(ECO2_BACKEND)/final.def SOURCES_OUT=$(ECO2_DIR)/power_sources.toml \
+	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
+	grep -v "^# Written by" signoff/power_sources.toml > $(ECO2_DIR)/power_sources.committed
+	grep -v "^# Written by" $(ECO2_DIR)/power_sources.toml | diff -u $(ECO2_DIR)/power_sources.committed -
+
+# Committed views of the ECO
+eco2-commit-views: $(ECO2_BACKEND)/views/websterite_sch.lef
+	mkdir -p $(ECO2_VIEWS)
+	cp $(ECO2_BACKEND)/views/websterite_sch.lef $(ECO2_BACKEND)/views/websterite_sch_*.lib $(ECO2_VIEWS)/
+
+signoff-eco2: eco2-backend
+	CI_LOGS=$(ECO2_DIR)/ci/logs scripts/ci_steps.sh $(ECO2_STEPS)
+
+.PHONY: $(ECO2_STEPS) eco2-commit-views signoff-eco2
+
+# Spare flops that the ECO takes as copies, for the except list of the
+# [frozen] table in the ECO's sign-off configuration
+eco2-frozen-except: $(ECO2_BACKEND)/eco.odb
+	@python3 -c 'names = sorted(open("$(ECO2_BACKEND)/eco2_flops.txt").read().split()); \
+	print("except = [" + ", ".join("\"%s\"" % name for name in names) + "]")'
+
+.PHONY: eco2-frozen-except

@@ -323,20 +323,13 @@ proc equal_nets {net} {
 
 # A register's output with held wires and no equal net without comes from
 # the nearest spare flop, which takes the register's data input and keeps
-# its place in the scan chain
+# its place in the scan chain. Given a point, the copy is the free spare
+# flop nearest to it instead.
 set flops_taken {}
-proc flop_copy {net} {
+set ties_taken {}
+proc nearest_free_flop {target} {
     global block flops_taken
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    set register [$driver getInst]
-    if {![string match SDF* [[$register getMaster] getName]]} {
-        error "eco2: [$net getName] has wires on a held layer, no equal net without, and no register driver"
-    }
-    set data [[$register findITerm D] getNet]
-    lassign [center $register] x y
+    lassign $target x y
     set best NULL
     set best_distance 1e30
     foreach inst [$block getInsts] {
@@ -349,13 +342,52 @@ proc flop_copy {net} {
             set best_distance $distance
         }
     }
+    return [list $best $best_distance]
+}
+
+# A copy equals its register only if both load at every clk edge, so the
+# register's clock pin must reach the clk port through buffers and
+# inverters alone, as the spare flops' pins do, with no clock gate between
+proc root_clocked {register} {
+    set net [[$register findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} { return 1 }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return 0 }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { set next [$input getNet] }
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+proc flop_copy {net {target {}}} {
+    global block flops_taken
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set register [$driver getInst]
+    if {![string match SDF* [[$register getMaster] getName]] || ![root_clocked $register]} {
+        error "eco2: [$net getName] has wires on a held layer, no equal net without, and no register on the clk tree to copy"
+    }
+    set data [[$register findITerm D] getNet]
+    if {$target eq {}} { set target [center $register] }
+    lassign [nearest_free_flop $target] best best_distance
     if {$best eq "NULL"} { error "eco2: no free spare flop for [$register getName]" }
     lappend flops_taken [$best getName]
     set data [held_free_tap $data $best]
     set input [$best findITerm D]
     $input disconnect
     $input connect $data
-    puts [format "eco2: %s copies %s, %.1f um away" [$best getName] [$register getName] [expr {$best_distance / 1000.0}]]
+    puts [format "eco2: %s copies %s, %.1f um from the point served" [$best getName] [$register getName] [expr {$best_distance / 1000.0}]]
     return [[$best findITerm QN] getNet]
 }
 
@@ -363,8 +395,8 @@ proc flop_copy {net} {
 # a free spare inverter beside its driver
 set tap_inverters 0
 set tap_cache [dict create]
-proc held_free_tap {net spare} {
-    global free block net_index tap_inverters tap_cache
+proc held_free_tap {net spare {target {}}} {
+    global free block net_index tap_inverters tap_cache taken
     if {![held_shapes $net]} { return $net }
     if {[dict exists $tap_cache [$net getName]]} { return [dict get $tap_cache [$net getName]] }
     lassign [center $spare] x y
@@ -384,7 +416,7 @@ proc held_free_tap {net spare} {
         }
     }
     if {$best eq "NULL"} {
-        set copy [flop_copy $net]
+        set copy [flop_copy $net $target]
         dict set tap_cache [$net getName] $copy
         return $copy
     }
@@ -418,6 +450,7 @@ proc held_free_tap {net spare} {
     incr net_index
     [cell_output $inverter] connect $output
     incr tap_inverters
+    dict set taken "tap_inverter_$tap_inverters" $inverter
     dict set tap_cache [$net getName] $output
     return $output
 }
@@ -447,9 +480,13 @@ proc source_net {source spare} {
             if {$name eq "0"} {
                 return [[[$block findInst ${set_name}_tie_low] findITerm L] getNet]
             }
-            set tie [[$block findInst ${set_name}_tie_high] findITerm H]
+            set cell [$block findInst ${set_name}_tie_high]
+            set tie [$cell findITerm H]
             if {[$tie getNet] eq "NULL"} {
+                $cell setDoNotTouch 0
                 $tie connect [odb::dbNet_create $block "${set_name}_one"]
+                $cell setDoNotTouch 1
+                lappend ::ties_taken [$cell getName]
             }
             return [$tie getNet]
         }
@@ -458,22 +495,31 @@ proc source_net {source spare} {
 }
 
 # A register output that the patch reads from far feeds the patch through
-# a spare buffer beside the register, so that the old paths from it keep
-# their load
+# a spare buffer beside its driver, so that the old paths from it keep
+# their load. A trial at 1 GHz missed setup by 147 ps through one such
+# buffer that drove 12 inputs across the controller from lite_edge_q, so
+# wide fanouts are split as follows.
 set isolate_distance [expr {round(40.0 * $dbu)}]
+set copy_distance [expr {round(40.0 * $dbu)}]
 set reach [dict create]
+set reach_count [dict create]
+set reach_x [dict create]
+set reach_y [dict create]
 foreach input $spare_inputs {
     lassign $input name pin source
     if {[lindex $source 0] ne "pin"} continue
     lassign [center [$block findInst [db_name [lindex $source 1]]]] x y
     lassign [center [dict get $taken $name]] sx sy
     dict incr reach $source [expr {abs($sx - $x) + abs($sy - $y)}]
+    dict incr reach_count $source
+    dict incr reach_x $source $sx
+    dict incr reach_y $source $sy
 }
-set buffered [dict create]
-dict for {source distance} $reach {
-    set driver [$block findInst [db_name [lindex $source 1]]]
-    if {![[$driver getMaster] isSequential] || $distance < $isolate_distance} continue
-    lassign [center $driver] x y
+# Free spare buffer nearest to a point, driven by a net
+set buffers_taken 0
+set buffer_sources [dict create]
+proc take_buffer {x y input_net source} {
+    global free block net_index taken buffers_taken buffer_sources
     set best ""
     set best_distance 1e30
     foreach inst [dict get $free buf] {
@@ -489,26 +535,212 @@ dict for {source distance} $reach {
     $best setDoNotTouch 0
     set input [$best findITerm A]
     $input disconnect
-    $input connect [source_net $source $best]
+    $input connect $input_net
     set net [odb::dbNet_create $block "eco2_net_$net_index"]
     incr net_index
     [$best findITerm Y] connect $net
-    dict set buffered $source $net
-    dict set taken "buffer_[dict size $buffered]" $best
+    incr buffers_taken
+    dict set buffer_sources $source 1
+    dict set taken "buffer_$buffers_taken" $best
+    return $net
 }
-puts "eco2: [dict size $buffered] old nets feed the patch through a spare buffer"
 
+# Points split into groups by a few rounds of k-means, seeded along x
+proc group_points {points groups} {
+    set order [lsort -real -index 0 $points]
+    set centres {}
+    for {set index 0} {$index < $groups} {incr index} {
+        lappend centres [lindex $order [expr {int(($index + 0.5) * [llength $order] / $groups)}]]
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set labels {}
+        foreach point $points {
+            lassign $point px py
+            set best 0
+            set best_distance 1e30
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lappend labels $best
+        }
+        set next {}
+        for {set index 0} {$index < $groups} {incr index} {
+            set members [lsearch -all -exact $labels $index]
+            if {$members eq {}} {
+                lappend next [lindex $centres $index]
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign [lindex $points $member] px py
+                set sum_x [expr {$sum_x + $px}]
+                set sum_y [expr {$sum_y + $py}]
+            }
+            lappend next [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+        set centres $next
+    }
+    return $labels
+}
+
+set buffered [dict create]
+set copied 0
+set grouped_buffers 0
+set group_fanout 3
+proc centre_of {members} {
+    global taken
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign [center [dict get $taken [lindex $member 0]]] mx my
+        set sum_x [expr {$sum_x + $mx}]
+        set sum_y [expr {$sum_y + $my}]
+    }
+    return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# Setup slack of the old nets that the patch may read, before any change
+# to them
+set isolate_slack 300.0
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set old_slack [dict create]
+foreach input $spare_inputs {
+    set source [lindex $input 2]
+    if {[lindex $source 0] ne "pin"} continue
+    set inst [$block findInst [db_name [lindex $source 1]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [lindex $source 2]] getNet]
+    if {$net eq "NULL" || [dict exists $old_slack [$net getName]]} continue
+    foreach candidate [concat [list $net] [dict keys [equal_nets $net]]] {
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [$iterm getName /]]
+            if {$pin ne ""} { dict set old_slack [$candidate getName] [get_property $pin slack_max] }
+        }
+    }
+}
+puts "eco2: setup slack read on [dict size $old_slack] old nets"
+
+dict for {source distance} $reach {
+    set driver [$block findInst [db_name [lindex $source 1]]]
+    if {![[$driver getMaster] isSequential] || $distance < $isolate_distance} continue
+    set net [[$driver findITerm [lindex $source 2]] getNet]
+    set members [lsearch -all -inline -index 2 -exact $spare_inputs $source]
+    lassign [center $driver] x y
+
+    # Inputs in groups by place, at most group_fanout each
+    set groups [expr {int(ceil([llength $members] / double($group_fanout)))}]
+    set group_members [dict create]
+    if {$groups > 1} {
+        set points [lmap member $members { center [dict get $taken [lindex $member 0]] }]
+        foreach member $members group [group_points $points $groups] {
+            dict lappend group_members $group $member
+        }
+    } else {
+        dict set group_members 0 $members
+    }
+
+    # A register read at more inputs than one buffer serves, copy_distance
+    # or further away on average, is copied into a spare flop at each group
+    # where a free one lies nearer to the group than the register does
+    set copy [expr {[llength $members] > $group_fanout && $distance >= [llength $members] * $copy_distance
+        && [string match SDF* [[$driver getMaster] getName]] && [root_clocked $driver]}]
+    set shared ""
+    dict for {group grouped} $group_members {
+        set centre [centre_of $grouped]
+        if {$copy} {
+            lassign [nearest_free_flop $centre] flop flop_distance
+            set register_distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$flop ne "NULL" && $flop_distance < $register_distance} {
+                set feed [flop_copy $net $centre]
+                if {![dict exists $tap_cache [$net getName]]} { dict set tap_cache [$net getName] $feed }
+                incr copied
+                foreach member $grouped { dict set buffered [lrange $member 0 1] $feed }
+                continue
+            }
+        }
+
+        # Otherwise one buffer beside the feed's driver, the register or
+        # the spare inverter of a held source, serves every group. A copy
+        # has no old loads to keep apart, so it drives the groups itself.
+        if {$shared eq ""} {
+            set feed [held_free_tap $net $driver [centre_of $members]]
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal]} { set feed_driver [$iterm getInst] }
+            }
+            if {[string match spare_*_flop [$feed_driver getName]]} {
+                set shared $feed
+            } else {
+                lassign [center $feed_driver] fx fy
+                set shared [take_buffer $fx $fy $feed $source]
+            }
+        }
+        if {[dict size $group_members] == 1} {
+            set group_net $shared
+        } else {
+            set group_net [take_buffer {*}$centre $shared $source]
+            incr grouped_buffers
+        }
+        foreach member $grouped { dict set buffered [lrange $member 0 1] $group_net }
+    }
+}
+puts "eco2: [dict size $buffer_sources] old nets feed the patch through $buffers_taken spare buffers, $grouped_buffers of them at groups of inputs; $copied groups read a copy in a spare flop"
+
+set reads [dict create]
 foreach input $spare_inputs {
     lassign $input name pin source
     set spare [dict get $taken $name]
     set iterm [$spare findITerm $pin]
     $iterm disconnect
-    if {[dict exists $buffered $source]} {
-        $iterm connect [dict get $buffered $source]
-    } else {
-        $iterm connect [source_net $source $spare]
+    if {[dict exists $buffered [list $name $pin]]} {
+        $iterm connect [dict get $buffered [list $name $pin]]
+        continue
     }
+    set net [source_net $source $spare]
+    if {[lindex $source 0] ni {pin port} || ![dict exists $nets_before [$net getName]]} {
+        $iterm connect $net
+        continue
+    }
+    dict lappend reads [$net getName] $iterm
 }
+
+# Any other old net that the patch reads from far, such as an equal net of
+# a held source, also feeds it through a spare buffer beside its driver
+# where its old paths have less than isolate_slack of setup slack. A trial
+# at 1 GHz lost 230 ps on old paths through two such nets that gained 20 fF
+# each. Buffering every far read took so many buffers that the last ones
+# lay far from their nets.
+set isolated 0
+dict for {name iterms} $reads {
+    set net [$block findNet $name]
+    set net_driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set net_driver [$iterm getInst] }
+    }
+    set distance 0
+    if {$net_driver ne ""} {
+        lassign [center $net_driver] x y
+        foreach iterm $iterms {
+            lassign [center [$iterm getInst]] lx ly
+            incr distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        }
+    }
+    set slack [expr {[dict exists $old_slack $name] ? [dict get $old_slack $name] : -1e30}]
+    if {$distance >= $isolate_distance && $slack < $isolate_slack} {
+        set net [take_buffer $x $y $net [list net $name]]
+        incr isolated
+    }
+    foreach iterm $iterms { $iterm connect $net }
+}
+puts "eco2: $isolated more old nets feed the patch through a spare buffer"
 
 # Tie net of the set nearest to a cell
 proc nearest_tie {inst value} {
@@ -528,9 +760,14 @@ proc nearest_tie {inst value} {
     if {$value == 0} {
         return [[[$block findInst ${best}_tie_low] findITerm L] getNet]
     }
-    set tie [[$block findInst ${best}_tie_high] findITerm H]
+    set cell [$block findInst ${best}_tie_high]
+    set tie [$cell findITerm H]
     if {[$tie getNet] eq "NULL"} {
+        # A tie cell is do-not-touch, which bars a new connection too
+        $cell setDoNotTouch 0
         $tie connect [odb::dbNet_create $block "${best}_one"]
+        $cell setDoNotTouch 1
+        lappend ::ties_taken [$cell getName]
     }
     return [$tie getNet]
 }
@@ -541,38 +778,54 @@ proc nearest_tie {inst value} {
 # the new logic.
 set idle_gates [lmap entry $spare_idle_gates { db_name [lindex $entry 0] }]
 set reused {}
+set held_endpoints {}
+# Ways to make a gate pass one input, or its inverse: each other input is
+# tied to 0 or 1, or left on its net where the output no longer depends on
+# it. Fewest ties first.
 proc pass_through {inst} {
     set master [[$inst getMaster] getName]
     set output [cell_output $inst]
     set function [get_property [lindex [get_lib_pins */$master/[[$output getMTerm] getName]] 0] function]
     set pins [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]} }]
     set test [regsub -all {\m([A-Za-z]\w*)\M} [string map {* && + ||} $function] {$value(\1)}]
+    set found {}
     foreach invert {0 1} {
         foreach pin $pins {
             set others [lsearch -all -inline -not -exact $pins $pin]
-            for {set bits 0} {$bits < (1 << [llength $others])} {incr bits} {
-                set index 0
+            set choices 1
+            foreach other $others { set choices [expr {$choices * 3}] }
+            for {set code 0} {$code < $choices} {incr code} {
+                set ties {}
+                set kept {}
+                set rest $code
                 foreach other $others {
-                    set value($other) [expr {($bits >> $index) & 1}]
-                    incr index
+                    set choice [expr {$rest % 3}]
+                    set rest [expr {$rest / 3}]
+                    if {$choice == 2} { lappend kept $other } else { lappend ties $other $choice }
                 }
-                set value($pin) 0
-                set low [expr $test]
-                set value($pin) 1
-                set high [expr $test]
-                if {$low == $invert && $high == !$invert} {
-                    set ties {}
-                    foreach other $others { lappend ties $other $value($other) }
-                    return [list $pin $invert $ties]
+                set passes 1
+                for {set bits 0} {$passes && $bits < (1 << [llength $kept])} {incr bits} {
+                    foreach {other tie} $ties { set value($other) $tie }
+                    set index 0
+                    foreach other $kept {
+                        set value($other) [expr {($bits >> $index) & 1}]
+                        incr index
+                    }
+                    set value($pin) 0
+                    set low [expr $test]
+                    set value($pin) 1
+                    set high [expr $test]
+                    if {$low != $invert || $high != !$invert} { set passes 0 }
                 }
+                if {$passes} { lappend found [list $pin $invert $ties] }
             }
         }
     }
-    return {}
+    return [lsort -command {apply {{a b} { expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]} }}} $found]
 }
 
 proc reuse_driver {old net} {
-    global idle_gates block reused free net_index
+    global idle_gates block reused free net_index taken
     set driver NULL
     foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -582,8 +835,20 @@ proc reuse_driver {old net} {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential] && [$inst getName] ni $idle_gates} { return 0 }
     }
-    set setting [pass_through $driver]
-    if {$setting eq {}} { return 0 }
+    # Only inputs whose nets have no held wires may leave their nets
+    set setting {}
+    foreach candidate [pass_through $driver] {
+        lassign $candidate pin invert ties
+        set moved [concat [list $pin] [dict keys $ties]]
+        if {[llength [lmap name $moved { expr {[set moved_net [[$driver findITerm $name] getNet]] ne "NULL" && [held_shapes $moved_net] ? $name : [continue]} }]] == 0} {
+            set setting $candidate
+            break
+        }
+    }
+    if {$setting eq {}} {
+        lappend ::held_endpoints [$driver getName]
+        return 0
+    }
     lassign $setting pin invert ties
     if {$invert} {
         set inverter [lindex [dict get $free inv] 0]
@@ -604,6 +869,7 @@ proc reuse_driver {old net} {
         set net [odb::dbNet_create $block "eco2_net_$net_index"]
         incr net_index
         [cell_output $inverter] connect $net
+        dict set taken "pass_inverter_[$driver getName]" $inverter
     }
     set input [$driver findITerm $pin]
     $input disconnect
@@ -629,6 +895,7 @@ foreach endpoint $spare_endpoints {
     $iterm connect $net
 }
 puts "eco2: [llength $reused] idle drivers pass the new logic to register inputs with held wires: [join $reused {, }]"
+puts "eco2: [llength $held_endpoints] register inputs leave a net with held wires, whose idle driver cannot pass the new logic without moving another one: [join $held_endpoints {, }]"
 puts "eco2: $tap_inverters held sources read through a spare inverter"
 
 foreach net [$block getNets] {
@@ -679,20 +946,67 @@ foreach net [$block getNets] {
 route_nets_on_layers $low_nets $eco_layers
 puts "eco2: [dict size $touched] nets to route on [join $eco_layers -]"
 
-# Nets with held wires that the change does not touch are made special for
-# the routing, so that the router keeps them as they are and routes around
+# Every net that the change does not touch, clock nets too, is made
+# special for the routing, so that the router keeps its wires as they are
+# and routes around them. With only the nets with held wires kept, sign-off
+# counted about 10% more rerouted nets than the change touched.
 set frozen_nets {}
+set frozen_held 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"} continue
-    if {[held_shapes $net]} {
-        $net setSpecial
-        lappend frozen_nets $net
-    }
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[held_shapes $net]} { incr frozen_held }
+    $net setSpecial
+    lappend frozen_nets $net
 }
-puts "eco2: [llength $frozen_nets] nets with held wires kept out of the routing"
+puts "eco2: [llength $frozen_nets] nets that the change does not touch kept out of the routing, $frozen_held of them with held wires"
 
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+# Where the router leaves markers, the changed nets among them are routed
+# afresh, together with any kept neighbour without held wires, for up to
+# three more rounds
+set released_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set file [open $build/eco_drc.rpt]
+    set report [read $file]
+    close $file
+    set candidates [lmap name [lsort -unique [regexp -all -inline -- {net:\S+} $report]] { $block findNet [string range $name 4 end] }]
+
+    # Signal nets on the cells within 2 um of a marker join them
+    set margin [expr {round(2.0 * $dbu)}]
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+        set box [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] || [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend candidates [$iterm getNet] }
+            }
+        }
+    }
+    set released {}
+    foreach net [lsort -unique $candidates] {
+        if {$net eq "NULL" || [held_shapes $net]} continue
+        if {[dict exists $touched [$net getName]] || [$net isSpecial]} { lappend released $net }
+    }
+    if {$released eq {}} break
+    global_route -start_incremental
+    foreach net $released {
+        if {![dict exists $touched [$net getName]]} {
+            $net clearSpecial
+            dict set touched [$net getName] $net
+            set frozen_nets [lsearch -all -inline -not -exact $frozen_nets $net]
+            incr released_count
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+puts "eco2: [expr {$round}] more routing rounds for the router's markers, $released_count kept neighbours routed again"
 foreach net $frozen_nets { $net clearSpecial }
 
 set antenna_violations [check_antennas -report_file $build/eco_antenna.rpt]
@@ -730,8 +1044,11 @@ if {$added || $removed || $moved || $resized} {
     error "eco2: the base layers changed"
 }
 
+# Every spare taken into use, for the floorplan check
 set used_file [open $build/eco2_spares.txt w]
 dict for {name inst} $taken { puts $used_file "[$inst getName] $name" }
+foreach name $flops_taken { puts $used_file "$name copy" }
+foreach name [lsort -unique $ties_taken] { puts $used_file "$name tie" }
 close $used_file
 
 write_db $build/eco.odb

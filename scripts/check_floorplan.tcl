@@ -614,11 +614,12 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
     }
     interp delete $plan
 
-    # The repair after the clock tree may size a spare flop up, or buffer
-    # its scan hop for hold, so a spare flop is any size of the planned
-    # scan flop, and its output may reach the next scan input through
-    # buffers
+    # The repair after the clock tree may size a spare flop up or change
+    # its threshold voltage, or buffer its scan hop for hold, so a spare
+    # flop is any size and flavour of the planned scan flop, and its output
+    # may reach the next scan input through buffers
     regsub {x\d+(p\d+)?_} $spare(flop_cell) {x*_} flop_family
+    regsub {_[A-Z]+$} $flop_family {_*} flop_family
     proc scan_hop_only {net depth} {
         foreach load [$net getITerms] {
             if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue

@@ -27,9 +27,10 @@ gds   = "build/1ghz/eco2/backend/final.gds"
 start  = "build/1ghz/rev3/backend/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 2 takes spare cells of revision 3 into use and changes M1 to M5 and their vias only"
+except = ["spare_039_flop", "spare_040_flop", "spare_046_flop", "spare_089_flop"]
+reason = "ECO 2 takes spare cells of revision 3 into use and changes M1 to M5 and their vias only. The exceptions are the spare flops that the ECO takes as copies of registers on the clk tree, whose data inputs and outputs change while their cells and clock pins stay, as make eco2-frozen-except lists them"
 
-# Own goals of the ECO (Specification, section 17)
+# Own goals of the ECO, from the plan's estimates (Specification, section 17.6)
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -48,7 +49,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 800
+max    = 1000
 
 # ============================================================================
 # Modes
@@ -217,3 +218,12 @@ needs   = ["build/1ghz/rev3/global/floorplan.odb", "build/1ghz/rev3/global/floor
 build   = "make rev3-place THREADS=4 GRADE=1ghz"
 command = "make rev3-check-floorplan THREADS=4 GRADE=1ghz"
 says    = "FAIL spare_ties"
+
+# Spares taken into use: an open input is found by the floorplan check
+[[fault]]
+name    = "eco2_taken_spare_input_open"
+patch   = "tests/faults/eco2_taken_spare_input_open.patch"
+needs   = ["build/1ghz/rev3/backend/final.odb", "build/1ghz/rev3/global/floorplan.def", "build/1ghz/eco2/spare_patch.tcl", "build/1ghz/eco2/backend/scan_chains.txt"]
+build   = "make eco2-layout THREADS=4 GRADE=1ghz"
+command = "make eco2-check-floorplan THREADS=4 GRADE=1ghz"
+says    = "FAIL spare_taken"
