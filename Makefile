@@ -334,6 +334,10 @@ SIGNOFF_STEPS := signoff-run power-sources scan-flush-routed xcheck clock-target
 signoff: backend
 	CI_LOGS=$(BUILD)/ci/logs scripts/ci_steps.sh $(SIGNOFF_STEPS) $(ECO1_STEPS)
 
+# Every revision of the grade: the released layout and ECO 1, revision 3
+# and ECO 2, one after the other
+signoff-all: signoff signoff-rev3 signoff-eco2
+
 signoff-run: backend
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
@@ -351,7 +355,7 @@ boundary-timing:
 	BOUNDARY_PERIOD_PS=$(PERIOD_PS) \
 	    openroad -exit -no_init -no_splash scripts/boundary_timing.tcl
 
-.PHONY: signoff signoff-run scan-flush-routed slvt-share boundary-timing
+.PHONY: signoff signoff-all signoff-run scan-flush-routed slvt-share boundary-timing
 
 # ============================================================================
 # Pictures for the README

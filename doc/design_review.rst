@@ -420,3 +420,158 @@ crossing from ``lite_clk``. Its findings on the ECO are listed below.
      - The trials are recorded in runs/eco1.rst, and the plan says that its
        estimates rest on them.
      - runs/eco1.rst
+
+6  Review of Revision 3 and Metal-Only ECO 2
+============================================
+
+The spare plan of revision 3 and the plan of metal-only ECO 2
+(Websterite-SCH Specification, sections 16 and 17) were reviewed with only
+the requirements and those two sections. The review ran no tool. Its
+findings, and what was done with each, are listed below. Figures named in
+the fixes are from the ECO's sign-off runs, which runs/rev3.rst records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The ECO's routing kept only nets with wires on the held layers, so an
+       untouched net on M1 to M5, clock and tie nets too, could be taken up
+       and moved, and sign-off counted about 10% more rerouted nets than the
+       change touched.
+     - serious
+     - Every net that the change does not touch, clock nets included, is
+       fixed while the router runs. Where the router leaves a marker, the
+       changed nets there and the unheld nets of the cells within 2 um of it
+       are routed again, for up to three rounds, and the stage reports how
+       many. The masks that change are M1 to M5 and V1 to V4.
+     - sign-off's frozen check (base layers, V5 to M9, clock tree) and the
+       goal on rerouted nets
+   * - 35
+     - A spare flop on the ungated ``clk`` root is not a copy of a register
+       behind a clock gate, on ``lite_clk`` or with a reset, and the scan
+       flop has only an inverted output.
+     - serious
+     - A register is copied only if its clock pin reaches the ``clk`` port
+       through buffers and inverters alone, which the stage checks. ASAP7's
+       scan flops have no reset, so a synchronous reset is part of the data
+       input that the copy takes, and original and copy both drive QN. The
+       copies made are of ``lite_edge_q`` and ``core_reset_q``.
+     - equivalence check of the ECO's netlist, four-state reset check and
+       gate-level simulation in the sign-off runs
+   * - 36
+     - The earlier release clears the quarantine at H+3 while the credit
+       restore and the quarantine requests act at H+4, and the plan did not
+       say what happens when they meet, nor whether a dispatch between them
+       loses a credit.
+     - serious
+     - The interface gives the outcome of a release meeting a digest, each
+       quarantine cause, a ``QUARANTINE_SET``, a release of a working engine
+       and either reset (sections 10 to 12). A job chosen after the release
+       is assigned at H+4 at the earliest and issues its first beat at H+5,
+       after the restore. The pipeline model takes the new edge
+       (counterexample 11).
+     - run lockstep (release cases), run random (random releases), pipeline
+       model
+   * - 37
+     - The hold argument ignored the new paths, and a metal-only change
+       cannot add a delay cell.
+     - serious
+     - Hold at FF is reported on the ECO's paths in each trial, and a free
+       spare buffer can serve as delay. The trials kept hold at or above
+       revision 3's figures at FF.
+     - slack check of the sign-off runs
+   * - 38
+     - The 1 GHz grade came to about 0 ps of setup, with no plan for a
+       miss.
+     - serious
+     - Three changes to how far registers feed the patch were tried (a
+       buffer beside the register, spare-flop copies per group, buffered far
+       reads), which took the grade from -147 ps to a positive margin in the
+       layout tool. A miss in sign-off is listed as pending with its figure.
+     - sign-off runs of the grade
+   * - 39
+     - The ECO started from a revision 3 whose clock, SLVT and spare checks
+       had not run.
+     - serious
+     - Revision 3's own steps now run on the routed layouts of both grades.
+       Insertion delay at SS is at most 304.9 ps (800 MHz) and 311.1 ps
+       (1 GHz), and the SLVT share 3.2% and 3.8%. The routed spare check
+       found three spare flops that the repair after the clock tree had
+       sized up or moved to another threshold voltage and three scan hops it
+       had buffered, which the check now accepts.
+     - ``make signoff-rev3``
+   * - 40
+     - Only the rebuilt patch was proved equal to the library patch, so
+       errors in assignment, pin swaps, inverters, reused drivers and copies
+       were not covered.
+     - serious
+     - Sign-off's equivalence check proves the ECO's routed netlist against
+       the patched RTL's netlist. ``release_q`` is kept in the RTL because
+       its cells stay in the layout, and without it that check would see a
+       register with no counterpart.
+     - equivalence check of the sign-off runs
+   * - 41
+     - The rules for nets with held wires conflicted, and antennas had no
+       repair.
+     - minor
+     - A net with held wires keeps its wires. It may gain loads, and it may
+       lose none, so an idle driver passes the new logic only where no input
+       with held wires moves. On the 1 GHz grade five register inputs have
+       no such driver and leave their nets. The stage runs the antenna
+       check, which found no violation.
+     - frozen and antenna checks of the sign-off runs
+   * - 42
+     - One buffer a set is too few, and ECO 2 takes more than half of them.
+     - minor
+     - Not changed in revision 3. Buffers taken late in the stage lay far
+       from their nets in one trial. A later revision should carry more
+       buffers than XOR gates.
+     - listed as a weakness in the README
+   * - 43
+     - The dense spares miss the allocator and the arbiters, and no reach
+       figure is given.
+     - minor
+     - Not changed. The stage reports the largest and mean distance from
+       each gate's anchor to its spare (up to 125 um in the trials).
+     - listed as a weakness in the README
+   * - 44
+     - The net goal lay below the upper trial figure and would pass moved
+       untouched nets.
+     - minor
+     - With every untouched net fixed, the count follows the change. The
+       estimate is 500 nets and the goal 1,000.
+     - goal ``nets_rerouted``
+   * - 45
+     - A ``lite_clk`` move of a spare flop and spare flops without
+       do-not-touch are risky.
+     - minor
+     - No spare flop was moved to ``lite_clk``. The routed spare check finds
+       a flop that the repair changed.
+     - floorplan check on the routed layouts
+   * - 46
+     - Tie nets and open inputs after the change were not checked.
+     - minor
+     - The floorplan check takes the ECO's list of spares in use: every free
+       spare keeps its tie, and every spare in use has all inputs on a net
+       and a load. A taken spare with an open input is planted as a fault.
+       Tie nets are inside sign-off's fanout limit.
+     - ``make eco2-check-floorplan``, fault ``eco2_taken_spare_input_open``,
+       electrical check
+   * - 47
+     - Revision 3's frozen table leaves out macros and the power grid.
+     - minor
+     - Not changed. The floorplan check holds the macros' halos, channels and
+       pairs, and the IR feed points are compared with the committed list.
+     - floorplan check, ``power-sources``
+   * - 48
+     - The 1 GHz free-gate count and the leakage figure did not follow.
+     - minor
+     - Section 17 gives both grades' counts from the stage's list of spares
+       taken, and leakage from sign-off's power report.
+     - none needed

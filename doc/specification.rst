@@ -1171,3 +1171,165 @@ Power                   126.8 mW              159.1 mW
 
 The clock insertion delay, the SLVT share and the other own steps have not
 been measured on the signed-off layouts yet.
+
+17  Revision 4: Metal-Only ECO 2
+================================
+
+Revision 4 is revision 3 with a ``RELEASE`` write taking effect at H+3, the
+edge at which the core takes it, as Websterite-SCH Interface, section 2,
+states for every write that acts on the core, and with ``ID`` 0x5753_0004.
+The change is made on revision 3's routed database of each grade with metal
+alone: no cell is added, removed, moved or resized, the new logic is built
+from revision 3's spare cells, and only the changed nets are routed again.
+This section is the plan of the ECO. It was written after the trials of the
+ECO stage, which runs/rev3.rst records, and before the first sign-off run of
+either grade, and its figures are estimates from those trials.
+
+17.1  Change
+------------
+
+In revisions 1 to 3 the controller takes the release from the pulse
+register ``release_q``, so the quarantine bit clears, the credits are
+restored and the epoch toggles at H+4. The controller now takes the
+register's input instead, so that the release acts at H+3 and the credits
+read 8 from H+4. ``release_q`` stays in the layout and in the RTL with no
+load, because a metal-only change leaves its cells in place and the netlist
+must match them.
+
+The other writes that act on the core were checked against section 2 of
+the interface. A ``STATUS`` clear and a counter clear act at H+3 already. A
+``QUARANTINE_SET`` bit sets the engine's quarantine request at H+4 and is
+not changed, because the set is one of four causes that meet in the request
+register, which merges them, and the quarantine itself acts only once the
+port has drained. Section 2 of the interface was corrected to state this.
+
+17.2  Gate-level patch
+----------------------
+
+The patch is found by function as in ECO 1 (section 15.2), against revision
+3's netlist. Twenty-seven register inputs change: ``quarantined_q``,
+``epoch_q`` and ``release_port_q`` of the controller, 8 bits each, and three
+bits of the read data register, where ``ID`` changes. The patch in the
+library's cells is then rebuilt from the kinds of a spare set by ABC, which
+maps for the fewest gates with at most two loads each, and ABC's ``cec``
+proves the rebuilt patch equal to it before any spare is taken. The old
+cones stay in place and fall idle.
+
+============================== ================ ================
+Item                           800 MHz          1 GHz grade
+============================== ================ ================
+Changed register inputs        27               27
+Patch cells (library)          87               92
+Spare gates after the rebuild  168              170
+Old gates left idle            62               65
+============================== ================ ================
+
+17.3  Spares taken
+------------------
+
+Each gate of the rebuilt patch takes the nearest free spare of its kind to
+the mean of the pins that it connects, and a few rounds of moves and swaps
+then shorten the weighted wire length, with nets into registers weighted
+four times. The sets taken lie over the controller's quarantine, epoch and
+release registers (x 40 to 130 um, y 30 to 130 um), with a few near the
+register block at the south edge. Old nets reach the patch as follows.
+
+* A register that the patch reads from 40 um or more away feeds it through
+  a spare buffer beside the register, so that the register's old paths
+  keep their load.
+* A register read at more than three inputs is split into groups of at
+  most three by place, and each group takes its own buffer at its centre.
+  Where a free spare flop lies nearer to a group than the register, the
+  flop becomes a copy of the register and drives the group. The copy takes
+  the register's data input and keeps its own place in the scan chain and
+  its ``clk`` pin, so only registers whose clock pin reaches the ``clk``
+  port through buffers and inverters alone are copied. A trial at 1 GHz
+  missed setup by 147 ps with one buffer beside ``lite_edge_q`` driving
+  twelve inputs across the controller.
+* Another old net read from 40 um or more away feeds the patch through a
+  buffer beside its driver where its old paths have less than 300 ps of
+  setup slack. A trial at 1 GHz without this lost 230 ps on an old path
+  through two such nets.
+* A source whose net has wires on a held layer is read from an equal net
+  behind buffers or inverters without held wires, through a spare inverter
+  where that net is inverse, or from a spare flop that copies the register.
+
+A register input whose old net has held wires keeps that net where its idle
+old driver can pass the new logic. The driver's other inputs are tied, or
+left on their nets where the output no longer depends on them, and no input
+whose net has held wires may move. The old cones otherwise stay in place,
+idle. The trials took the spares below. The copies are of ``lite_edge_q``
+and, at 1 GHz, ``core_reset_q``, both clocked from the ``clk`` root.
+
+============================== ================ ================
+Spares taken                   800 MHz          1 GHz grade
+============================== ================ ================
+Logic gates of the patch       168              170
+Buffers                        40               47
+Inverters beside old drivers   5                5
+Flops                          3                4
+All spares taken               216              226
+Free after the ECO, gates      1,287            1,362
+Free after the ECO, flops      17               16
+============================== ================ ================
+
+17.4  Layers
+------------
+
+Cell pins are on M1, so the new connections use M1 to M5 and the vias
+between them, and these masks change. V5, M6, V6, M7, V7, M8, V8 and M9 are
+held and keep their wires and vias exactly. Every net that the change does
+not touch, clock nets included, is fixed while the router runs, changed nets
+are routed on M2 to M5 only, and a net that only gains loads keeps its
+wires, which the router extends. Where the router leaves a marker, the
+changed nets there and the unheld nets of the cells within 2 um of it are
+routed again, for up to three rounds. The base layers are unchanged because
+no cell changes.
+
+On the 1 GHz grade five register inputs of the controller have old nets on
+M6, two of them also on M7, and no idle driver that can pass the new logic
+without moving an input with held wires. Those five nets are routed again
+on M2 to M5, so the grade's ECO changes V5 and M6 on five nets and V6 and M7
+on two, which its frozen check lists. The 800 MHz layout has two such
+inputs, and both drivers can pass the new logic.
+
+17.5  Nets and timing
+---------------------
+
+The last trials routed 490 nets at 800 MHz, 96 of them neighbours freed by
+the router's markers, and 411 at 1 GHz. The estimate is 500 nets in each
+grade, and the goal is at most twice that, 1,000.
+
+The release now reaches the epoch, quarantine and credit registers within
+the cycle in which the core takes the write, through ``lite_edge_q``, the
+release strobes and the core reset. At 800 MHz the last trial gave +172.5 ps
+of setup at SS in the layout tool's extraction, against +193.9 ps for
+revision 3 there, and the ECO's own paths kept more than +300 ps. At 1 GHz
+the same paths take most of the cycle, since the spares lie up to 125 um
+from the registers that they feed, and the last trial gave +18.0 ps. Hold at
+FF stayed at +10.4 ps and +12.0 ps in the layout tool, at or above revision
+3's figures. Power and IR drop change by well under 1%.
+
+17.6  Frozen design and goals
+-----------------------------
+
+Each ECO configuration compares its layout with revision 3 of its grade as
+make rebuilds it, and keeps ports, pins, pin order, outline, placement, base
+layers and clock tree, with the held layers listed. A spare flop taken as a
+copy keeps its cell, place and clock pin, so the check counts no change on
+it and it is not listed as an exception. Its own goals are listed next.
+
+==================== ================ ================ ===============
+Figure               Estimate, 800    Estimate, 1 GHz  Goal
+==================== ================ ================ ===============
+``cells_added``      0                0                0
+``cells_removed``    0                0                0
+``cells_moved``      0                0                0
+``cells_resized``    0                0                0
+``nets_rerouted``    500              500              at most 1,000
+==================== ================ ================ ===============
+
+The faults planted in revision 3 are kept, and three more are planted in the
+change: the release acting at the old edge, which the lockstep run catches,
+``ID`` left at revision 3, which the register run catches, and a taken spare
+with an open input, which the floorplan check finds.

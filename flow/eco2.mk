@@ -146,7 +146,8 @@ $(ECO2_BACKEND)/routed.png: $(ECO2_BACKEND)/final.odb
 	    openroad -exit -no_init flow/routed_picture.tcl > $(ECO2_BACKEND)/routed_picture.log 2>&1 \
 	    || { tail -20 $(ECO2_BACKEND)/routed_picture.log; exit 1; }
 
-eco2-backend: $(ECO2_BACKEND)/final.gds $(ECO2_BACKEND)/views/websterite_sch.lef $(ECO2_BACKEND)/routed.png
+# Revision 3's layout, which the ECO starts from, comes first
+eco2-backend: rev3-backend $(ECO2_BACKEND)/final.gds $(ECO2_BACKEND)/views/websterite_sch.lef $(ECO2_BACKEND)/routed.png
 
 .PHONY: eco2-layout eco2-views eco2-backend
 

@@ -106,4 +106,75 @@ three nets were neighbours that the router took up again, which are now made
 special while it routes.
 
 The 1 GHz grade was tried with the earlier forms of the stage only
-(+61.7 ps at its best, 389 nets). Neither grade of ECO 2 has been signed off.
+(+61.7 ps at its best, 389 nets).
+
+2.1  Both Grades
+----------------
+
+The final form of the stage first stopped on the 1 GHz grade, where the
+patch needs a constant 1: a tie-high cell is do-not-touch, which bars a new
+connection to it too. With that fixed, the grade missed setup by 147 ps.
+Every failing path started at ``lite_edge_q`` and went through one spare
+buffer beside the register that drove twelve inputs across the controller:
+
+::
+
+   u_register_block.lite_edge_q$_DFF_P_/QN (SDFHx1)   157.4   446.8 ^
+   spare_020_buf/Y (BUFx2)                             223.5   670.3 ^
+   spare_076_or2/Y (OR2x2)                             307.4   977.7 ^
+   ...
+   u_dispatch_control.epoch_q[2]$_SDFF_PP0_/D                 1341.6
+   slack (VIOLATED)                                           -147.2
+
+Each later trial changed one thing after reading its worst paths, as listed
+below with setup at SS in the layout tool's extraction. A change that made
+the other grade worse was taken back.
+
+================================================ ========== ==========
+Trial                                            800 MHz    1 GHz
+================================================ ========== ==========
+One buffer beside each far register (trial 7)    +185.9 ps  -147.2 ps
+A spare flop copies a register read at 8 inputs  +44.1 ps   -675.3 ps
+or more, at the inputs' centre
+Copy only where a flop lies nearer than the      +188.2 ps  -133.9 ps
+register, buffer beside the copy
+Inputs in groups of six, a buffer at each        +150.6 ps  -93.5 ps
+A copy for each group instead                    +187.1 ps  -83.5 ps
+Groups of three                                  not run    -3.0 ps
+Every far read of an old net buffered            +137.8 ps  -17.4 ps
+A second buffer at far loads                     -202.1 ps  not routed
+Far reads buffered only under 300 ps of slack    +187.8 ps  +4.0 ps
+Every untouched net fixed while routing          +172.5 ps  +18.0 ps
+================================================ ========== ==========
+
+The copy of ``core_reset_q``, a register with a strong driver in the middle
+of the controller, landed on a spare flop 67 um from its inputs, and one
+SDFHx1 then drove seventeen of them, so copies are taken only where a flop
+lies nearer to the inputs than the register. Groups of three brought the
+grade to -3.0 ps, where the worst path was an old one: the patch read two
+equal nets of ``quarantined_q[1]`` from far, which added 20 fF to each and
+took 230 ps from a path through them. Buffering every such read took so
+many buffers that the later ones lay far from their nets, and a second
+buffer at the loads made that worse, so only reads of nets with less than
+300 ps of slack are buffered. The slack is read on revision 3's extraction
+before the change.
+
+With only the nets with held wires fixed while routing, the router was free
+to move any other net, and sign-off counted about 10% more rerouted nets
+than the change touched. Every untouched net is now fixed. At 800 MHz the
+router then left three end-of-line markers at one spare AO22, between a net
+with held wires that gains a load there and a new net, and the cells within
+2 um of the markers are now freed for one more round, which routed 96
+neighbours again (490 nets in all).
+
+On the 1 GHz grade five register inputs of the controller keep an old net
+with wires on M6, two of them also on M7. Their idle old drivers could pass
+the new logic only by moving another input whose net has held wires, which
+a first form did, and sign-off's frozen check then listed seven nets with
+changed V5 to M7 shapes. Drivers that would move such an input are no
+longer used, and the five register inputs leave their nets instead, which
+the frozen check lists as five nets on V5 and M6 and two on V6 and M7. A
+net that loses a pin is routed again whole, since its old wire still
+reaches that pin. Keeping the held part of such a net would need the wire
+cut back to the branch that served the pin, which the stage does not do.
+The item stays open for the grade.

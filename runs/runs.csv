@@ -44,3 +44,6 @@ rev3-trial-2,2026-12-24,853d2e5,finish,193.9,0.0,10.4,0,0,9518.1,64439,revision 
 rev3-signoff-1,2026-12-24,a3989d4,signoff,206.9,0.0,6.6,0,0,9518.1,64439,revision 3: 31 checks passed; record failed for want of a row; rev3.rst
 1ghz-rev3-signoff-1,2026-12-24,a3989d4,signoff,105.6,0.0,11.6,0,0,10156.0,72370,revision 3 of the grade: 31 checks passed; record failed for want of a row; rev3.rst
 eco2-trial-7,2026-12-24,818f61a,finish,185.9,0.0,10.4,0,0,9518.1,64439,ECO 2 at 800 MHz on revision 3: 0 cells added or moved, 381 nets routed on M2-M5, frozen check passed; not signed off; rev3.rst
+1ghz-eco2-trial-1,2026-12-24,18040e2,finish,-147.2,-579.6,12.0,0,0,10156.0,72370,ECO 2 on the grade with the stage of trial 7: lite_edge_q through one spare buffer to 12 inputs; rev3.rst
+eco2-trial-8,2026-12-24,28a3b1d,finish,172.5,0.0,10.4,0,0,9518.1,64439,ECO 2 with groups of three inputs, copies on spare flops and every untouched net fixed: 213 spares and 3 spare flops, 490 nets; rev3.rst
+1ghz-eco2-trial-2,2026-12-24,28a3b1d,finish,18.0,0.0,12.0,0,0,10156.0,72370,ECO 2 on the grade in the same form: 222 spares and 4 spare flops, 411 nets; 5 nets with held wires routed again; rev3.rst

@@ -22,13 +22,15 @@ gds   = "build/eco2/backend/final.gds"
 
 # A metal-only change on revision 3's routed database as make rebuilds it:
 # no cell added, removed, moved or resized, fill included, and the wires
-# and vias of M6 and above as they were
+# and vias of M6 and above as they were. The spare flops that the ECO takes
+# as copies of registers (make eco2-frozen-except) keep their cells, places
+# and clock pins, so the check counts no change on them, and it refuses an
+# exception that matches no change.
 [frozen]
 start  = "build/rev3/backend/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_049_flop", "spare_051_flop", "spare_088_flop"]
-reason = "ECO 2 takes spare cells of revision 3 into use and changes M1 to M5 and their vias only. The exceptions are the spare flops that the ECO takes as copies of registers on the clk tree, whose data inputs and outputs change while their cells and clock pins stay, as make eco2-frozen-except lists them"
+reason = "ECO 2 takes spare cells of revision 3 into use and changes M1 to M5 and their vias only"
 
 # Own goals of the ECO, from the plan's estimates (Specification, section 17.6)
 [[goal]]
