@@ -122,3 +122,21 @@ cells on release 1.0 and 266 on the grade, in the centre column of the die
 between the register block at the south edge and the controller's request
 registers, and removes 63 and 50 dead gates there (runs eco1-signoff-1 and
 1ghz-eco1-signoff-1). Static IR drop is unchanged at 2.60% and 2.68% on VDD.
+
+7  Revisions 3 and 4
+====================
+
+Revision 3 keeps the floorplan of its grade: outline, macro places, pins and
+pin order, power grid and settings. Its spare stage places 125 sets of
+twelve gates with a tie-low and a tie-high cell at 800 MHz, and 132 on the
+grade, 36 of them on a 24 um pitch and the rest in the 12 um quarter tiles
+over the control registers, none inside a macro halo. Twenty spare scan
+flops stand in the sets with the most control registers, clocked from the
+``clk`` root (doc/images/rev3_spares.png). The spares take 171.3 um2, about
+0.4 points of the core's utilization. The routed floorplan check holds the
+sets, regions, ties and halos on the final layout.
+
+Revision 4 changes only M1 to M5 and the vias between them. The spares that
+it takes lie over the controller between x 40 and 130 um
+(doc/images/eco2_spares.png, taken spares in red, free ones in green).
+

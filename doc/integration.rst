@@ -500,7 +500,53 @@ The 16 new registers are scan flops on the existing chains, which now hold
 from the ECO's chain file (``scan_chains.txt`` beside its database) in place of
 the table of section 9.
 
-12  Known Limits
+12  Revisions 3 and 4
+=====================
+
+Revision 3 reads 0x5753_0003 in ``ID`` and behaves as revision 2. It is the
+slice laid out again in the same floorplan with 125 sets of spare cells at
+800 MHz and 132 on the grade (Websterite-SCH Specification, section 16), so
+that a later fix can be made in metal alone. Revision 4 reads 0x5753_0004
+and is revision 3 with a ``RELEASE`` write taking effect at H+3 instead of
+H+4 (Websterite-SCH Interface, section 2 and its revision table), made on
+revision 3's layout without adding, moving or resizing a cell (section 17).
+A driver that waits for ``QUARANTINE`` to clear after a release sees it one
+cycle earlier in revision 4, and nothing else changes at the ports.
+
+``make rev3-backend`` and ``make eco2-backend`` (with ``GRADE=1ghz`` for the
+grade) write the hand-off sets to ``build/rev3/backend/views/`` and
+``build/eco2/backend/views/`` (``build/1ghz/...`` for the grade). The
+abstracts and timing models are committed in ``views/rev3/``,
+``views/1ghz_rev3/``, ``views/eco2/`` and ``views/1ghz_eco2/``. Each abstract
+equals its grade's released one apart from the header line, so the chip's
+floorplan and pin routing serve every revision. The models' libraries are
+named after the grade and revision (``websterite_sch_revision_3_SS`` and
+``websterite_sch_ECO_2_SS``, with ``1ghz`` after ``websterite_sch`` for the
+grade), so the chip reads one revision's models and never two.
+
+Revision 3's figures at the boundary are listed below, from the project's
+own checks on its routed layouts and the committed views at SS (make
+signoff-rev3). Its clock tree was built afresh, so its figures differ from
+revision 2's by up to 10 ps.
+
+================================ ================== ==================
+Figure                           800 MHz, rev 3     1 GHz grade, rev 3
+================================ ================== ==================
+``clk`` insertion delay, SS      274.3 to 304.9 ps  272.0 to 311.1 ps
+``lite_clk`` insertion delay, SS 282.3 to 290.3 ps  269.6 to 279.0 ps
+Skew over both clocks, SS        30.7 ps            41.5 ps
+Least port setup slack at SS     254.8 ps (engine   138.4 ps (engine
+                                 digest outputs)    digest inputs)
+================================ ================== ==================
+
+Each chain holds 1,208 or 1,209 flops in revision 3, the 20 spare flops
+included, so a test program takes the chain lengths from the revision's
+chain file (``scan_chains.txt`` beside its database). Revision 4 keeps the
+chains, the clock tree and every cell of revision 3. Three spare flops at
+800 MHz and four on the grade now hold copies of registers, and they stay in
+their chains.
+
+13  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and

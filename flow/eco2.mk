@@ -94,7 +94,7 @@ ECO2_ENV = ECO_START=$(REV3_BACKEND)/final.odb ECO_BUILD=$(ECO2_BACKEND) ECO_PAT
 
 $(BUILD)/stamps/eco2_layout: FORCE | $(ECO2_DIR)/spare_patch.tcl $(REV3_BACKEND)/final.odb
 	$(call content_stamp,$(REV3_BACKEND)/final.odb $(ECO2_DIR)/spare_patch.tcl $(BACKEND_COMMON) \
-	    flow/eco2.tcl flow/spare_settings.tcl flow/held_layers.tcl $(LAYOUT_HOOKS))
+	    flow/eco2.tcl flow/wire_cut.tcl flow/spare_settings.tcl flow/held_layers.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/stamps/eco2_finish: FORCE | $(ECO2_BACKEND)/eco.odb
 	$(call content_stamp,$(ECO2_BACKEND)/eco.odb $(BACKEND_COMMON) flow/finish.tcl)
@@ -209,3 +209,12 @@ eco2-frozen-except: $(ECO2_BACKEND)/eco.odb
 	print("except = [" + ", ".join("\"%s\"" % name for name in names) + "]")'
 
 .PHONY: eco2-frozen-except
+
+# Spares taken by the ECO in red, the free ones in green, over the macros
+eco2-readme-picture: $(ECO2_BACKEND)/final.odb
+	python3 flow/eco_picture.py --start $(REV3_BACKEND)/final.def --final $(ECO2_BACKEND)/final.def \
+	    --taken $(ECO2_BACKEND)/eco2_spares.txt --out $(ECO2_DIR)/spares.svg \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	convert $(ECO2_DIR)/spares.svg -resize 640x doc/images/eco2_spares$(if $(GRADE),_$(GRADE)).png
+
+.PHONY: eco2-readme-picture

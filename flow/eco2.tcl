@@ -275,6 +275,7 @@ dict for {name inst} $taken {
 # would make the router route it again. Such a source is read from an equal
 # net behind buffers or an inverter pair that has none.
 source flow/held_layers.tcl
+source flow/wire_cut.tcl
 
 proc cell_output {inst} {
     foreach iterm [$inst getITerms] {
@@ -327,6 +328,7 @@ proc equal_nets {net} {
 # flop nearest to it instead.
 set flops_taken {}
 set ties_taken {}
+set copy_inputs {}
 proc nearest_free_flop {target} {
     global block flops_taken
     lassign $target x y
@@ -386,7 +388,7 @@ proc flop_copy {net {target {}}} {
     set data [held_free_tap $data $best]
     set input [$best findITerm D]
     $input disconnect
-    $input connect $data
+    lappend ::copy_inputs [list $input $data]
     puts [format "eco2: %s copies %s, %.1f um from the point served" [$best getName] [$register getName] [expr {$best_distance / 1000.0}]]
     return [[$best findITerm QN] getNet]
 }
@@ -595,6 +597,17 @@ set buffered [dict create]
 set copied 0
 set grouped_buffers 0
 set group_fanout 3
+proc centre_of_pins {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] px py
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 proc centre_of {members} {
     global taken
     set sum_x 0
@@ -779,6 +792,7 @@ proc nearest_tie {inst value} {
 set idle_gates [lmap entry $spare_idle_gates { db_name [lindex $entry 0] }]
 set reused {}
 set held_endpoints {}
+set cut_nets [dict create]
 # Ways to make a gate pass one input, or its inverse: each other input is
 # tied to 0 or 1, or left on its net where the output no longer depends on
 # it. Fewest ties first.
@@ -890,13 +904,127 @@ foreach endpoint $spare_endpoints {
     set spare [expr {[lindex $source 0] eq "new" ? [dict get $taken [lindex $source 1]] : ""}]
     set net [source_net $source $spare]
     set old [$iterm getNet]
-    if {$old ne "NULL" && [held_shapes $old] && [reuse_driver $old $net]} continue
+    if {$old ne "NULL" && [held_shapes $old]} {
+        if {[reuse_driver $old $net]} continue
+
+        # Otherwise the old net keeps its held shapes as a stub, cut back
+        # from this pin to the first junction or held shape
+        set cut [cut_wire_at_pin $old $iterm $held_layers]
+        if {$cut > 0} {
+            dict set cut_nets [$old getName] 1
+        } else {
+            puts "eco2: [$old getName] cannot be cut back from [$iterm getName] ($cut)"
+        }
+    }
     $iterm disconnect
     $iterm connect $net
 }
+# A copy's data input hangs on the register's data net far from its
+# driver, which broke the slew limit at 0.70 ns in a trial, so each data
+# net feeds its copies through a spare buffer beside its driver, and one
+# more beside each copy 40 um or more away
+set copy_buffers 0
+set copy_data [dict create]
+foreach entry $copy_inputs {
+    lassign $entry input data
+    dict lappend copy_data $data $input
+}
+dict for {data inputs} $copy_data {
+    foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [center [$iterm getInst]] x y }
+    }
+    set shared [take_buffer $x $y $data [list copy [$data getName]]]
+    incr copy_buffers
+    foreach input $inputs {
+        lassign [center [$input getInst]] cx cy
+        set feed $shared
+        if {abs($cx - $x) + abs($cy - $y) >= $isolate_distance} {
+            set feed [take_buffer $cx $cy $shared [list copy [$data getName]]]
+            incr copy_buffers
+        }
+        $input connect $feed
+    }
+}
+puts "eco2: [llength $copy_inputs] spare flop copies fed through $copy_buffers spare buffers"
+
 puts "eco2: [llength $reused] idle drivers pass the new logic to register inputs with held wires: [join $reused {, }]"
 puts "eco2: [llength $held_endpoints] register inputs leave a net with held wires, whose idle driver cannot pass the new logic without moving another one: [join $held_endpoints {, }]"
+puts "eco2: [dict size $cut_nets] of those nets cut back from the register, with their held shapes kept"
 puts "eco2: $tap_inverters held sources read through a spare inverter"
+
+
+# ============================================================================
+# Slew of the changed nets
+# ============================================================================
+
+# Spares are the smallest cells, and a trial broke the slew limit of 320 ps
+# at SS on 45 pins of the change, up to 0.70 ns. A changed net whose worst
+# load slew, on the placement's estimate, exceeds slew_target moves its
+# loads in the change onto a spare buffer beside the driver, for up to two
+# rounds. Old loads stay on their nets. A buffer at the loads or a chain of
+# them took buffers from so far away that setup failed by up to 1 ns.
+set slew_target 240.0
+set slew_reach [expr {round(15.0 * $dbu)}]
+set slew_buffers 0
+set slew_cells [concat [dict values $taken] [lmap name $flops_taken { $block findInst $name }]]
+estimate_parasitics -placement
+for {set round 0} {$round < 2} {incr round} {
+    set checked [dict create]
+    set fixes {}
+    foreach inst $slew_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $checked $net]} continue
+            if {[regexp {^spare_\d+_(zero|one)$} [$net getName]]} continue
+            dict set checked $net 1
+            set worst 0.0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set pin [get_pins -quiet [$load getName]]
+                if {$pin eq ""} continue
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} { set worst $slew }
+            }
+            if {$worst > $slew_target} { lappend fixes $net }
+        }
+    }
+    if {$fixes eq {}} break
+    foreach net $fixes {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} continue
+        lassign [center $driver] x y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getInst] ni $slew_cells} continue
+            lassign [center [$iterm getInst]] lx ly
+            lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm]
+        }
+        if {$loads eq {}} continue
+
+        # The change's loads move to a buffer beside the driver, which
+        # drives the long wire in place of a small spare or an old cell,
+        # where a free buffer lies within slew_reach of the driver
+        set iterms [lmap entry $loads { lindex $entry 1 }]
+        set near ""
+        foreach inst [dict get $free buf] {
+            lassign [center $inst] bx by
+            if {abs($bx - $x) + abs($by - $y) <= $slew_reach} { set near $inst }
+        }
+        if {$near eq "" || [llength $iterms] == [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] && [string match spare_*_buf [$driver getName]]} continue
+        set output [take_buffer $x $y $net [list slew [$net getName]]]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend slew_cells [lindex [lmap iterm [$output getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        incr slew_buffers
+    }
+    estimate_parasitics -placement
+}
+puts "eco2: $slew_buffers spare buffers taken for the slew of the changed nets in $round rounds"
 
 foreach net [$block getNets] {
     if {[regexp {^spare_\d+_(zero|one)$} [$net getName]]} { $net setDoNotTouch 1 }
@@ -915,6 +1043,7 @@ set net_kinds {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
+    if {[dict exists $cut_nets $name]} continue
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
         dict set touched $name $net
         set lost 1
@@ -1062,4 +1191,5 @@ foreach corner $corners {
     report_checks -path_delay max -corner $corner -through $spares -group_path_count 5 > $build/eco2_paths_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -through $spares -group_path_count 5 > $build/eco2_paths_hold_$corner.rpt
 }
+report_check_types -max_slew -max_capacitance -violators > $build/eco_electrical.rpt
 write_figures eco $build/eco_figures.tcl

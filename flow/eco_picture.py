@@ -3,11 +3,12 @@
 # eco_picture.py: picture of an ECO's added and removed cells
 # ============================================================================
 """Usage: eco_picture.py --start START.def --final FINAL.def --out OUT.svg
-                         MACRO.lef...
+                         [--taken LIST] MACRO.lef...
 
 Draws the die, the macros, every added cell (red) and every removed cell
-(blue) of the final DEF against the start DEF. ImageMagick turns the SVG into
-a PNG.
+(blue) of the final DEF against the start DEF. With --taken, the spare cells
+named in the first column of LIST are drawn in red as well, and the other
+spare cells in pale green. ImageMagick turns the SVG into a PNG.
 """
 
 import argparse
@@ -54,6 +55,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--taken")
     parser.add_argument("lef", nargs="+")
     arguments = parser.parse_args()
 
@@ -79,7 +81,16 @@ def main():
     for name in removed:
         _, x, y = start[name]
         shapes.append(box(x / units - 0.6, y / units - 0.6, 1.8, 1.8, 'fill="#1f4fd0"'))
-    for name in added:
+    taken = []
+    if arguments.taken:
+        taken = [line.split()[0] for line in open(arguments.taken) if line.strip()]
+        missing = [name for name in taken if name not in final]
+        if missing:
+            raise SystemExit(f"eco_picture: {len(missing)} cells of {arguments.taken} are not placed, first {missing[0]}")
+        for name, (_, x, y) in final.items():
+            if name.startswith("spare_") and name not in taken:
+                shapes.append(box(x / units - 0.4, y / units - 0.4, 1.2, 1.2, 'fill="#9fd89f"'))
+    for name in added + taken:
         _, x, y = final[name]
         shapes.append(box(x / units - 0.6, y / units - 0.6, 1.8, 1.8, 'fill="#d01f1f"'))
 
@@ -87,7 +98,7 @@ def main():
         handle.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale:.0f}" '
                      f'height="{height * scale:.0f}">\n')
         handle.write("\n".join(shapes) + "\n</svg>\n")
-    print(f"eco_picture: {len(added)} cells added (red), {len(removed)} removed (blue)")
+    print(f"eco_picture: {len(added)} cells added (red), {len(removed)} removed (blue), {len(taken)} spares taken (red)")
 
 
 if __name__ == "__main__":

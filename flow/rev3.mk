@@ -79,3 +79,12 @@ signoff-rev3: rev3-backend
 
 .PHONY: rev3-sources $(addprefix rev3-,$(REV3_FLOW)) rev3-signoff-run rev3-bench rev3-xcheck rev3-commit-views \
     rev3-check-floorplan-routed signoff-rev3
+
+# Picture of the spare cells over the macros for the run record, scaled by
+# ImageMagick
+rev3-readme-picture: rev3-backend
+	python3 flow/eco_picture.py --start $(REV3_DIR)/global/place.def --final $(REV3_DIR)/layout/place.def \
+	    --out $(REV3_DIR)/spares.svg $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	convert $(REV3_DIR)/spares.svg -resize 640x doc/images/rev3_spares$(if $(GRADE),_$(GRADE)).png
+
+.PHONY: rev3-readme-picture

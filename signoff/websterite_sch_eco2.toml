@@ -162,7 +162,7 @@ fails = "bench:run/test=registers"
 # request lost between the clocks
 [[fault]]
 name  = "eco1_set_request_lost_between_clocks"
-patch = "tests/faults/eco1_set_request_lost_between_clocks.patch"
+patch = "tests/faults/eco1_set_request_lost_between_clocks_rev4.patch"
 build = "make eco2-sources THREADS=4"
 fails = "bench:run/test=registers"
 
