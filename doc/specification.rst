@@ -1183,7 +1183,9 @@ alone: no cell is added, removed, moved or resized, the new logic is built
 from revision 3's spare cells, and only the changed nets are routed again.
 This section is the plan of the ECO. It was written after the trials of the
 ECO stage, which runs/rev3.rst records, and before the first sign-off run of
-either grade, and its figures are estimates from those trials.
+either grade. That run (eco2-signoff-1) found the slew limit broken, which
+the trials had not measured, and the plan was then revised in sections
+17.3, 17.4 and 17.5. Its figures are estimates from the trials.
 
 17.1  Change
 ------------
@@ -1257,8 +1259,18 @@ register block at the south edge. Old nets reach the patch as follows.
 A register input whose old net has held wires keeps that net where its idle
 old driver can pass the new logic. The driver's other inputs are tied, or
 left on their nets where the output no longer depends on them, and no input
-whose net has held wires may move. The old cones otherwise stay in place,
-idle. The trials took the spares below. The copies are of ``lite_edge_q``
+whose net has held wires may move. Where no such driver exists, the register
+input leaves its old net, and that net's wire is cut back from the pin to
+the first junction or shape on a held layer, so that the held shapes stay
+as a stub on the idle old net. The last segment below a held via stays, to
+keep the via's landing at the layer's least area. The old cones otherwise
+stay in place, idle.
+
+A copy's data input is fed through a spare buffer beside the data net's
+driver, and another beside the copy where it lies 40 um or more away. A
+changed net whose worst load slew exceeds 240 ps on the placement's
+estimate moves its loads in the change to a spare buffer beside its
+driver, where one lies within 15 um. The trials took the spares below. The copies are of ``lite_edge_q``
 and, at 1 GHz, ``core_reset_q``, both clocked from the ``clk`` root.
 
 ============================== ================ ================
@@ -1288,27 +1300,36 @@ no cell changes.
 
 On the 1 GHz grade five register inputs of the controller have old nets on
 M6, two of them also on M7, and no idle driver that can pass the new logic
-without moving an input with held wires. Those five nets are routed again
-on M2 to M5, so the grade's ECO changes V5 and M6 on five nets and V6 and M7
-on two, which its frozen check lists. The 800 MHz layout has two such
-inputs, and both drivers can pass the new logic.
+without moving an input with held wires. Those five nets are cut back from
+the register inputs and keep their shapes on V5 to M7 as stubs. The 800 MHz
+layout has two such inputs, and both drivers can pass the new logic.
 
 17.5  Nets and timing
 ---------------------
 
-The last trials routed 490 nets at 800 MHz, 96 of them neighbours freed by
-the router's markers, and 411 at 1 GHz. The estimate is 500 nets in each
+The last trials routed 501 nets at 800 MHz, 96 of them neighbours freed by
+the router's markers, and 416 at 1 GHz. The estimate is 500 nets in each
 grade, and the goal is at most twice that, 1,000.
 
 The release now reaches the epoch, quarantine and credit registers within
 the cycle in which the core takes the write, through ``lite_edge_q``, the
-release strobes and the core reset. At 800 MHz the last trial gave +172.5 ps
+release strobes and the core reset. At 800 MHz the last trial gave +186.7 ps
 of setup at SS in the layout tool's extraction, against +193.9 ps for
-revision 3 there, and the ECO's own paths kept more than +300 ps. At 1 GHz
-the same paths take most of the cycle, since the spares lie up to 125 um
-from the registers that they feed, and the last trial gave +18.0 ps. Hold at
-FF stayed at +10.4 ps and +12.0 ps in the layout tool, at or above revision
-3's figures. Power and IR drop change by well under 1%.
+revision 3 there. At 1 GHz the same paths take most of the cycle, since the
+spares lie up to 125 um from the registers that they feed, and the last
+trial gave +0.6 ps, so the grade may miss setup in sign-off by a few
+picoseconds. Hold at FF stayed at +10.4 ps and +12.0 ps in the layout tool,
+at or above revision 3's figures. Power and IR drop change by well under 1%.
+
+The spares are the smallest cells of their kinds, and each set holds one
+buffer. Nets of the change between spares run up to 125 um, and about 55
+pins of each grade exceed the slew limit of 320 ps at SS in the trials,
+up to 0.49 ns at 800 MHz and 0.66 ns at 1 GHz. The buffers within reach of
+the worst drivers are taken, and buffers from farther away, at the loads or
+in chains, broke setup by up to 1 ns in trials. Revision 4 is therefore
+expected to miss the slew limit in both grades, which is listed as open. A
+later spare plan needs more buffers, and stronger ones, than one BUFx2 in
+each set.
 
 17.6  Frozen design and goals
 -----------------------------

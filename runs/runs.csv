@@ -47,3 +47,6 @@ eco2-trial-7,2026-12-24,818f61a,finish,185.9,0.0,10.4,0,0,9518.1,64439,ECO 2 at 
 1ghz-eco2-trial-1,2026-12-24,18040e2,finish,-147.2,-579.6,12.0,0,0,10156.0,72370,ECO 2 on the grade with the stage of trial 7: lite_edge_q through one spare buffer to 12 inputs; rev3.rst
 eco2-trial-8,2026-12-24,28a3b1d,finish,172.5,0.0,10.4,0,0,9518.1,64439,ECO 2 with groups of three inputs, copies on spare flops and every untouched net fixed: 213 spares and 3 spare flops, 490 nets; rev3.rst
 1ghz-eco2-trial-2,2026-12-24,28a3b1d,finish,18.0,0.0,12.0,0,0,10156.0,72370,ECO 2 on the grade in the same form: 222 spares and 4 spare flops, 411 nets; 5 nets with held wires routed again; rev3.rst
+eco2-signoff-1,2026-12-24,b36743a,signoff,186.3,0.0,6.1,0,0,9518.1,64439,ECO 2 at 800 MHz on trial eco2-trial-8: 29 checks passed; electrical failed (slew 45 pins up to 0.70 ns) and faults (ECO 1 fault's patch context); rev3.rst
+eco2-trial-9,2026-12-24,c532a4d,finish,186.7,0.0,10.4,0,0,9518.1,64439,ECO 2 with copies fed through spare buffers and slew buffers beside drivers: 221 spares and 3 spare flops, 501 nets; about 56 pins over the slew limit; rev3.rst
+1ghz-eco2-trial-3,2026-12-24,c532a4d,finish,0.6,0.0,12.0,0,0,10156.0,72370,ECO 2 on the grade in the same form with the held nets cut back: 229 spares and 4 spare flops, 416 nets; frozen 15 of 15; about 54 pins over the slew limit; rev3.rst

@@ -1,6 +1,6 @@
 # Websterite-SCH
 
-Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept.
+Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept. Revision 3 lays each grade out again in the same floorplan with spare cells designed in (`ID` 0x5753_0003), and revision 4 is a metal-only ECO on it that brings a `RELEASE` write to the edge at which the core takes it (`ID` 0x5753_0004).
 
 ![Routed layout](doc/images/routed.png)
 
@@ -46,7 +46,7 @@ Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of bran
 
 ## 3 Hand-off Views
 
-`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line.
+`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line. Revisions 3 and 4 are built by `make rev3-backend` and `make eco2-backend` (and `GRADE=1ghz`), and their abstracts and models are committed in views/rev3/, views/1ghz_rev3/, views/eco2/ and views/1ghz_eco2/, each abstract equal to its grade's released one apart from the header line.
 
 ## 4 Tools
 
@@ -72,8 +72,10 @@ The 1 GHz grade is built in build/1ghz and signed off against its own configurat
 
 Revision 3 (spare cells) and revision 4 (metal-only ECO 2) are built in build/rev3 and build/eco2 (build/1ghz/rev3 and build/1ghz/eco2 for the grade) from the patches in eco/rev3 and eco/eco2. Revision 3 runs the released flow with the spare stage (flow/spares.tcl, flow/spare_settings.tcl) and a 150 ps setup margin after the clock tree, and revision 4 takes revision 3's spares into use (flow/eco_patch.py, flow/spare_map.py, flow/eco2.tcl). They are built and signed off, with the same own steps, by:
 
-    make rev3-backend THREADS=8 && make signoff-rev3 THREADS=8
-    make eco2-backend THREADS=8 && signoff run signoff/websterite_sch_eco2.toml
+    make signoff-rev3 THREADS=8
+    make signoff-eco2 THREADS=8
+
+Each builds its revision first (`signoff-eco2` builds revision 3 as well) and runs the revision's sign-off configuration and the same own steps, the floorplan check with the spare items included. `make signoff-all` runs `signoff`, `signoff-rev3` and `signoff-eco2` of one grade in turn, about three and a half hours at eight threads. The pictures of the spares (doc/images/rev3_spares.png, doc/images/eco2_spares.png, and `_1ghz` for the grade) are made by `make rev3-readme-picture eco2-readme-picture`.
 
 CI adds revision 3's flow through the spare stage with its early run and floorplan check, and the lock, design and testbench checks of revision 4. The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
