@@ -493,7 +493,10 @@ the fixes are from the ECO's sign-off runs, which runs/rev3.rst records.
      - Three changes to how far registers feed the patch were tried (a
        buffer beside the register, spare-flop copies per group, buffered far
        reads), which took the grade from -147 ps to a positive margin in the
-       layout tool. A miss in sign-off is listed as pending with its figure.
+       layout tool. A miss in sign-off is listed as open with its figure.
+       The first sign-off run then found the slew limit broken, which the
+       trials had not measured and which stays open in both grades for want
+       of spare buffers near the drivers.
      - sign-off runs of the grade
    * - 39
      - The ECO started from a revision 3 whose clock, SLVT and spare checks
@@ -520,11 +523,12 @@ the fixes are from the ECO's sign-off runs, which runs/rev3.rst records.
      - The rules for nets with held wires conflicted, and antennas had no
        repair.
      - minor
-     - A net with held wires keeps its wires. It may gain loads, and it may
-       lose none, so an idle driver passes the new logic only where no input
-       with held wires moves. On the 1 GHz grade five register inputs have
-       no such driver and leave their nets. The stage runs the antenna
-       check, which found no violation.
+     - A net with held wires keeps every held shape. It may gain loads, and
+       an idle driver passes the new logic only where no input with held
+       wires moves. Where a register input must leave such a net, as five do
+       on the 1 GHz grade, the net's wire is cut back from the pin to the
+       first junction or held shape (flow/wire_cut.tcl). The stage runs the
+       antenna check, which found no violation.
      - frozen and antenna checks of the sign-off runs
    * - 42
      - One buffer a set is too few, and ECO 2 takes more than half of them.

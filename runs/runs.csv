@@ -50,3 +50,4 @@ eco2-trial-8,2026-12-24,28a3b1d,finish,172.5,0.0,10.4,0,0,9518.1,64439,ECO 2 wit
 eco2-signoff-1,2026-12-24,b36743a,signoff,186.3,0.0,6.1,0,0,9518.1,64439,ECO 2 at 800 MHz on trial eco2-trial-8: 29 checks passed; electrical failed (slew 45 pins up to 0.70 ns) and faults (ECO 1 fault's patch context); rev3.rst
 eco2-trial-9,2026-12-24,c532a4d,finish,186.7,0.0,10.4,0,0,9518.1,64439,ECO 2 with copies fed through spare buffers and slew buffers beside drivers: 221 spares and 3 spare flops, 501 nets; about 56 pins over the slew limit; rev3.rst
 1ghz-eco2-trial-3,2026-12-24,c532a4d,finish,0.6,0.0,12.0,0,0,10156.0,72370,ECO 2 on the grade in the same form with the held nets cut back: 229 spares and 4 spare flops, 416 nets; frozen 15 of 15; about 54 pins over the slew limit; rev3.rst
+eco2-signoff-2,2026-12-24,c532a4d,signoff,196.1,0.0,6.8,0,0,9518.1,64439,ECO 2 at 800 MHz: SIGNOFF OPEN, 30 checks passed, electrical slew open (54 pins up to 0.46 ns at SS); 0 cells added/removed/moved/resized, 475 nets rerouted, V5 to M9 kept; 8 own steps passed; rev3.rst

@@ -87,7 +87,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both configurations and tb/pending, the one list of open items for both, is empty. The following stay open or estimated for both grades unless marked:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 3, and tb/pending, the one list of open items, lists only revision 4's slew limit. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6). Two more draws on each revision-2 layout raised it to 217 windows for the ECO on release 1.0 and 211 for the ECO on the grade, with no violation (runs/eco1.rst, section 5).
@@ -103,7 +103,7 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
   - The host's quarantine set is tested in run registers, which runs it first and then the register checks, because the bench holds at most twelve runs.
   - The changed register inputs of the gate-level patch are found by random patterns, and the cone matches are proved by truth table or by ABC's equivalence check, not by the project's equivalence tool. Sign-off's equivalence check proves the ECO's whole layout against the patched netlist.
   - In revisions 1 to 3 a `RELEASE` write clears the quarantine bit one edge after the release pulse register loads (H+4), so a digest at that edge is still judged as from a quarantined engine. Revision 4 brings it to H+3, the edge that interface section 2 gives for every write that acts on the core.
-- Revisions 3 and 4 (runs/rev3.rst) are work in progress and not released:
-  - Revision 3 passed 31 sign-off checks in both grades (runs rev3-signoff-1 and 1ghz-rev3-signoff-1: setup +206.9 and +105.6 ps, hold +6.6 and +11.6 ps). Its record check fails until a run with `--record` writes its rows in runs/signoff.csv, and its own steps and a `--release` run have not been run.
-  - Revision 4 at 800 MHz routed with no cell added, removed, moved or resized, 381 nets routed on M2 to M5, setup +185.9 ps in the layout tool's extraction, and sign-off's frozen check passed with V5 to M9 unchanged (trial eco2-trial-7). The 1 GHz grade has not been tried with the final form of the ECO stage. Neither grade of revision 4 has been signed off, and the goal on rerouted nets (at most 800) is not yet set from a written plan.
+- Revision 3 (runs/rev3.rst, Specification section 16) is signed off in both grades (runs rev3-signoff-1 and 1ghz-rev3-signoff-1, and release-1.3 with `--release`): setup +206.9 and +105.6 ps, hold +6.6 and +11.6 ps, `clk` insertion at most 304.9 and 311.1 ps, 125 and 132 spare sets. The routed floorplan check found that the repair after the clock tree had sized up or changed the flavour of four spare flops and buffered three scan hops from them, which leaves them usable; the check accepts that.
+- Revision 4, metal-only ECO 2 (runs/rev3.rst, Specification section 17), is not signed off in either grade. It adds, removes, moves and resizes no cell, routes about 500 nets on M2 to M5 and keeps V5 to M9 and the base layers (frozen check passed in both grades), and its function, faults and own steps pass. It breaks the slew limit of 320 ps at SS on about 54 pins in each grade, up to 0.46 ns, because the spares are the smallest cells with one buffer in each set and lie up to 125 um apart; tb/pending lists it. A later spare plan needs more and stronger buffers. The 1 GHz grade keeps only a few picoseconds of setup margin on the release path.
+- Spare buffers are the scarce kind: ECO 2 takes about half of them, and the dense spares leave the chunk allocator and the bank arbiters without sets of their own.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
