@@ -493,7 +493,7 @@ the fixes are from the ECO's sign-off runs, which runs/rev3.rst records.
      - Three changes to how far registers feed the patch were tried (a
        buffer beside the register, spare-flop copies per group, buffered far
        reads), which took the grade from -147 ps to a positive margin in the
-       layout tool. A miss in sign-off is listed as open with its figure.
+       layout tool, and sign-off read +38.7 ps (1ghz-eco2-signoff-1).
        The first sign-off run then found the slew limit broken, which the
        trials had not measured and which stays open in both grades for want
        of spare buffers near the drivers.

@@ -1317,8 +1317,8 @@ release strobes and the core reset. At 800 MHz the last trial gave +186.7 ps
 of setup at SS in the layout tool's extraction, against +193.9 ps for
 revision 3 there. At 1 GHz the same paths take most of the cycle, since the
 spares lie up to 125 um from the registers that they feed, and the last
-trial gave +0.6 ps, so the grade may miss setup in sign-off by a few
-picoseconds. Hold at FF stayed at +10.4 ps and +12.0 ps in the layout tool,
+trial gave +0.6 ps. Sign-off later read +196.1 ps and +38.7 ps (runs
+eco2-signoff-2 and 1ghz-eco2-signoff-1). Hold at FF stayed at +10.4 ps and +12.0 ps in the layout tool,
 at or above revision 3's figures. Power and IR drop change by well under 1%.
 
 The spares are the smallest cells of their kinds, and each set holds one

@@ -293,3 +293,92 @@ replay of run registers (runs/eco1.rst, section 4). The survivors are mutants
 lists as not run or not judged holds for all four configurations. Two more
 DRC draws on each ECO layout (seeds 2 and 3, runs/eco1.rst, section 5) passed
 and raised the windows checked to 217 and 211 of 486.
+
+8  Release 1.3
+==============
+
+Release 1.3 adds revision 3 of both grades, the slice laid out again with
+spare cells (Websterite-SCH Specification, section 16), and carries revision
+4, metal-only ECO 2 (section 17), which is not signed off. The runs below
+took clean clones with the build folder a link to one empty folder.
+
+* A first clone of commit b36743a built every revision of both grades
+  (``make backend eco1-backend rev3-backend eco2-backend``, one grade at a
+  time side by side at four threads) and ran ``make signoff-rev3
+  SIGNOFF_ARGS=--release`` at 800 MHz. That clone stood outside the
+  project's parent folder, so its release run could not compare the locked
+  limits (lock not applicable) and is not counted. Its eight own steps
+  passed.
+* A second clone of commit c1d4a32, beside the locked limits, took the same
+  build folder, in which revision 3's inputs had not changed, and ran the
+  commands below. Revision 4 was built again there (``make eco2-backend``,
+  both grades) after the eco2 stage's last change.
+
+======================================================================== ========== ==================================
+Command                                                                  Time       Result
+======================================================================== ========== ==================================
+``signoff run signoff/websterite_sch_rev3.toml --release``               48 min     SIGNOFF PASS, 32 checks
+``make signoff-rev3 GRADE=1ghz SIGNOFF_ARGS=--release SIGNOFF_JOBS=5``   50 min     SIGNOFF PASS, 32 checks; 8 own
+                                                                                    steps passed
+``make eco2-backend`` and ``make eco2-backend GRADE=1ghz``               25 min     layouts equal to those signed off
+======================================================================== ========== ==================================
+
+Revision 3's release runs ended as follows (excerpt of the grade's):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 225 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_1ghz_rev3: 32 passed; not applicable: antenna, levels
+
+Every earlier revision rebuilt to the same layout in the first clone:
+``final.odb`` and ``final.def`` of releases 1.0 and 1.1 (the grade) and of
+revision 2 in both grades equal release 1.2's by SHA-256, and each
+``final.gds`` equals release 1.2's apart from the dates of the library and
+its cells, which the GDS writer stamps (``scripts/gds_same.py``, which
+reports two different layouts as different). Revisions 3 and 4 rebuilt in
+the clones to the same ``final.odb`` and ``final.def`` as the work tree's
+layouts that were signed off.
+
+Revision 4 ran through sign-off in the work tree (eco2-signoff-2 and
+1ghz-eco2-signoff-1), not with ``--release``, since its slew limit is open
+and a release run fails on any open item. The figures of the four new
+configurations are listed below.
+
+=============================== =========== =========== =========== ===========
+Figure                          Rev 3       Rev 4       Rev 3       Rev 4
+                                800 MHz     800 MHz     1 GHz       1 GHz
+=============================== =========== =========== =========== ===========
+Verdict                         PASS        OPEN        PASS        OPEN
+Setup slack, func, SS (ps)      +206.9      +196.1      +105.6      +38.7 
+Hold slack, FF (ps)             +6.6        +6.8        +11.6       +11.7 
+Placed cells                    64,439      64,439      72,370      72,370
+Cells added / removed / moved   \-          0 / 0 / 0   \-          0 / 0 / 0
+Nets rerouted                   \-          475         \-          421   
+Slew, pins over the limit at SS 0           54          0           52
+Power on the workload (mW)      126.8       126.8       159.1       159.2 
+IR drop, VDD (%)                2.59        2.59        2.68        2.68  
+Mutants caught, all / control   28 / 20     28 / 20     28 / 20     28 / 20
+Planted faults caught           10 of 10    12 of 12    10 of 10    12 of 12
+``clk`` insertion at SS (ps)    274.3-304.9 274.4-305.0 272.0-311.1 272.2-311.3
+SLVT share                      3.2%        3.2%        3.8%        3.8%
+Scan chains (flops)             1,208-1,209 1,208-1,209 1,208-1,209 1,208-1,209
+=============================== =========== =========== =========== ===========
+
+Run eco2-signoff-2 passed every check but the slew limit, which is open, so
+its verdict is SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 979 s
+           fail slew/func/SS: 54 pins over; worst spare_015_and2/B 0.4634 ns (at most 0.32), ...
+   PASS  frozen       15 of 15 items passed, 227 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF OPEN websterite_sch_eco2 (not signed off): 30 passed; open: electrical; not applicable: antenna, levels, record
+
+CI passed on a clone of c1d4a32 beside the locked limits with an empty
+home folder ("ci: 14 passed, 0 failed", 1,231 s of steps). The annotated tag
+v1.3 marks the commit that records these runs. Between c1d4a32 and that
+commit only documents, run records and the record rows of revision 4
+changed, so every build and run above holds for it.

@@ -74,7 +74,7 @@ boundary timing, IR feed points) were not run yet, and neither was a run
 with ``--release``.
 
 1.3  Own Steps and Record
-------------------------
+-------------------------
 
 The record rows of both configurations were written by sign-off runs of
 the checks that give the recorded figures (bench, size, placement,
@@ -252,3 +252,25 @@ taken, and the detours broke setup by up to 1 ns. Only four and two
 drivers had a free buffer within 15 um. The slew limit is therefore open
 for revision 4 in both grades (tb/pending), and the plan (Specification,
 section 17.5) says why.
+
+2.3  Sign-off of Revision 4
+---------------------------
+
+Runs eco2-signoff-2 and 1ghz-eco2-signoff-1 (commit c532a4d, with the slew
+rows of tb/pending) passed 30 checks each and left the slew limit open, so
+both ended in SIGNOFF OPEN. Neither grade added, removed, moved or resized a
+cell, sign-off counted 475 and 421 rerouted nets against the goal of 1,000,
+V5 to M9 and the base layers kept every shape, and all 12 planted faults
+were caught. Setup at SS is +196.1 ps and +38.7 ps, hold at FF +6.8 ps and
++11.7 ps. Sign-off read the grade's release path 38 ps better than the
+layout tool's +0.6 ps. The eight own steps passed on both layouts, the
+floorplan check with the list of spares in use (224 and 233).
+
+::
+
+   OPEN  electrical   7 of 13 items passed, 511 s
+           fail slew/func/SS: 52 pins over; worst spare_040_buf/A 0.6249 ns (at most 0.32), ...
+   PASS  frozen       15 of 15 items passed, 192 s
+   PASS  slack        36 of 36 items passed, 514 s
+   SIGNOFF OPEN websterite_sch_1ghz_eco2 (not signed off): 30 passed; open: electrical; not applicable: antenna, levels, record
+

@@ -51,3 +51,6 @@ eco2-signoff-1,2026-12-24,b36743a,signoff,186.3,0.0,6.1,0,0,9518.1,64439,ECO 2 a
 eco2-trial-9,2026-12-24,c532a4d,finish,186.7,0.0,10.4,0,0,9518.1,64439,ECO 2 with copies fed through spare buffers and slew buffers beside drivers: 221 spares and 3 spare flops, 501 nets; about 56 pins over the slew limit; rev3.rst
 1ghz-eco2-trial-3,2026-12-24,c532a4d,finish,0.6,0.0,12.0,0,0,10156.0,72370,ECO 2 on the grade in the same form with the held nets cut back: 229 spares and 4 spare flops, 416 nets; frozen 15 of 15; about 54 pins over the slew limit; rev3.rst
 eco2-signoff-2,2026-12-24,c532a4d,signoff,196.1,0.0,6.8,0,0,9518.1,64439,ECO 2 at 800 MHz: SIGNOFF OPEN, 30 checks passed, electrical slew open (54 pins up to 0.46 ns at SS); 0 cells added/removed/moved/resized, 475 nets rerouted, V5 to M9 kept; 8 own steps passed; rev3.rst
+1ghz-eco2-signoff-1,2026-12-24,c532a4d,signoff,38.7,0.0,11.7,0,0,10156.0,72370,ECO 2 on the grade: SIGNOFF OPEN, 30 checks passed, electrical slew open (52 pins up to 0.62 ns at SS); 0 cells changed, 421 nets rerouted, V5 to M9 kept; 8 own steps passed; rev3.rst
+release-1.3-rev3,2026-12-24,c1d4a32,signoff,206.9,0.0,6.6,0,0,9518.1,64439,release 1.3: revision 3 --release SIGNOFF PASS (32 checks) on a clean clone beside the locked limits; release.rst
+release-1.3-1ghz-rev3,2026-12-24,c1d4a32,signoff,105.6,0.0,11.6,0,0,10156.0,72370,release 1.3: revision 3 of the grade --release SIGNOFF PASS (32 checks) and 8 own steps; release.rst

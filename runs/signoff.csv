@@ -47,6 +47,22 @@ websterite_sch_1ghz_eco1,setup_slack_ns,0.06873
 websterite_sch_1ghz_eco1,synth_cells,48138
 websterite_sch_1ghz_eco1,timed_endpoints,53268
 websterite_sch_1ghz_eco1,wire_length_um,975102
+websterite_sch_1ghz_eco2,bench_read_latency_cycles,4
+websterite_sch_1ghz_eco2,bench_residency_cycles,558
+websterite_sch_1ghz_eco2,bench_source_bytes_per_cycle,32
+websterite_sch_1ghz_eco2,cell_area_um2,10156
+websterite_sch_1ghz_eco2,core_area_um2,46063.1
+websterite_sch_1ghz_eco2,die_area_um2,47974.3
+websterite_sch_1ghz_eco2,excepted_endpoints,28
+websterite_sch_1ghz_eco2,exceptions,6
+websterite_sch_1ghz_eco2,hold_slack_ns,0.011651
+websterite_sch_1ghz_eco2,max_delays_ns,1
+websterite_sch_1ghz_eco2,period_ns,1
+websterite_sch_1ghz_eco2,power_mw,159.201
+websterite_sch_1ghz_eco2,setup_slack_ns,0.038707
+websterite_sch_1ghz_eco2,synth_cells,47895
+websterite_sch_1ghz_eco2,timed_endpoints,53316
+websterite_sch_1ghz_eco2,wire_length_um,967201
 websterite_sch_1ghz_rev3,bench_read_latency_cycles,4
 websterite_sch_1ghz_rev3,bench_residency_cycles,558
 websterite_sch_1ghz_rev3,bench_source_bytes_per_cycle,32
