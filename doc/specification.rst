@@ -1185,7 +1185,10 @@ This section is the plan of the ECO. It was written after the trials of the
 ECO stage, which runs/rev3.rst records, and before the first sign-off run of
 either grade. That run (eco2-signoff-1) found the slew limit broken, which
 the trials had not measured, and the plan was then revised in sections
-17.3, 17.4 and 17.5. Its figures are estimates from the trials.
+17.3, 17.4 and 17.5. Runs eco2-signoff-2 and 1ghz-eco2-signoff-1 still broke
+it, and sections 17.3 and 17.5 were revised a second time for the slew
+repair on the routed change (trials eco2-trial-10 to 13). Its figures are
+estimates from the trials.
 
 17.1  Change
 ------------
@@ -1238,9 +1241,15 @@ register block at the south edge. Old nets reach the patch as follows.
 
 * A register that the patch reads from 40 um or more away feeds it through
   a spare buffer beside the register, so that the register's old paths
-  keep their load.
+  keep their load. A set's spare AND2x2 and OR2x2 left free by the patch,
+  with both inputs on one net, serve as buffers as well as its BUFx2: they
+  are as strong, and they triple the buffers within reach of a driver.
 * A register read at more than three inputs is split into groups of at
-  most three by place, and each group takes its own buffer at its centre.
+  most three by place. Each group takes a buffer of its own beside the
+  register, so that each buffer drives one wire, and a group more than
+  60 um from the register reads that buffer through one more buffer at its
+  centre. One buffer beside the register shared by every group drove five
+  group buffers 11 to 120 um away and broke the slew limit at 0.39 ns.
   Where a free spare flop lies nearer to a group than the register, the
   flop becomes a copy of the register and drives the group. The copy takes
   the register's data input and keeps its own place in the scan chain and
@@ -1270,18 +1279,33 @@ A copy's data input is fed through a spare buffer beside the data net's
 driver, and another beside the copy where it lies 40 um or more away. A
 changed net whose worst load slew exceeds 240 ps on the placement's
 estimate moves its loads in the change to a spare buffer beside its
-driver, where one lies within 15 um. The trials took the spares below. The copies are of ``lite_edge_q``
-and, at 1 GHz, ``core_reset_q``, both clocked from the ``clk`` root.
+driver, where one lies within 15 um.
+
+Once the change is routed, it is extracted, and each changed net with a
+load over 300 ps at SS in the layout tool (which read 20 to 30 ps more than
+sign-off on the same pins) is buffered and routed again, for up to three
+rounds; old loads stay on their nets. A driver weaker than a spare buffer
+gives the change's loads to a free buffer near it on the way to them, the
+one with the least sum of twice the first leg and the second; it gets no
+second buffer in a later round. A buffer gives its loads more than 60 um
+away, in up to two groups, to a buffer halfway to each group, the one with
+the least longer leg. Trials that took the buffer nearest the driver alone,
+or a buffer at the group, added up to four buffers to one path, one per
+round, and lost up to 184 ps of setup (runs/rev3.rst, section 2.4).
+
+The trials and the build took the spares below. The copies are of
+``lite_edge_q`` and, at 1 GHz, ``core_reset_q``, both clocked from the
+``clk`` root.
 
 ============================== ================ ================
 Spares taken                   800 MHz          1 GHz grade
 ============================== ================ ================
 Logic gates of the patch       168              170
-Buffers                        40               47
+Buffers (BUFx2, AND2x2, OR2x2) 61 (37, 4, 20)   71 (36, 3, 32)
 Inverters beside old drivers   5                5
 Flops                          3                4
-All spares taken               216              226
-Free after the ECO, gates      1,287            1,362
+All spares taken               237              250
+Free after the ECO, gates      1,266            1,338
 Free after the ECO, flops      17               16
 ============================== ================ ================
 
@@ -1307,29 +1331,32 @@ layout has two such inputs, and both drivers can pass the new logic.
 17.5  Nets and timing
 ---------------------
 
-The last trials routed 501 nets at 800 MHz, 96 of them neighbours freed by
-the router's markers, and 416 at 1 GHz. The estimate is 500 nets in each
-grade, and the goal is at most twice that, 1,000.
+The last trials (eco2-trial-13 and 1ghz-eco2-trial-7) routed 504 nets at
+800 MHz, 96 of them neighbours freed by the router's markers, and 426 at
+1 GHz. The estimate is 500 nets in each grade, and the goal is at most twice
+that, 1,000.
 
 The release now reaches the epoch, quarantine and credit registers within
 the cycle in which the core takes the write, through ``lite_edge_q``, the
-release strobes and the core reset. At 800 MHz the last trial gave +186.7 ps
+release strobes and the core reset. At 800 MHz the last trial gave +186.2 ps
 of setup at SS in the layout tool's extraction, against +193.9 ps for
 revision 3 there. At 1 GHz the same paths take most of the cycle, since the
 spares lie up to 125 um from the registers that they feed, and the last
-trial gave +0.6 ps. Sign-off later read +196.1 ps and +38.7 ps (runs
-eco2-signoff-2 and 1ghz-eco2-signoff-1). Hold at FF stayed at +10.4 ps and +12.0 ps in the layout tool,
-at or above revision 3's figures. Power and IR drop change by well under 1%.
+trial gave +58.6 ps. Hold at FF stayed at +10.4 ps and +11.9 ps in the
+layout tool, at or above revision 3's figures. Power and IR drop change by
+well under 1%.
 
-The spares are the smallest cells of their kinds, and each set holds one
-buffer. Nets of the change between spares run up to 125 um, and about 55
-pins of each grade exceed the slew limit of 320 ps at SS in the trials,
-up to 0.49 ns at 800 MHz and 0.66 ns at 1 GHz. The buffers within reach of
-the worst drivers are taken, and buffers from farther away, at the loads or
-in chains, broke setup by up to 1 ns in trials. Revision 4 is therefore
-expected to miss the slew limit in both grades, which is listed as open. A
-later spare plan needs more buffers, and stronger ones, than one BUFx2 in
-each set.
+The spares are the smallest cells of their kinds, and nets of the change
+between spares run up to 125 um. Before the slew repair on the routed
+change, about 55 pins of each grade exceeded the slew limit of 320 ps at SS,
+up to 0.46 ns at 800 MHz and 0.62 ns at 1 GHz in sign-off (runs
+eco2-signoff-2 and 1ghz-eco2-signoff-1). With the spare AND2x2 and OR2x2
+taken as buffers, a buffer of its own for each group of a register's
+inputs, and the repair of section 17.3, the last trials left no pin over
+the limit in the layout tool, and revision 4 is expected to meet it in
+both grades. A later spare plan should
+still hold more buffers, and stronger ones: the buffers near the register
+block at the south edge are the first used up.
 
 17.6  Frozen design and goals
 -----------------------------

@@ -517,27 +517,62 @@ foreach input $spare_inputs {
     dict incr reach_x $source $sx
     dict incr reach_y $source $sy
 }
-# Free spare buffer nearest to a point, driven by a net
+# Free spare buffer nearest to a point, driven by a net. A set's spare
+# AND2x2 and OR2x2, with both inputs on one net, are buffers of the same
+# strength as its BUFx2, so any of the three left free by the patch serves.
+set buffer_kinds {buf and2 or2}
 set buffers_taken 0
 set buffer_sources [dict create]
-proc take_buffer {x y input_net source} {
-    global free block net_index taken buffers_taken buffer_sources
+# The choice is the nearest to the point, or, given a target, the one that
+# serves a wire from the point to the target best: a weak driver wants a
+# short wire to the buffer ("weak": twice the first leg plus the second),
+# a buffer wants the wire split in halves ("split": the longer leg plus a
+# quarter of both).
+proc nearest_buffer {x y {target {}} {mode near}} {
+    global free buffer_kinds
     set best ""
-    set best_distance 1e30
-    foreach inst [dict get $free buf] {
-        lassign [center $inst] bx by
-        set gap [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$gap < $best_distance} {
-            set best $inst
-            set best_distance $gap
+    set best_kind ""
+    set best_cost 1e30
+    set best_distance 0
+    if {$target ne {}} { lassign $target tx ty }
+    foreach kind $buffer_kinds {
+        if {![dict exists $free $kind]} continue
+        foreach inst [dict get $free $kind] {
+            lassign [center $inst] bx by
+            set gap [expr {abs($bx - $x) + abs($by - $y)}]
+            switch $mode {
+                near { set cost $gap }
+                weak { set cost [expr {2 * $gap + abs($bx - $tx) + abs($by - $ty)}] }
+                split {
+                    set rest [expr {abs($bx - $tx) + abs($by - $ty)}]
+                    set cost [expr {max($gap, $rest) + 0.25 * ($gap + $rest)}]
+                }
+            }
+            if {$cost < $best_cost} {
+                set best $inst
+                set best_kind $kind
+                set best_cost $cost
+                set best_distance $gap
+            }
         }
     }
+    return [list $best $best_kind $best_distance]
+}
+proc take_buffer {x y input_net source {target {}} {mode near}} {
+    global free block net_index taken buffers_taken buffer_sources
+    lassign [nearest_buffer $x $y $target $mode] best kind
     if {$best eq ""} { error "eco2: no free spare buffer for [join $source /]" }
-    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $best]
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
     $best setDoNotTouch 0
-    set input [$best findITerm A]
-    $input disconnect
-    $input connect $input_net
+    foreach input [$best getITerms] {
+        if {![$input isInputSignal]} continue
+        set tie [$input getNet]
+        set kept [expr {$tie ne "NULL" && [$tie isDoNotTouch]}]
+        if {$kept} { $tie setDoNotTouch 0 }
+        $input disconnect
+        if {$kept} { $tie setDoNotTouch 1 }
+        $input connect $input_net
+    }
     set net [odb::dbNet_create $block "eco2_net_$net_index"]
     incr net_index
     [$best findITerm Y] connect $net
@@ -545,6 +580,15 @@ proc take_buffer {x y input_net source} {
     dict set buffer_sources $source 1
     dict set taken "buffer_$buffers_taken" $best
     return $net
+}
+
+# A cell that passes its input: a buffer, or a spare AND2 or OR2 taken as one
+proc buffer_like {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} { return 1 }
+    if {![regexp {^(AND2|OR2)x} $master]} { return 0 }
+    set nets [lsort -unique [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]]
+    return [expr {[llength $nets] == 1}]
 }
 
 # Points split into groups by a few rounds of k-means, seeded along x
@@ -597,6 +641,7 @@ set buffered [dict create]
 set copied 0
 set grouped_buffers 0
 set group_fanout 3
+set group_reach [expr {round(60.0 * $dbu)}]
 proc centre_of_pins {iterms} {
     set sum_x 0
     set sum_y 0
@@ -666,7 +711,7 @@ dict for {source distance} $reach {
     # where a free one lies nearer to the group than the register does
     set copy [expr {[llength $members] > $group_fanout && $distance >= [llength $members] * $copy_distance
         && [string match SDF* [[$driver getMaster] getName]] && [root_clocked $driver]}]
-    set shared ""
+    set base_feed ""
     dict for {group grouped} $group_members {
         set centre [centre_of $grouped]
         if {$copy} {
@@ -681,26 +726,33 @@ dict for {source distance} $reach {
             }
         }
 
-        # Otherwise one buffer beside the feed's driver, the register or
-        # the spare inverter of a held source, serves every group. A copy
-        # has no old loads to keep apart, so it drives the groups itself.
-        if {$shared eq ""} {
-            set feed [held_free_tap $net $driver [centre_of $members]]
-            foreach iterm [$feed getITerms] {
+        # Otherwise the group reads a buffer of its own beside the feed's
+        # driver, the register or the spare inverter of a held source, so
+        # that each buffer drives one wire; a group farther than
+        # group_reach from it reads it through one more buffer at its
+        # centre. One buffer beside the driver shared by every group drove
+        # five group buffers 11 to 120 um away in a trial at 1 GHz, and
+        # broke the slew limit at 0.39 ns. A copy has no old loads to keep
+        # apart, so it drives a buffer at each group itself.
+        if {$base_feed eq ""} {
+            set base_feed [held_free_tap $net $driver [centre_of $members]]
+            foreach iterm [$base_feed getITerms] {
                 if {[$iterm isOutputSignal]} { set feed_driver [$iterm getInst] }
             }
-            if {[string match spare_*_flop [$feed_driver getName]]} {
-                set shared $feed
-            } else {
-                lassign [center $feed_driver] fx fy
-                set shared [take_buffer $fx $fy $feed $source]
-            }
+            set feed_copy [string match spare_*_flop [$feed_driver getName]]
+            lassign [center $feed_driver] fx fy
         }
         if {[dict size $group_members] == 1} {
-            set group_net $shared
+            set group_net [expr {$feed_copy ? $base_feed : [take_buffer $fx $fy $base_feed $source]}]
         } else {
-            set group_net [take_buffer {*}$centre $shared $source]
-            incr grouped_buffers
+            set beside [expr {$feed_copy ? $base_feed : [take_buffer $fx $fy $base_feed $source]}]
+            set gap [expr {abs([lindex $centre 0] - $fx) + abs([lindex $centre 1] - $fy)}]
+            if {$gap > $group_reach || $feed_copy} {
+                set group_net [take_buffer {*}$centre $beside $source]
+                incr grouped_buffers
+            } else {
+                set group_net $beside
+            }
         }
         foreach member $grouped { dict set buffered [lrange $member 0 1] $group_net }
     }
@@ -1008,12 +1060,9 @@ for {set round 0} {$round < 2} {incr round} {
         # drives the long wire in place of a small spare or an old cell,
         # where a free buffer lies within slew_reach of the driver
         set iterms [lmap entry $loads { lindex $entry 1 }]
-        set near ""
-        foreach inst [dict get $free buf] {
-            lassign [center $inst] bx by
-            if {abs($bx - $x) + abs($by - $y) <= $slew_reach} { set near $inst }
-        }
-        if {$near eq "" || [llength $iterms] == [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] && [string match spare_*_buf [$driver getName]]} continue
+        lassign [nearest_buffer $x $y] near kind gap
+        if {$near eq "" || $gap > $slew_reach} continue
+        if {[llength $iterms] == [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] && [buffer_like $driver]} continue
         set output [take_buffer $x $y $net [list slew [$net getName]]]
         foreach iterm $iterms {
             $iterm disconnect
@@ -1036,22 +1085,30 @@ foreach net [$block getNets] {
 
 # A net that only gains loads keeps its wires, which the router extends to
 # the new pins; a net that lost a pin is routed again, since its old wire
-# still reaches that pin
+# still reaches that pin. The nets are compared with a reference: revision
+# 3 for the change, and the state before each round of slew repair after
+# it. Every net routed in any round counts in routed_all.
 set touched [dict create]
+set routed_all [dict create]
 set extended 0
 set net_kinds {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $cut_nets $name]} continue
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+set released_count 0
+proc mark_changed {reference} {
+    global block touched extended net_kinds cut_nets routed_all
+    set touched [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $cut_nets $name]} continue
+        if {[dict exists $reference $name] && [dict get $reference $name] eq [net_pins $net]} continue
         dict set touched $name $net
+        dict set routed_all $name 1
         set lost 1
-        if {[dict exists $nets_before $name]} {
+        if {[dict exists $reference $name]} {
             set now [net_pins $net]
-            set lost [llength [lmap pin [dict get $nets_before $name] { expr {$pin in $now ? [continue] : $pin} }]]
+            set lost [llength [lmap pin [dict get $reference $name] { expr {$pin in $now ? [continue] : $pin} }]]
         }
-        lappend net_kinds "$name [expr {![dict exists $nets_before $name] ? "new" : $lost ? "lost" : "gained"}]"
+        lappend net_kinds "$name [expr {![dict exists $reference $name] ? "new" : $lost ? "lost" : "gained"}]"
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         if {$lost} {
@@ -1061,82 +1118,230 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# Every signal net without held wires stays below them, so that a
+# neighbour that the router takes up again cannot climb to M6
+proc keep_low {} {
+    global block eco_layers
+    set low_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [held_shapes $net]} continue
+        lappend low_nets [$net getName]
+    }
+    route_nets_on_layers $low_nets $eco_layers
+}
+
+# Every net that is not routed in the round, clock nets too, is made
+# special while the router runs, so that it keeps its wires as they are
+# and routes around them. With only the nets with held wires kept,
+# sign-off counted about 10% more rerouted nets than the change touched.
+# Where the router leaves markers, the changed nets among them are routed
+# afresh, together with any kept neighbour without held wires, for up to
+# three more rounds.
+proc route_touched {label} {
+    global block touched build dbu released_count routed_all
+    set frozen_nets {}
+    set frozen_held 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        if {[held_shapes $net]} { incr frozen_held }
+        $net setSpecial
+        lappend frozen_nets $net
+    }
+    puts "eco2: $label: [dict size $touched] nets to route, [llength $frozen_nets] nets kept out of the routing, $frozen_held of them with held wires"
+
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+    for {set round 0} {$round < 3} {incr round} {
+        set file [open $build/eco_drc.rpt]
+        set report [read $file]
+        close $file
+        set candidates [lmap name [lsort -unique [regexp -all -inline -- {net:\S+} $report]] { $block findNet [string range $name 4 end] }]
+
+        # Signal nets on the cells within 2 um of a marker join them
+        set margin [expr {round(2.0 * $dbu)}]
+        foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+            set box [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                          [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+            foreach inst [$block getInsts] {
+                set cell [$inst getBBox]
+                if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] || [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} continue
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend candidates [$iterm getNet] }
+                }
+            }
+        }
+        set released {}
+        foreach net [lsort -unique $candidates] {
+            if {$net eq "NULL" || [held_shapes $net]} continue
+            if {[dict exists $touched [$net getName]] || [$net isSpecial]} { lappend released $net }
+        }
+        if {$released eq {}} break
+        global_route -start_incremental
+        foreach net $released {
+            if {![dict exists $touched [$net getName]]} {
+                $net clearSpecial
+                dict set touched [$net getName] $net
+                dict set routed_all [$net getName] 1
+                set frozen_nets [lsearch -all -inline -not -exact $frozen_nets $net]
+                incr released_count
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    }
+    puts "eco2: $label: $round more routing rounds for the router's markers"
+    foreach net $frozen_nets { $net clearSpecial }
+}
+
+mark_changed $nets_before
 puts "eco2: $extended nets keep their wires and gain loads"
+keep_low
+route_touched "change"
+
+# ============================================================================
+# Slew repair on the routed change
+# ============================================================================
+
+# The estimate before routing misses long nets of the change: the first
+# sign-off run read 45 pins over the limit. The routed nets are extracted,
+# and a changed net with a load over post_slew_target (the layout tool read
+# 20 to 30 ps more than sign-off on the same pins) is buffered as follows,
+# then routed again, for up to post_slew_rounds rounds. Old loads stay on
+# their nets, so old paths keep their driver.
+# * A driver weaker than a spare buffer gives the change's loads to a free
+#   spare buffer near it on the way to them (nearest_buffer, "weak"). The
+#   nearest one alone lay 68 um off the way in a trial.
+# * A buffer gives its loads more than buffer_reach away, in up to two
+#   groups by place, each to a spare buffer halfway to the group
+#   (nearest_buffer, "split"), which halves the wire. A buffer at the group leaves the long wire on the
+#   first buffer: in a trial each round then added one more buffer to the
+#   same path, four in all.
+set post_slew_target 300.0
+set post_slew_rounds 3
+set buffer_reach [expr {round(60.0 * $dbu)}]
+set post_buffers 0
+
+proc drive_strength {inst} {
+    if {[regexp {x(p?)(\d+)(f?)_} [[$inst getMaster] getName] -> fraction number]} {
+        return [expr {$fraction eq "p" ? 0.5 : $number}]
+    }
+    return 1
+}
+
+set slew_taken [dict create]
+proc note_slew_buffer {net} {
+    global slew_taken
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set slew_taken [[$iterm getInst] getName] 1 }
+    }
+}
+
+proc slew_fix {net} {
+    global block nets_before buffer_reach post_buffers slew_taken
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set old_pins [expr {[dict exists $nets_before [$net getName]] ? [dict get $nets_before [$net getName]] : {}}]
+    set moved [lmap iterm $loads { expr {[$iterm getName] in $old_pins ? [continue] : $iterm} }]
+    if {$moved eq {}} { return 0 }
+    lassign [center $driver] x y
+
+    if {![buffer_like $driver] || [drive_strength $driver] < 2} {
+        # Once its loads sit behind a buffer of an earlier round, a weak
+        # driver gets no second one: that only lengthens the path
+        if {[llength [lmap iterm $moved { expr {[dict exists $slew_taken [[$iterm getInst] getName]] ? [continue] : 1} }]] == 0} {
+            return 0
+        }
+        set output [take_buffer $x $y $net [list slew [$net getName]] [centre_of_pins $moved] weak]
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        note_slew_buffer $output
+        incr post_buffers
+        return 1
+    }
+
+    set far {}
+    foreach iterm $moved {
+        lassign [center [$iterm getInst]] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > $buffer_reach} { lappend far $iterm }
+    }
+    if {$far eq {}} { return 0 }
+    set points [lmap iterm $far { center [$iterm getInst] }]
+    set groups [expr {[llength $far] > 1 ? 2 : 1}]
+    set labels [expr {$groups > 1 ? [group_points $points $groups] : [lrepeat [llength $far] 0]}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members {}
+        foreach iterm $far label $labels { if {$label == $group} { lappend members $iterm } }
+        if {$members eq {}} continue
+        set output [take_buffer $x $y $net [list slew [$net getName]] [centre_of_pins $members] split]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        note_slew_buffer $output
+        incr post_buffers
+    }
+    return 1
+}
+
+for {set slew_round 0} {$slew_round < $post_slew_rounds} {incr slew_round} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    set fixes {}
+    set worst_all 0.0
+    foreach name [dict keys $routed_all] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst > $worst_all} { set worst_all $worst }
+        if {$worst > $post_slew_target} { lappend fixes [list $net $worst] }
+    }
+    puts [format "eco2: slew round %d: %d routed nets over %.0f ps, worst %.0f ps" $slew_round [llength $fixes] $post_slew_target $worst_all]
+    if {$fixes eq {}} break
+
+    set reference [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set reference [$net getName] [net_pins $net] }
+    }
+    global_route -start_incremental
+    set fixed 0
+    foreach entry $fixes {
+        lassign $entry net worst
+        if {[slew_fix $net]} {
+            incr fixed
+        } else {
+            puts [format "eco2: slew round %d: %s at %.0f ps has no load of the change to buffer" $slew_round [$net getName] $worst]
+        }
+    }
+    mark_changed $reference
+    keep_low
+    route_touched "slew round $slew_round"
+    puts "eco2: slew round $slew_round: $fixed nets buffered, $post_buffers spare buffers taken after routing so far"
+}
+set touched [dict create]
+foreach name [dict keys $routed_all] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+}
+puts "eco2: $post_buffers spare buffers taken for the slew of the routed change"
+puts "eco2: $released_count kept neighbours routed again for the router's markers"
 set handle [open $build/eco2_nets.txt w]
 puts $handle [join $net_kinds "\n"]
 close $handle
-# Every signal net without held wires stays below them, so that a
-# neighbour that the router takes up again cannot climb to M6
-set low_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [held_shapes $net]} continue
-    lappend low_nets [$net getName]
-}
-route_nets_on_layers $low_nets $eco_layers
-puts "eco2: [dict size $touched] nets to route on [join $eco_layers -]"
-
-# Every net that the change does not touch, clock nets too, is made
-# special for the routing, so that the router keeps its wires as they are
-# and routes around them. With only the nets with held wires kept, sign-off
-# counted about 10% more rerouted nets than the change touched.
-set frozen_nets {}
-set frozen_held 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    if {[held_shapes $net]} { incr frozen_held }
-    $net setSpecial
-    lappend frozen_nets $net
-}
-puts "eco2: [llength $frozen_nets] nets that the change does not touch kept out of the routing, $frozen_held of them with held wires"
-
-global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-
-# Where the router leaves markers, the changed nets among them are routed
-# afresh, together with any kept neighbour without held wires, for up to
-# three more rounds
-set released_count 0
-for {set round 0} {$round < 3} {incr round} {
-    set file [open $build/eco_drc.rpt]
-    set report [read $file]
-    close $file
-    set candidates [lmap name [lsort -unique [regexp -all -inline -- {net:\S+} $report]] { $block findNet [string range $name 4 end] }]
-
-    # Signal nets on the cells within 2 um of a marker join them
-    set margin [expr {round(2.0 * $dbu)}]
-    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
-        set box [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-                      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-        foreach inst [$block getInsts] {
-            set cell [$inst getBBox]
-            if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] || [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} continue
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend candidates [$iterm getNet] }
-            }
-        }
-    }
-    set released {}
-    foreach net [lsort -unique $candidates] {
-        if {$net eq "NULL" || [held_shapes $net]} continue
-        if {[dict exists $touched [$net getName]] || [$net isSpecial]} { lappend released $net }
-    }
-    if {$released eq {}} break
-    global_route -start_incremental
-    foreach net $released {
-        if {![dict exists $touched [$net getName]]} {
-            $net clearSpecial
-            dict set touched [$net getName] $net
-            set frozen_nets [lsearch -all -inline -not -exact $frozen_nets $net]
-            incr released_count
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-}
-puts "eco2: [expr {$round}] more routing rounds for the router's markers, $released_count kept neighbours routed again"
-foreach net $frozen_nets { $net clearSpecial }
 
 set antenna_violations [check_antennas -report_file $build/eco_antenna.rpt]
 puts "eco2: $antenna_violations antenna violations"

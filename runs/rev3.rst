@@ -274,3 +274,46 @@ floorplan check with the list of spares in use (224 and 233).
    PASS  slack        36 of 36 items passed, 514 s
    SIGNOFF OPEN websterite_sch_1ghz_eco2 (not signed off): 30 passed; open: electrical; not applicable: antenna, levels, record
 
+
+2.4  Slew Repair on the Routed Change
+-------------------------------------
+
+The slew misses of section 2.3 were read net by net on the trials' routed
+databases (layout tool's extraction). About twelve nets in each grade held
+them. Four kinds stood out: spare inverters and NOR2 gates (x1) driving 50
+to 60 um of wire to four loads; old AND3, OR4 and INV gates of the register
+block at the south edge that gained loads 80 to 120 um away, with no free
+spare buffer within 30 um; the shared buffer beside ``core_reset_q`` (1 GHz)
+driving five group buffers 11 to 120 um away; and single BUFx2 spares
+driving 145 to 230 um. Each set's AND2x2 and OR2x2, mostly left free by the
+patch, are as strong as its BUFx2, and with both inputs on one net they
+triple the buffers within reach. The stage was changed step by step, with
+each trial on both grades (layout tool, SS setup and pins over 320 ps):
+
+=============================================== =============== =============== ===========
+Trial (800 MHz / 1 GHz)                         800 MHz         1 GHz           Pins over
+=============================================== =============== =============== ===========
+eco2-trial-10 / 1ghz-eco2-trial-4: AND2 and     +181.3 ps       -50.3 ps        0 / 9
+OR2 as buffers; routed nets over 300 ps
+buffered and routed again, three rounds
+eco2-trial-11 / 1ghz-eco2-trial-5: a buffer     +2.0 ps         +52.7 ps        3 / 4
+beside the register for each group
+eco2-trial-12 / 1ghz-eco2-trial-6: a buffer     +2.0 ps         +52.0 ps        3 / 1
+after a buffer halfway to the group
+eco2-trial-13 / 1ghz-eco2-trial-7: a weak       +186.2 ps       +58.6 ps        0 / 0
+driver's buffer chosen on the way to its loads,
+and never a second one
+=============================================== =============== =============== ===========
+
+Trial 10's grade path ran from ``core_reset_q`` through five buffers, two of
+them the shared group buffer and a slew buffer at 120 um, and lost 51 ps.
+Giving each group its own buffer beside the register mended it, but trial
+11's 800 MHz path then ran from the old NOR2 ``_056016_`` at the register
+block through four buffers, 68 um away and back: each round had given the
+weak driver the buffer nearest to it, off the way, and then one more. Trial
+12 showed that the buffer halfway was not the cause; trial 13 chooses a weak
+driver's buffer by twice the first leg plus the second and gives it no
+second one, and ended clean in the layout tool on both grades, with 0 cells
+added, removed, moved or resized, 234 and 246 spares and 3 and 4 spare flops
+taken, 504 and 426 nets routed, and hold at FF +10.4 ps and +11.9 ps. Its
+stage is the committed flow/eco2.tcl.
