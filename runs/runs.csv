@@ -54,3 +54,13 @@ eco2-signoff-2,2026-12-24,c532a4d,signoff,196.1,0.0,6.8,0,0,9518.1,64439,ECO 2 a
 1ghz-eco2-signoff-1,2026-12-24,c532a4d,signoff,38.7,0.0,11.7,0,0,10156.0,72370,ECO 2 on the grade: SIGNOFF OPEN, 30 checks passed, electrical slew open (52 pins up to 0.62 ns at SS); 0 cells changed, 421 nets rerouted, V5 to M9 kept; 8 own steps passed; rev3.rst
 release-1.3-rev3,2026-12-24,c1d4a32,signoff,206.9,0.0,6.6,0,0,9518.1,64439,release 1.3: revision 3 --release SIGNOFF PASS (32 checks) on a clean clone beside the locked limits; release.rst
 release-1.3-1ghz-rev3,2026-12-24,c1d4a32,signoff,105.6,0.0,11.6,0,0,10156.0,72370,release 1.3: revision 3 of the grade --release SIGNOFF PASS (32 checks) and 8 own steps; release.rst
+eco2-trial-10,2026-12-24,d1eb2de,eco,181.3,0.0,10.4,0,0,9518.1,64439,stage variant before d1eb2de: spare AND2/OR2 as buffers and slew repair on the routed change (nearest buffer; buffer at the group); 0 pins over 320 ps in the layout tool; 234 spares and 3 flops; 506 nets; rev3.rst 2.4
+1ghz-eco2-trial-4,2026-12-24,d1eb2de,eco,-50.3,-106.2,11.9,0,0,10156.0,72370,stage variant of eco2-trial-10: core_reset_q through five buffers; 9 pins over 320 ps; 260 spares and 4 flops; 549 nets; rev3.rst 2.4
+eco2-trial-11,2026-12-24,d1eb2de,eco,2.0,0.0,10.4,0,0,9518.1,64439,stage variant: a buffer beside the register for each group; a weak driver's slew buffers 68 um off the way; 3 pins over; 507 nets; rev3.rst 2.4
+1ghz-eco2-trial-5,2026-12-24,d1eb2de,eco,52.7,0.0,11.9,0,0,10156.0,72370,stage variant of eco2-trial-11; 4 pins over; 429 nets; rev3.rst 2.4
+eco2-trial-12,2026-12-24,d1eb2de,eco,2.0,0.0,10.4,0,0,9518.1,64439,stage variant: a buffer's far loads to a buffer halfway; 3 pins over; 507 nets; rev3.rst 2.4
+1ghz-eco2-trial-6,2026-12-24,d1eb2de,eco,52.0,0.0,11.9,0,0,10156.0,72370,stage variant of eco2-trial-12; 1 pin over; 429 nets; rev3.rst 2.4
+eco2-trial-13,2026-12-24,d1eb2de,eco,186.2,0.0,10.4,0,0,9518.1,64439,committed stage: a weak driver's buffer on the way to its loads and no second one; 0 pins over; 234 spares and 3 flops; 504 nets; same eco.odb as make eco2-layout; rev3.rst 2.4
+1ghz-eco2-trial-7,2026-12-24,d1eb2de,eco,58.6,0.0,11.9,0,0,10156.0,72370,committed stage on the grade; 0 pins over; 246 spares and 4 flops; 426 nets; same eco.odb as make eco2-layout; rev3.rst 2.4
+eco2-signoff-3,2026-12-24,d1eb2de,signoff,196.5,0.0,6.7,0,0,9518.1,64439,ECO 2 at 800 MHz with the slew repair on the routed change: SIGNOFF PASS (--record) 31 checks; worst slew 298.1 ps at SS; 0 cells added/removed/moved/resized; 480 nets rerouted; V5 to M9 kept; 12 of 12 faults; 8 own steps passed; rev3.rst 2.5
+1ghz-eco2-signoff-2,2026-12-24,d1eb2de,signoff,94.2,0.0,11.7,0,0,10156.0,72370,ECO 2 on the grade with the slew repair: SIGNOFF PASS (--record) 31 checks; worst slew 282.1 ps at SS; 0 cells changed; 431 nets rerouted; V5 to M9 kept; 12 of 12 faults; 8 own steps passed; rev3.rst 2.5

@@ -58,11 +58,11 @@ websterite_sch_1ghz_eco2,exceptions,6
 websterite_sch_1ghz_eco2,hold_slack_ns,0.011651
 websterite_sch_1ghz_eco2,max_delays_ns,1
 websterite_sch_1ghz_eco2,period_ns,1
-websterite_sch_1ghz_eco2,power_mw,159.201
-websterite_sch_1ghz_eco2,setup_slack_ns,0.038707
+websterite_sch_1ghz_eco2,power_mw,159.195
+websterite_sch_1ghz_eco2,setup_slack_ns,0.094151
 websterite_sch_1ghz_eco2,synth_cells,47895
 websterite_sch_1ghz_eco2,timed_endpoints,53316
-websterite_sch_1ghz_eco2,wire_length_um,967201
+websterite_sch_1ghz_eco2,wire_length_um,966433
 websterite_sch_1ghz_rev3,bench_read_latency_cycles,4
 websterite_sch_1ghz_rev3,bench_residency_cycles,558
 websterite_sch_1ghz_rev3,bench_source_bytes_per_cycle,32
@@ -103,14 +103,14 @@ websterite_sch_eco2,core_area_um2,46063.1
 websterite_sch_eco2,die_area_um2,47974.3
 websterite_sch_eco2,excepted_endpoints,28
 websterite_sch_eco2,exceptions,6
-websterite_sch_eco2,hold_slack_ns,0.006774
+websterite_sch_eco2,hold_slack_ns,0.006702
 websterite_sch_eco2,max_delays_ns,1.25
 websterite_sch_eco2,period_ns,1.25
-websterite_sch_eco2,power_mw,126.83
-websterite_sch_eco2,setup_slack_ns,0.196149
+websterite_sch_eco2,power_mw,126.831
+websterite_sch_eco2,setup_slack_ns,0.19653
 websterite_sch_eco2,synth_cells,47734
 websterite_sch_eco2,timed_endpoints,53314
-websterite_sch_eco2,wire_length_um,942597
+websterite_sch_eco2,wire_length_um,942754
 websterite_sch_rev3,bench_read_latency_cycles,4
 websterite_sch_rev3,bench_residency_cycles,558
 websterite_sch_rev3,bench_source_bytes_per_cycle,32
