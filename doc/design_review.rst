@@ -495,8 +495,10 @@ the fixes are from the ECO's sign-off runs, which runs/rev3.rst records.
        reads), which took the grade from -147 ps to a positive margin in the
        layout tool, and sign-off read +38.7 ps (1ghz-eco2-signoff-1).
        The first sign-off run then found the slew limit broken, which the
-       trials had not measured and which stays open in both grades for want
-       of spare buffers near the drivers.
+       trials had not measured. The slew repair on the routed change
+       (Specification, section 17.3), with the spare AND2x2 and OR2x2 taken
+       as buffers, met it in both grades, and the grade's setup rose to
+       +94.2 ps in sign-off (1ghz-eco2-signoff-2).
      - sign-off runs of the grade
    * - 39
      - The ECO started from a revision 3 whose clock, SLVT and spare checks

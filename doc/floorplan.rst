@@ -137,6 +137,7 @@ flops stand in the sets with the most control registers, clocked from the
 sets, regions, ties and halos on the final layout.
 
 Revision 4 changes only M1 to M5 and the vias between them. The spares that
-it takes lie over the controller between x 40 and 130 um
+it takes lie mostly over the controller between x 40 and 130 um, with a few
+buffers beyond it on the long nets of the change
 (doc/images/eco2_spares.png, taken spares in red, free ones in green).
 

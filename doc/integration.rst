@@ -545,17 +545,14 @@ chain file (``scan_chains.txt`` beside its database). Revision 4 keeps the
 chains, the clock tree and every cell of revision 3. Three spare flops at
 800 MHz and four on the grade now hold copies of registers, and they stay in
 their chains. Its boundary figures are revision 3's within 6 ps: ``clk``
-insertion at SS 274.4 to 305.0 ps and 272.2 to 311.3 ps, and the least port
-setup slack 248.8 ps and 138.4 ps. Revision 4 is not signed off, because
-pins inside the change break the slew limit (section 13).
+insertion at SS 274.4 to 305.0 ps and 272.1 to 311.3 ps, and the least port
+setup slack 249.6 ps and 138.4 ps (runs eco2-signoff-3 and
+1ghz-eco2-signoff-2, make signoff-eco2). Revision 4 is signed off in both
+grades; the worst slew inside the change is 298.1 ps and 282.1 ps at SS,
+under the block's limit of 320 ps.
 
 13  Known Limits
 ================
-
-- Revision 4 breaks the block's slew limit of 320 ps at SS on 54 pins at
-  800 MHz and 52 on the grade, all inside the change, up to 0.62 ns. Its
-  timing models and sign-off figures include those slews, and no port is
-  among the pins.
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and
   FF, is an estimate, and the constraints derate them by 10% instead of 5%.

@@ -1354,7 +1354,9 @@ eco2-signoff-2 and 1ghz-eco2-signoff-1). With the spare AND2x2 and OR2x2
 taken as buffers, a buffer of its own for each group of a register's
 inputs, and the repair of section 17.3, the last trials left no pin over
 the limit in the layout tool, and revision 4 is expected to meet it in
-both grades. A later spare plan should
+both grades. Sign-off then read setup +196.5 ps and +94.2 ps, hold +6.7 ps
+and +11.7 ps, and a worst slew of 298.1 ps and 282.1 ps (runs
+eco2-signoff-3 and 1ghz-eco2-signoff-2). A later spare plan should
 still hold more buffers, and stronger ones: the buffers near the register
 block at the south edge are the first used up.
 

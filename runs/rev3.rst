@@ -317,3 +317,41 @@ second one, and ended clean in the layout tool on both grades, with 0 cells
 added, removed, moved or resized, 234 and 246 spares and 3 and 4 spare flops
 taken, 504 and 426 nets routed, and hold at FF +10.4 ps and +11.9 ps. Its
 stage is the committed flow/eco2.tcl.
+
+2.5  Sign-off of Revision 4 with the Slew Repair
+------------------------------------------------
+
+Runs eco2-signoff-3 and 1ghz-eco2-signoff-2 (commit d1eb2de, ``make
+signoff-eco2 SIGNOFF_ARGS=--record``, with nothing left in tb/pending) ended
+in SIGNOFF PASS with 31 checks each, the record check not applicable in a
+recording run, and all eight own steps passed on both layouts. The layouts
+are those of trials eco2-trial-13 and 1ghz-eco2-trial-7 (the same
+``eco.odb``), and a build at eight threads gave the same database as one at
+seven.
+
+======================================= ================ ================
+Figure                                  800 MHz          1 GHz grade
+======================================= ================ ================
+Setup slack, func, SS                   +196.5 ps        +94.2 ps
+Hold slack, FF                          +6.7 ps          +11.7 ps
+Worst slew at SS (limit 320 ps)         298.1 ps         282.1 ps
+Pin of the worst slew                   spare_056_buf/A  spare_098_buf/A
+Cells added, removed, moved, resized    0                0
+Nets rerouted (goal at most 1,000)      480              431
+Spares taken, flops included            237              250
+Planted faults caught                   12 of 12         12 of 12
+Power on the workload                   126.8 mW         159.2 mW
+IR drop, VDD                            2.59%            2.68%
+``clk`` insertion at SS                 274.4-305.0 ps   272.1-311.3 ps
+Skew over both clocks, FF               27.8 ps          46.5 ps
+SLVT share                              3.2%             3.8%
+Least port setup slack at SS            249.6 ps         138.4 ps
+Floorplan check with the spares taken   20 passed        20 passed
+======================================= ================ ================
+
+::
+
+   PASS  frozen       15 of 15 items passed, 257 s
+   PASS  electrical   13 of 13 items passed, 582 s
+   PASS  slack        36 of 36 items passed, 584 s
+   SIGNOFF PASS websterite_sch_1ghz_eco2: 31 passed; not applicable: antenna, levels, record
