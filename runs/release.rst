@@ -382,3 +382,64 @@ home folder ("ci: 14 passed, 0 failed", 1,231 s of steps). The annotated tag
 v1.3 marks the commit that records these runs. Between c1d4a32 and that
 commit only documents, run records and the record rows of revision 4
 changed, so every build and run above holds for it.
+
+9  Release 1.4
+==============
+
+Release 1.4 signs off revision 4, metal-only ECO 2 (Websterite-SCH
+Specification, section 17), in both grades, after the ECO stage gained the
+slew repair of section 17.3 (runs/rev3.rst, sections 2.4 and 2.5). Nothing
+else changed: revisions 1 to 3 and their layouts are those of release 1.3.
+
+A clean clone of commit c9f1919, beside the locked limits, took the build
+folder of release 1.3's clone, in which the inputs of every earlier revision
+had not changed, so only revision 4 was built again (``make eco2-backend``
+and ``make eco2-backend GRADE=1ghz`` at four threads, about 10 minutes
+each). Its ``final.odb`` and ``final.def`` equal those of the work tree's
+layouts signed off in eco2-signoff-3 and 1ghz-eco2-signoff-2 (SHA-256),
+which were built at seven threads; an ECO stage at eight threads gave the
+same database too. The commands below then ran side by side.
+
+* ``make signoff-eco2 THREADS=4 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release``:
+  SIGNOFF PASS with 32 checks in 45 minutes, and the eight own steps passed.
+* ``make signoff-eco2 GRADE=1ghz THREADS=4 SIGNOFF_JOBS=5
+  SIGNOFF_ARGS=--release``: SIGNOFF PASS with 32 checks in 47 minutes, and
+  the eight own steps passed.
+
+The release runs ended as follows (excerpt of the grade's):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       15 of 15 items passed, 253 s
+   PASS  electrical   13 of 13 items passed, 982 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_1ghz_eco2: 32 passed; not applicable: antenna, levels
+
+The release runs read the same figures as the recording runs: setup at SS
++196.5 ps and +94.2 ps, hold at FF +6.7 ps and +11.7 ps, 480 and 431 nets
+rerouted, and no cell added, removed, moved or resized. The figures of the
+four configurations of revisions 3 and 4 are listed below.
+
+=============================== =========== =========== =========== ===========
+Figure                          Rev 3       Rev 4       Rev 3       Rev 4
+                                800 MHz     800 MHz     1 GHz       1 GHz
+=============================== =========== =========== =========== ===========
+Verdict with ``--release``      PASS        PASS        PASS        PASS
+Setup slack, func, SS (ps)      +206.9      +196.5      +105.6      +94.2
+Hold slack, FF (ps)             +6.6        +6.7        +11.6       +11.7
+Worst slew at SS (ps)           \-          298.1       \-          282.1
+Placed cells                    64,439      64,439      72,370      72,370
+Cells added / removed / moved   \-          0 / 0 / 0   \-          0 / 0 / 0
+Nets rerouted                   \-          480         \-          431
+Power on the workload (mW)      126.8       126.8       159.1       159.2
+IR drop, VDD (%)                2.59        2.59        2.68        2.68
+Planted faults caught           10 of 10    12 of 12    10 of 10    12 of 12
+``clk`` insertion at SS (ps)    274.3-304.9 274.4-305.0 272.0-311.1 272.1-311.3
+SLVT share                      3.2%        3.2%        3.8%        3.8%
+Least port setup slack, SS (ps) 254.8       249.6       138.4       138.4
+=============================== =========== =========== =========== ===========
+
+The worst slew of revision 3 was not taken from its runs, so the table
+leaves it out.

@@ -64,3 +64,5 @@ eco2-trial-13,2026-12-24,d1eb2de,eco,186.2,0.0,10.4,0,0,9518.1,64439,committed s
 1ghz-eco2-trial-7,2026-12-24,d1eb2de,eco,58.6,0.0,11.9,0,0,10156.0,72370,committed stage on the grade; 0 pins over; 246 spares and 4 flops; 426 nets; same eco.odb as make eco2-layout; rev3.rst 2.4
 eco2-signoff-3,2026-12-24,d1eb2de,signoff,196.5,0.0,6.7,0,0,9518.1,64439,ECO 2 at 800 MHz with the slew repair on the routed change: SIGNOFF PASS (--record) 31 checks; worst slew 298.1 ps at SS; 0 cells added/removed/moved/resized; 480 nets rerouted; V5 to M9 kept; 12 of 12 faults; 8 own steps passed; rev3.rst 2.5
 1ghz-eco2-signoff-2,2026-12-24,d1eb2de,signoff,94.2,0.0,11.7,0,0,10156.0,72370,ECO 2 on the grade with the slew repair: SIGNOFF PASS (--record) 31 checks; worst slew 282.1 ps at SS; 0 cells changed; 431 nets rerouted; V5 to M9 kept; 12 of 12 faults; 8 own steps passed; rev3.rst 2.5
+release-1.4-eco2,2026-12-24,c9f1919,signoff,196.5,0.0,6.7,0,0,9518.1,64439,release 1.4: clean clone beside the locked limits; make signoff-eco2 --release SIGNOFF PASS 32 checks and 8 own steps; layout equal to eco2-signoff-3's; release.rst 9
+release-1.4-1ghz-eco2,2026-12-24,c9f1919,signoff,94.2,0.0,11.7,0,0,10156.0,72370,release 1.4 on the grade: --release SIGNOFF PASS 32 checks and 8 own steps; layout equal to 1ghz-eco2-signoff-2's; release.rst 9

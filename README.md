@@ -16,7 +16,9 @@ Release 1.1 is commit c7677cc, with annotated tag v1.1. On one clean clone of it
 
 Release 1.2 adds revision 2 of both grades, functional ECO 1 on their signed-off layouts: the write-only register `QUARANTINE_SET` (offset 0x01C), through which the host quarantines an engine, and `ID` 0x5753_0002. The RTL change stands as a patch in eco/, and the layouts keep their floorplan, pins, placement and clock tree (section 5). Release 1.2 is commit eaa6c89, with annotated tag v1.2. On one clean clone of it, `make signoff` and `make signoff GRADE=1ghz`, run side by side, each signed off the released layout (SIGNOFF PASS, 31 checks) and its ECO (SIGNOFF PASS, 32 checks) and passed all sixteen own steps. `--release` on each of the four configurations then passed too. Releases 1.0's and 1.1's figures did not move. The run is recorded as release-1.2 in runs/release.rst and runs/runs.csv.
 
-Release 1.3 adds revision 3 of both grades, the slice laid out again in the same floorplan with 125 and 132 sets of spare cells designed into the placement (Specification, section 16), and carries revision 4, metal-only ECO 2 on it (section 17), which is not signed off. On a clean clone beside the locked limits, `--release` on revision 3 of each grade ended in SIGNOFF PASS with 32 checks, and the own steps passed. Revision 4 adds, removes, moves and resizes no cell and keeps V5 to M9, and passes every check but the slew limit, which stays open (SIGNOFF OPEN in runs eco2-signoff-2 and 1ghz-eco2-signoff-1). Releases 1.0, 1.1 and revision 2 rebuilt to the same databases, and to the same GDS apart from its dates. Release 1.3 has the annotated tag v1.3, and the runs are recorded as release-1.3 in runs/release.rst and in runs/rev3.rst.
+Release 1.3 adds revision 3 of both grades, the slice laid out again in the same floorplan with 125 and 132 sets of spare cells designed into the placement (Specification, section 16), and carries revision 4, metal-only ECO 2 on it (section 17), which release 1.3 did not sign off. On a clean clone beside the locked limits, `--release` on revision 3 of each grade ended in SIGNOFF PASS with 32 checks, and the own steps passed. Revision 4 adds, removes, moves and resizes no cell and keeps V5 to M9, and passes every check but the slew limit, which stays open (SIGNOFF OPEN in runs eco2-signoff-2 and 1ghz-eco2-signoff-1). Releases 1.0, 1.1 and revision 2 rebuilt to the same databases, and to the same GDS apart from its dates. Release 1.3 has the annotated tag v1.3, and the runs are recorded as release-1.3 in runs/release.rst and in runs/rev3.rst.
+
+Release 1.4 signs off revision 4, metal-only ECO 2, in both grades. Its ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers and repairs the slew of the routed change, which the first sign-off runs of revision 4 had found over the limit (runs/rev3.rst, sections 2.4 and 2.5). On a clean clone beside the locked limits, `make signoff-eco2 SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32 checks and all eight own steps passing in each grade: no cell added, removed, moved or resized, 480 and 431 nets rerouted, setup +196.5 and +94.2 ps, hold +6.7 and +11.7 ps, worst slew 298.1 and 282.1 ps against 320. Revisions 1 to 3 are unchanged from release 1.3. Release 1.4 has the annotated tag v1.4, and the runs are recorded as release-1.4 in runs/release.rst and runs/runs.csv.
 
 ## 2 Targets and Results
 
@@ -106,6 +108,6 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
   - The changed register inputs of the gate-level patch are found by random patterns, and the cone matches are proved by truth table or by ABC's equivalence check, not by the project's equivalence tool. Sign-off's equivalence check proves the ECO's whole layout against the patched netlist.
   - In revisions 1 to 3 a `RELEASE` write clears the quarantine bit one edge after the release pulse register loads (H+4), so a digest at that edge is still judged as from a quarantined engine. Revision 4 brings it to H+3, the edge that interface section 2 gives for every write that acts on the core.
 - Revision 3 (runs/rev3.rst, Specification section 16) is signed off in both grades (runs rev3-signoff-1 and 1ghz-rev3-signoff-1, and release-1.3 with `--release`): setup +206.9 and +105.6 ps, hold +6.6 and +11.6 ps, `clk` insertion at most 304.9 and 311.1 ps, 125 and 132 spare sets. The routed floorplan check found that the repair after the clock tree had sized up or changed the flavour of four spare flops and buffered three scan hops from them, which leaves them usable; the check accepts that.
-- Revision 4, metal-only ECO 2 (runs/rev3.rst, Specification section 17), is not signed off in either grade. It adds, removes, moves and resizes no cell, reroutes 475 and 421 nets on M1 to M5 and keeps V5 to M9 and the base layers (frozen check passed in both grades), and its function, faults and own steps pass. Setup at SS is +196.1 and +38.7 ps, hold at FF +6.8 and +11.7 ps. It breaks the slew limit of 320 ps at SS on 54 and 52 pins, up to 0.46 and 0.62 ns, because the spares are the smallest cells with one buffer in each set and lie up to 125 um apart; tb/pending lists it. A later spare plan needs more and stronger buffers.
-- Spare buffers are the scarce kind: ECO 2 takes about half of them, and the dense spares leave the chunk allocator and the bank arbiters without sets of their own.
+- Revision 4, metal-only ECO 2 (runs/rev3.rst, Specification section 17), is signed off in both grades (runs eco2-signoff-3 and 1ghz-eco2-signoff-2, and release-1.4 with `--release`). It adds, removes, moves and resizes no cell, reroutes 480 and 431 nets on M1 to M5 and keeps V5 to M9 and the base layers. Setup at SS is +196.5 and +94.2 ps, hold at FF +6.7 and +11.7 ps, and the worst slew 298.1 and 282.1 ps against the limit of 320 ps. The first sign-off runs (eco2-signoff-2, 1ghz-eco2-signoff-1) broke the slew limit on about 55 pins of each grade, because the spares are the smallest cells and the change's nets between them run up to 125 um; the ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers, gives each group of a register's inputs a buffer of its own, and buffers the routed change where it is over 300 ps in the layout tool (runs/rev3.rst, section 2.4).
+- Spare buffers are the scarce kind: ECO 2 takes 61 and 71 buffers (37 and 36 of the 125 and 132 BUFx2, the rest AND2x2 and OR2x2 with joined inputs), and on the layout of trial eco2-trial-9 the register block's decoders at the south edge had no free BUFx2, AND2x2 or OR2x2 within 30 um. A later spare plan should hold more buffers, and stronger ones. The dense spares leave the chunk allocator and the bank arbiters without sets of their own.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
