@@ -16,7 +16,7 @@ Release 1.1 is commit c7677cc, with annotated tag v1.1. On one clean clone of it
 
 Release 1.2 adds revision 2 of both grades, functional ECO 1 on their signed-off layouts: the write-only register `QUARANTINE_SET` (offset 0x01C), through which the host quarantines an engine, and `ID` 0x5753_0002. The RTL change stands as a patch in eco/, and the layouts keep their floorplan, pins, placement and clock tree (section 5). Release 1.2 is commit eaa6c89, with annotated tag v1.2. On one clean clone of it, `make signoff` and `make signoff GRADE=1ghz`, run side by side, each signed off the released layout (SIGNOFF PASS, 31 checks) and its ECO (SIGNOFF PASS, 32 checks) and passed all sixteen own steps. `--release` on each of the four configurations then passed too. Releases 1.0's and 1.1's figures did not move. The run is recorded as release-1.2 in runs/release.rst and runs/runs.csv.
 
-Release 1.3 adds revision 3 of both grades, the slice laid out again in the same floorplan with 125 and 132 sets of spare cells designed into the placement (Specification, section 16), and carries revision 4, metal-only ECO 2 on it (section 17), which release 1.3 did not sign off. On a clean clone beside the locked limits, `--release` on revision 3 of each grade ended in SIGNOFF PASS with 32 checks, and the own steps passed. Revision 4 adds, removes, moves and resizes no cell and keeps V5 to M9, and passes every check but the slew limit, which stays open (SIGNOFF OPEN in runs eco2-signoff-2 and 1ghz-eco2-signoff-1). Releases 1.0, 1.1 and revision 2 rebuilt to the same databases, and to the same GDS apart from its dates. Release 1.3 has the annotated tag v1.3, and the runs are recorded as release-1.3 in runs/release.rst and in runs/rev3.rst.
+Release 1.3 adds revision 3 of both grades, the slice laid out again in the same floorplan with 125 and 132 sets of spare cells designed into the placement (Specification, section 16), and carries revision 4, metal-only ECO 2 on it (section 17), which release 1.3 did not sign off. On a clean clone beside the locked limits, `--release` on revision 3 of each grade ended in SIGNOFF PASS with 32 checks, and the own steps passed. Revision 4 adds, removes, moves and resizes no cell and keeps V5 to M9, and passed every check but the slew limit, which stayed open there (SIGNOFF OPEN in runs eco2-signoff-2 and 1ghz-eco2-signoff-1) and release 1.4 closes. Releases 1.0, 1.1 and revision 2 rebuilt to the same databases, and to the same GDS apart from its dates. Release 1.3 has the annotated tag v1.3, and the runs are recorded as release-1.3 in runs/release.rst and in runs/rev3.rst.
 
 Release 1.4 signs off revision 4, metal-only ECO 2, in both grades. Its ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers and repairs the slew of the routed change, which the first sign-off runs of revision 4 had found over the limit (runs/rev3.rst, sections 2.4 and 2.5). On a clean clone beside the locked limits, `make signoff-eco2 SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32 checks and all eight own steps passing in each grade: no cell added, removed, moved or resized, 480 and 431 nets rerouted, setup +196.5 and +94.2 ps, hold +6.7 and +11.7 ps, worst slew 298.1 and 282.1 ps against 320. Revisions 1 to 3 are unchanged from release 1.3. Release 1.4 has the annotated tag v1.4, and the runs are recorded as release-1.4 in runs/release.rst and runs/runs.csv.
 
@@ -91,7 +91,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 3, and tb/pending, the one list of open items, lists only revision 4's slew limit. The following stay open or estimated for both grades unless marked:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 4, and tb/pending, the one list of open items, lists none. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6). Two more draws on each revision-2 layout raised it to 217 windows for the ECO on release 1.0 and 211 for the ECO on the grade, with no violation (runs/eco1.rst, section 5).
