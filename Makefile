@@ -16,9 +16,11 @@ SIGNOFF_JOBS ?= $(THREADS)
 # More options of the whole sign-off runs, such as --release
 SIGNOFF_ARGS ?=
 
-# Speed grade: empty for release 1.0 at 800 MHz, 1ghz for the 1 GHz grade.
+# Speed grade: empty for release 1.0 at 800 MHz, 1ghz for the 1 GHz grade,
+# b16 for the 16-bank derivative at 800 MHz (run through its b16-* targets).
 # The grade selects the build folder, the design description, the sign-off
-# configuration, and the clock periods through the SDC.
+# configuration, the settings file flow/grade_GRADE.tcl if there is one, and
+# the clock periods through the SDC.
 GRADE ?=
 ifeq ($(GRADE),)
 BUILD   := build
@@ -42,6 +44,16 @@ LAYOUT_DIR := $(BUILD)/layout
 PLACE_DIR ?= $(LAYOUT_DIR)
 SPARES    ?=
 
+# Spare plan of the spare stage and of the floorplan check
+SPARE_SETTINGS ?= flow/spare_settings.tcl
+
+# Outline that the floorplan check holds the layout to: core and die width
+# and height in um, empty for release 1.0's
+SPEC_OUTLINE ?=
+
+# IR-drop feed points of the grade's outline, generated from its floorplan
+POWER_SOURCES ?= signoff/power_sources.toml
+
 # Setup margin of the clock tree stage's repair in ps; empty for the
 # released 20 ps
 CTS_SETUP_MARGIN ?=
@@ -57,7 +69,7 @@ VIEWS_DIR := $(if $(GRADE),views/$(GRADE),views)
 
 SYNTH_NETLIST := $(SYNTH_DIR)/websterite_sch.synth.v
 
-export THREADS GRADE SIGNOFF_JOBS SIGNOFF_ARGS CTS_SETUP_MARGIN
+export THREADS GRADE SIGNOFF_JOBS SIGNOFF_ARGS CTS_SETUP_MARGIN SPARE_SETTINGS
 
 # One stage at a time, each with THREADS threads
 .NOTPARALLEL:
@@ -143,7 +155,7 @@ $(PLACE_DIR)/place.odb: $(BUILD)/stamps/place
 # ahead of the clock tree
 ifneq ($(SPARES),)
 $(BUILD)/stamps/spares: FORCE | $(PLACE_DIR)/place.odb
-	$(call content_stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.txt $(FLOW_COMMON) flow/spares.tcl flow/spare_settings.tcl)
+	$(call content_stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.txt $(FLOW_COMMON) flow/spares.tcl $(SPARE_SETTINGS))
 
 $(LAYOUT_DIR)/place.odb: $(BUILD)/stamps/spares
 	@mkdir -p $(LAYOUT_DIR)
@@ -175,7 +187,7 @@ CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	FLOORPLAN_DEF=$(PLACE_DIR)/floorplan.def PLACED_DEF=$(CHECK_DEF) \
 	FLOW_SETTINGS=flow/settings.tcl SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
-	SPARES=$(SPARES) SPARE_SETTINGS=flow/spare_settings.tcl \
+	SPARES=$(SPARES) SPARE_SETTINGS=$(SPARE_SETTINGS) SPEC_OUTLINE="$(SPEC_OUTLINE)" \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Worst slack of each path class, at a stage's database: place, cts, route,
@@ -194,7 +206,7 @@ check-failures:
 power-sources: $(PLACE_DIR)/floorplan.odb
 	SOURCES_DEF=$(PLACE_DIR)/floorplan.def SOURCES_OUT=$(BUILD)/power_sources.toml \
 	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
-	diff -u signoff/power_sources.toml $(BUILD)/power_sources.toml
+	diff -u $(POWER_SOURCES) $(BUILD)/power_sources.toml
 
 model:
 	$(MAKE) -C model
@@ -320,6 +332,7 @@ include flow/backend.mk
 include flow/eco1.mk
 include flow/rev3.mk
 include flow/eco2.mk
+include flow/b16.mk
 
 # ============================================================================
 # Sign-off

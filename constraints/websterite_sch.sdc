@@ -27,8 +27,9 @@ if {[info exists ::GRADE]} {
     set grade ""
 }
 
-# clk period by grade: 800 MHz for release 1.0, 1 GHz for the 1ghz grade
-set grade_periods {"" 1250 1ghz 1000}
+# clk period by grade: 800 MHz for release 1.0 and for the 16-bank
+# derivative b16, 1 GHz for the 1ghz grade
+set grade_periods {"" 1250 1ghz 1000 b16 1250}
 if {![dict exists $grade_periods $grade]} {
     error "websterite_sch.sdc: unknown speed grade '$grade'"
 }

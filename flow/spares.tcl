@@ -14,7 +14,12 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set_thread_count $threads
 
-source flow/spare_settings.tcl
+# The plan of revision 3 unless the make names another
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+    source $::env(SPARE_SETTINGS)
+} else {
+    source flow/spare_settings.tcl
+}
 
 proc microns {value} {
     global dbu
@@ -82,6 +87,21 @@ foreach inst [$block getInsts] {
     dict set registers $key [list [expr {$all + 1}] [expr {$control + $is_control}]]
 }
 
+# Registers of the units that a plan gives a second set in each quarter
+# tile that holds enough of them (none in revision 3's plan)
+set reach_registers [dict create]
+if {[info exists reach_units]} {
+    foreach inst $scan_flops {
+        set in_unit 0
+        foreach pattern $reach_units {
+            if {[string match $pattern [$inst getName]]} { set in_unit 1 }
+        }
+        if {!$in_unit} continue
+        lassign [$inst getLocation] x y
+        dict incr reach_registers [list [expr {int(([microns $x] - $core_x) / $quarter)}] [expr {int(([microns $y] - $core_y) / $quarter)}]]
+    }
+}
+
 # ============================================================================
 # Set sites
 # ============================================================================
@@ -110,6 +130,15 @@ for {set column 0} {$column < $quarter_columns} {incr column} {
         set y [expr {$core_y + ($row + 0.5) * $quarter}]
         if {$x < $core_x + $core_w - 2.0 && $y < $core_y + $core_h - 2.0 && ![kept_out $x $y]} {
             lappend sites [list dense $x $y $control]
+
+            # A second set a quarter of the tile away, over the units
+            # that a plan names
+            set reach [list $column $row]
+            set offset [expr {$quarter / 4.0}]
+            if {[dict exists $reach_registers $reach] && [dict get $reach_registers $reach] >= $reach_minimum
+                    && ![kept_out [expr {$x + $offset}] [expr {$y + $offset}]]} {
+                lappend sites [list dense [expr {$x + $offset}] [expr {$y + $offset}] 0]
+            }
         }
     }
 }

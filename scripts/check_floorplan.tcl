@@ -136,10 +136,18 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
-# The specification's outline, fixed at RTL freeze: the settings and the
-# layout must both give it, to the database unit
+# The specification's outline, fixed at RTL freeze, or the derivative's that
+# the make gives as core and die sizes: the settings and the layout must both
+# give it, to the database unit
 set spec_core {262.872 175.230}
 set spec_die  {267.192 179.550}
+if {[info exists ::env(SPEC_OUTLINE)] && $::env(SPEC_OUTLINE) ne ""} {
+    if {[llength $::env(SPEC_OUTLINE)] != 4} {
+        error "check_floorplan: SPEC_OUTLINE needs core and die width and height"
+    }
+    set spec_core [lrange $::env(SPEC_OUTLINE) 0 1]
+    set spec_die  [lrange $::env(SPEC_OUTLINE) 2 3]
+}
 proc same_um {a b} {
     return [expr {abs($a - $b) < 0.0005}]
 }

@@ -1,0 +1,33 @@
+diff -ruN a/tb/websterite_sch_tb_pkg.sv b/tb/websterite_sch_tb_pkg.sv
+--- a/tb/websterite_sch_tb_pkg.sv	2026-12-24 23:52:06.166411199 +0000
++++ b/tb/websterite_sch_tb_pkg.sv	2026-12-24 23:52:07.566528207 +0000
+@@ -9,7 +9,7 @@
+   // ==========================================================================
+ 
+   // Follows the default of NUM_BANKS in the RTL.
+-  localparam int NUM_BANKS    = 20;
++  localparam int NUM_BANKS    = 16;
+   localparam int GROUPS       = NUM_BANKS / 4;
+   localparam int CAPACITY     = 64 * NUM_BANKS;
+   localparam int CHUNKS       = 256;
+@@ -37,7 +37,7 @@
+   localparam bit [11:0] REG_JOBS_REPLAYED     = 12'h030;
+   localparam bit [11:0] REG_OCCUPANCY         = 12'h034;
+ 
+-  localparam bit [31:0] ID_VALUE              = 32'h5753_0004;
++  localparam bit [31:0] ID_VALUE              = 32'h5753_1004;
+   localparam int        SAMPLE_RATE_RESET     = 8;
+   localparam int        PROGRESS_LIMIT_RESET  = 4096;
+   localparam int        IRQ_ENABLE_RESET      = 8'hFF;
+diff -ruN a/tb/websterite_sch_tb_tests.svh b/tb/websterite_sch_tb_tests.svh
+--- a/tb/websterite_sch_tb_tests.svh	2026-12-24 23:52:06.166728683 +0000
++++ b/tb/websterite_sch_tb_tests.svh	2026-12-24 23:52:07.568978407 +0000
+@@ -3005,7 +3005,7 @@
+       write_register(REG_SAMPLE_RATE, 0);
+ 
+       // identifier of this revision, and the register reads 0
+-      expect_register(REG_ID, 32'h5753_0004);
++      expect_register(REG_ID, ID_VALUE);
+       expect_register(REG_QUARANTINE_SET, 0);
+ 
+       // 0 bits and a cleared byte strobe do nothing
