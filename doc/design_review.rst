@@ -581,3 +581,119 @@ the fixes are from the ECO's sign-off runs, which runs/rev3.rst records.
      - Section 17 gives both grades' counts from the stage's list of spares
        taken, and leakage from sign-off's power report.
      - none needed
+
+7  Review of the 16-bank Derivative
+===================================
+
+The plan of the derivative ``websterite_sch_b16`` (Websterite-SCH
+Specification, section 18) was reviewed with only the requirements and that
+section, after the first routed trial and before any sign-off run. The
+review ran no tool. Its findings, and what was done with each, are listed
+below. Figures named in the fixes are from the trials and sign-off runs that
+runs/b16.rst records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - A 200-beat job with one job in eight fed twice fills the 1,024-beat
+       buffer, and the plan gave 32 bytes per cycle without saying for which
+       job lengths.
+     - serious
+     - Section 18.5 gives the longest job at full load, 158 beats against
+       207 at 20 banks, and says that longer jobs are accepted at a lower
+       rate, as section 8.2 derives. The workload run keeps the
+       specification's mix up to 128 beats.
+     - workload run at 16 banks, and the bench's full-load job of 82% of the
+       buffer
+   * - 50
+     - In a chip with both slices, a DMA channel that spends credits with
+       the 20-bank chunk of 5 beats drifts against the derivative, and a
+       1,100-beat job, legal at 20 banks, had no stated outcome.
+     - serious
+     - Section 18.5 and the integration notes state that each channel uses
+       the G of its slice, read from ``ID``, and that a job over 1,024 beats
+       is rejected with its credits returned as the interface states.
+     - lengths run (a job one beat over the capacity) and the credit checks
+       of the bench at G = 4; fault ``b16_credits_at_20_bank_chunk_size``
+   * - 51
+     - The central band is 17% lower for the same controller, the crossbar
+       and the table memories, and the plan gave no congestion figure and no
+       place for the register block.
+     - serious
+     - The first routed trial was carried through detailed routing: global
+       route ended without overflow after three extra rounds (62,476
+       tracks over on the first routes, against 17,737 in release 1.0), and
+       detailed routing left no marker. Section 18.2 says where the placer
+       puts the register block.
+     - trial b16-trial-3, sign-off's routing check
+   * - 52
+     - Both slices in one library: only the top cell was renamed, the
+       constraints still named ``websterite_sch``, and the floorplan note
+       covered one slice.
+     - moderate
+     - The netlist is flat, with one module, and the router's via cells are
+       named by their shape, so the 219 cells that both GDS files hold are
+       the same. The hand-off constraints now name ``websterite_sch_b16``,
+       and the floorplan note has a section on the derivative. Pin places
+       are in the abstract.
+     - ``make b16-views``, sign-off's rebuilt check of the abstract and
+       models
+   * - 53
+     - The basis filled 48.06% of the rounded core, not the 48.00% given,
+       3:2 held for the core only, and the spares' area was not counted.
+     - moderate
+     - Section 18.1 gives 48.06%, says that 3:2 is the core's ratio, and
+       that the spares add about 0.7 points after the floorplan, outside the
+       rule. The die area stays the locked goal.
+     - floorplan check (outline, utilization), sign-off goal
+       ``die_area_um2``
+   * - 54
+     - The arc width of 203.8 um did not add up from two 97.9 um groups, and
+       the pin pitch on the shorter edges was not given.
+     - minor
+     - Section 18.2 adds the 8 um gap and the densest pitch, 0.27 um or 5.7
+       M4 tracks on the east edge.
+     - floorplan check (pins, sides, layers), router markers
+   * - 55
+     - 174 of 183 sets lie over the control units, so the crossbar, the
+       write fan-out and the edge strips have few spares.
+     - moderate
+     - Not changed. The 34 base sets at a 20 um pitch cover every row
+       outside the macros, and the region count is by the registers of a
+       tile, so base sets among control registers count as control. The
+       datapath's cover is listed as a weakness.
+     - floorplan check ``spare_regions``, spare picture
+   * - 56
+     - The power and IR reasons did not follow from the requirement's
+       per-macro figures, VSS was left out, and the chip's M8 straps must
+       meet the feed points.
+     - moderate
+     - Section 18.4 gives both rails and takes the power estimate from
+       release 1.0's sign-off figures. The integration notes state that the
+       feed points of signoff/power_sources_b16.toml assume the chip's M8
+       straps every 20 um.
+     - sign-off's power and IR checks on both rails
+   * - 57
+     - The expected figures left out ``lite_clk`` insertion, port budgets,
+       latency over all 128 bank and port pairs and shift mode, and the skew
+       aim was looser than release 1.0's figure without a reason.
+     - minor
+     - Section 18.4 adds the rows and gives the skew of the later
+       revisions as the reason for 40 ps.
+     - clock targets, boundary timing, latency run, sign-off timing
+   * - 58
+     - The plan listed two RTL changes but planted a fault in the intake's
+       chunk size, and one repository holds both slices.
+     - minor
+     - Not changed. The chunk size is derived from ``NUM_BANKS`` in the
+       intake, and the fault stands for a derivative that leaves it at the
+       20-bank value. Every released configuration and the derivative are
+       built from this repository, the derivative from patched copies.
+     - fault ``b16_credits_at_20_bank_chunk_size``

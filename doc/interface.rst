@@ -716,6 +716,22 @@ Revision ``ID``        Difference from revision 4
 Revision 1 is releases 1.0 and 1.1. A driver uses ``QUARANTINE_SET`` only
 after it has read 0x5753_0002 or a later revision in ``ID``.
 
+``ID`` is read as three fields: 0x5753 in bits [31:16], the bank count in
+bits [15:8] and the revision in bits [7:0]. A bank count of 0 stands for the
+20 banks of revisions 1 to 4. The derivative ``websterite_sch_b16`` has 16
+banks and reads 0x5753_1004, with revision 4's function. From the bank count
+B a driver takes the chunk size G = B / 4 beats (section 4.2) and the buffer
+capacity of 256 chunks, 64B beats. The DMA's credits after reset and the
+``OCCUPANCY`` reset value count chunks, so they are the same at both bank
+counts.
+
+======== ============= ======= ========== ==================
+Slice    ``ID``        Banks   Chunk (G)  Buffer
+======== ============= ======= ========== ==================
+20-bank  0x5753_0004   20      5 beats    1,280 beats, 40 KB
+b16      0x5753_1004   16      4 beats    1,024 beats, 32 KB
+======== ============= ======= ========== ==================
+
 10.3  STATUS bits
 -----------------
 

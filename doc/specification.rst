@@ -1383,3 +1383,223 @@ The faults planted in revision 3 are kept, and three more are planted in the
 change: the release acting at the old edge, which the lockstep run catches,
 ``ID`` left at revision 3, which the register run catches, and a taken spare
 with an open input, which the floorplan check finds.
+
+18  Derivative with 16 Banks
+============================
+
+``websterite_sch_b16`` is the slice with 16 source banks (32 KB) for a chip
+that needs less buffer and less area. Its function is revision 4's at
+``NUM_BANKS`` 16 with its own ``ID``, and it is laid out afresh in its own
+3:2 outline at 800 MHz, with the spare cells of section 16 revised after ECO
+2. The released RTL, testbench, scripts and databases stay as they are. The
+derivative's sources are patched copies in its own build folder, and the
+released flow runs there with its own settings file (flow/grade_b16.tcl) and
+spare plan (flow/spare_settings_b16.tcl). This section is the plan, written
+from the floorplan and placement trials b16-trial-1 and b16-trial-2 while the
+first routed trial ran, and before any sign-off run. Its figures are
+estimates until section 18.7.
+
+18.1  Function and outline
+--------------------------
+
+The RTL is revision 4's with two changes: the top's ``NUM_BANKS`` defaults to
+16, and ``ID`` reads 0x5753_1004 (section 18.5). With four bank groups a
+chunk is 4 beats, the buffer holds 256 chunks or 1,024 beats, and the longest
+job at full load is 158 beats, with a 128-beat job at the head of the
+completion order holding 82% of the buffer (section 8.2).
+
+The outline follows the rule of section 10. The figures from which it was set
+are 45,977 cells with macros, 6,891.7 um² of standard cells and 12,172.2 um²
+of macros, which give a 3:2 core of 244.026 x 162.540 um (4,519 sites by 602
+rows, each rounded down) and a 248.346 x 166.860 um die of 41,439.0 um². The
+ratio of 3:2 is that of the core, and the die with its pin margin is 1.488.
+The settings hold these sizes, and the locked limits hold the die area as a
+goal. On the rounded core the basis fills 48.06%.
+The derivative's first synthesis with the released script (run b16-trial-1)
+compares as follows.
+
+======================= ================ ==================
+Figure                  Outline basis    Synthesis, b16
+======================= ================ ==================
+Cells, macros included  45,977           45,934
+Standard cells          6,891.7 um²      6,878.8 um²
+Macros                  12,172.2 um²     12,172.2 um²
+Utilization at the      48.06%           48.03%
+floorplan
+======================= ================ ==================
+
+The netlist is 43 cells and 12.9 um² smaller than the basis, 0.2% of the
+standard cells. The same sources with revision 4's ``ID`` synthesize to
+exactly 45,977 cells, so the difference comes from the new ``ID`` constant
+in the register read multiplexer. The outline stands, and the floorplan
+check reads 48.56% with the tap cells. The spare cells, placed after the
+floorplan, add about 0.7 points more, which the rule does not count.
+
+18.2  Floorplan
+---------------
+
+The floorplan scripts are the released ones, which find every macro and port
+by query. Four groups of four banks form two arcs: groups 0 and 1 on the north
+and groups 2 and 3 on the south, each group 97.9 um wide, with their channels
+opening on the central band. Two groups and the 8 um gap between them take
+203.8 um of the 220.0 um between the side strips. The band between them is 60.5 um high, against
+73.2 um in release 1.0, and holds no bank group. From west to east it holds
+the intake and write path, the controller with the job table and the two
+digest tables, and the arbiters, address generators and crossbar at the
+center. The 16:1 crossbar is a level of its 20:1 multiplexers smaller.
+
+The pins keep release 1.0's edges, order and layers: DMA and completion on
+the west edge on M4, with the clock and resets at its south end, engines 0 to
+3 on the north edge on M5, engines 4 to 7 on the east edge on M4, and the
+AXI4-Lite port, ``irq`` and scan on the south edge on M5. Each edge is
+shorter, so the pins stand 7% closer. The densest edge is the east, with 141
+pins of each engine port over 38.6 um, a pitch of 0.27 um or 5.7 M4 tracks.
+The register block is placed by the placer near its pins at the south edge,
+below the south arc and in the gap between its groups.
+
+The power grid keeps the released pitches and layers: M1 rails, M5 and M6
+straps over the core and the macros at 5.4 um over the banks and the table
+memories, and M7 straps that are the supply pins. The IR feed points are the
+crossings of those straps with the chip's M8 straps every 20 um, 184 on each
+rail (signoff/power_sources_b16.toml, written from the floorplan).
+
+The clock enters at the southwest corner, and the released trunk and tree
+stages build it. The farthest registers lie 406.6 um of width and height from
+the entry, against 438.1 um in release 1.0. The scan flops form ten chains
+of 1,193 flops, and 1,195 with the spare flops.
+
+18.3  Spare plan
+----------------
+
+ECO 2 took 237 and 250 spares in its two grades, 61 and 71 of them as
+buffers, and the buffers within reach of the register block's decoders at
+the south edge were used up first, so that one trial found none free within
+30 um of them. Its slew repair also had to join single BUFx2 spares in long
+chains. The derivative's plan keeps the twelve gates of section 16.2 and
+changes the following.
+
+* Each set holds two buffers, a ``BUFx2`` and a ``BUFx4``, where revision 3
+  had one ``BUFx2``. With the AND2x2 and OR2x2 that ECO 2 takes as buffers, a
+  set offers four buffers, one of them able to drive 100 um of wire within
+  the slew limit.
+* The control units also take in the chunk allocator (``free_chunks``,
+  ``start_row``, ``check_chunks``, ``beats_owed``, the cursor and the head
+  pointer of the intake) and the sixteen bank arbiters, so that dense sets
+  stand over them.
+* A quarter tile needs four control registers, not eight, to get a dense set.
+* A quarter tile that holds at least two registers of the register block gets
+  a second set, 3 um from the first.
+* The base pitch is 20 um in place of 24 um, which makes the quarter tile
+  10 um.
+
+The spare flops are kept at 20, two on each chain, because ECO 2 took 3 and
+4. On trial b16-trial-2 the plan gives the figures below, against revision 3
+at 800 MHz.
+
+======================= ===================== =====================
+Item                    Revision 3            Derivative
+======================= ===================== =====================
+Sets                    125 (36 base, 89      183 (34 base, 149
+                        dense)                dense)
+Sets over the control   113                   174
+units
+Buffers (BUFx2, BUFx4)  125, 0                183, 183
+Cells                   1,770                 2,765
+Cell area               171.3 um²             266.1 um², 3.9% of
+                                              the standard cells
+Utilization             about 0.4 points      about 0.7 points
+Clock sinks             20 on the ``clk``     20 on the ``clk``
+                        root                  root
+======================= ===================== =====================
+
+The floorplan check holds the layout to at least 160 sets over the control
+units and 5 elsewhere, with every set complete and tied, and 20 spare flops
+on the chains.
+
+18.4  Expected figures
+----------------------
+
+The derivative is expected to differ from release 1.0 as listed below. The
+reasons are its smaller outline, its four bank groups in place of five, and
+revision 3's setup margin of 150 ps in the repair after the clock tree.
+
+=========================== ================ ================ ==================================
+Figure                      Release 1.0      Derivative, aim  Reason
+=========================== ================ ================ ==================================
+Setup slack, SS             +199.7 ps        +150 ps or more  shorter wires and a smaller
+                                                              crossbar; revision 3's margin
+Hold slack, FF              +5.9 ps          +5 ps or more    the released hold repair margin
+``clk`` insertion, SS       272.1-302.4 ps   250-295 ps       7% less width and height from
+                                                              the entry
+``lite_clk`` insertion, SS  279.0-281.8 ps   250-300 ps       balanced with ``clk`` as released
+Skew, both clocks           30.2 ps          40 ps or less    the released tree stage, which
+                                                              gave 28 to 47 ps on revisions 3
+                                                              and 4
+Port budgets, SS            met              met              registers near their pins on
+                                                              shorter edges
+Static IR drop, each rail   2.60%, 2.48%     2.6% or less     the same grid and cell density,
+                                                              fewer macros drawing current
+Power, workload run         126.7 mW         about 110 mW     sign-off gave 108.2 mW of
+                                                              release 1.0's to the 24 macros,
+                                                              in proportion 88 mW for 20
+Cells placed                61,802           about 61,000     fewer cells, more spares
+Wire length, global route   1,108,622 um     about 1,000,000  a die 7% smaller each way
+Routing overflow            0                0                a band 17% lower for the same
+                                                              controller; judged at global route
+Throughput, bench           32.0 B/cycle     32.0 B/cycle     the rate is the DMA's, one beat
+                                                              each cycle
+Read latency, bench         4 cycles         4 cycles         the same read pipeline, measured
+                                                              over all 128 banks and ports
+Setup slack, shift mode     +1,142 ps        +1,000 ps or     the same 100 MHz scan clock
+                                             more
+=========================== ================ ================ ==================================
+
+18.5  Interface and integration
+-------------------------------
+
+The ports, their timing and the register map are those of revision 4. The
+differences that a user sees are listed below.
+
+======================= ========================= =========================
+Item                    Revision 4 (20 banks)     Derivative (16 banks)
+======================= ========================= =========================
+``ID``                  0x5753_0004               0x5753_1004
+Chunk (G beats)         5 beats, 160 bytes        4 beats, 128 bytes
+Buffer                  1,280 beats, 40 KB        1,024 beats, 32 KB
+Longest job accepted    1,280 beats               1,024 beats
+Longest job at full     207 beats                 158 beats
+load
+DMA credits after reset 256 chunks                256 chunks
+``OCCUPANCY`` at reset  0x0100_0000               0x0100_0000
+Die                     267.192 x 179.550 um      248.346 x 166.860 um
+Cell name of the views  ``websterite_sch``        ``websterite_sch_b16``
+Macros                  20 banks, 4 tables        16 banks, 4 tables
+======================= ========================= =========================
+
+``ID`` bits [15:8] give the bank count, with 0 standing for the 20 banks of
+revisions 1 to 4, and bits [7:0] the revision. A driver reads the chunk size
+G as a quarter of the bank count and the buffer as 256 chunks of G beats.
+The credit count after reset and the ``OCCUPANCY`` reset value are the same
+at both bank counts, because both count chunks, but a chunk holds G beats.
+A DMA channel must therefore spend a credit on beats 0, G, 2G and so on with
+the G of the slice that it feeds. A job longer than 1,024 beats is rejected
+as Websterite-SCH Interface, section 6.2, states, with its credits returned
+as its beats are discarded. Jobs up to 158 beats run at full load, against
+207 at 20 banks (section 8.2), and longer jobs are accepted at a lower rate. The pin order and layers are
+those of Websterite-SCH Floorplan Note, section 3, on the derivative's
+shorter edges. The hand-off views carry the cell name
+``websterite_sch_b16`` in the abstract, the timing models, the netlist, the
+parasitics and the GDS, so that both slices can stand in one chip library.
+
+18.6  Sign-off and planted faults
+---------------------------------
+
+signoff/websterite_sch_b16.toml includes the derivative's locked limits
+(cells at most 92,000 and the die area of section 18.1 as a goal) and its
+IR feed points, proves the layout equal to the derivative's netlist and the
+netlist equal to its RTL, and holds the committed abstract and timing models
+in views/b16 equal to those that make builds. No earlier layout is frozen,
+because the outline is new. The planted faults are the released ones on the
+derivative's sources, the spare fault, and the derivative's own: ``ID`` left
+at revision 4's value, which the register run catches, and the intake's
+chunk size left at 5 beats, which the bench catches.
