@@ -150,6 +150,14 @@ patch = "tests/faults/b16_id_left_at_revision_4.patch"
 build = "make b16-sources THREADS=4"
 fails = "bench:run/test=registers"
 
+# Chunk credits counted in five-beat chunks as at 20 banks, which the
+# per-job credit and OCCUPANCY checks of the lengths run find
+[[fault]]
+name  = "b16_credits_at_20_bank_chunk_size"
+patch = "tests/faults/b16_credits_at_20_bank_chunk_size.patch"
+build = "make b16-sources THREADS=4"
+fails = "bench:run/test=lengths"
+
 # Floorplan check on the placed design
 [[fault]]
 name    = "table_memories_without_halo"
