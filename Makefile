@@ -204,9 +204,9 @@ check-failures:
 
 # IR feed points of the committed sign-off file, against the floorplan's M7 straps
 power-sources: $(PLACE_DIR)/floorplan.odb
-	SOURCES_DEF=$(PLACE_DIR)/floorplan.def SOURCES_OUT=$(BUILD)/power_sources.toml \
+	SOURCES_DEF=$(PLACE_DIR)/floorplan.def SOURCES_OUT=$(BUILD)/$(notdir $(POWER_SOURCES)) \
 	    openroad -exit -no_init -no_splash scripts/power_sources.tcl
-	diff -u $(POWER_SOURCES) $(BUILD)/power_sources.toml
+	diff -u $(POWER_SOURCES) $(BUILD)/$(notdir $(POWER_SOURCES))
 
 model:
 	$(MAKE) -C model
@@ -271,11 +271,13 @@ scan-flush-run: $(BUILD)/sim/cells.f
 
 # Each step is counted by scripts/ci_steps.sh; CI runs on four threads.
 # The 1 GHz grade shares the RTL and bench, so it adds its lock check and
-# its own flow through global placement.
+# its own flow through global placement. The 16-bank derivative adds its
+# flow through the spare stage and the lock, design and bench checks of
+# its configuration (flow/b16.mk).
 ci:
 	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
 	    ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1 \
-	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
+	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2 ci-b16
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -364,7 +366,7 @@ slvt-share: $(BACKEND_DIR)/final.odb
 # Port budgets at SS against the committed abstract and timing model, as
 # the chip will read them
 boundary-timing:
-	BOUNDARY_LEF=$(VIEWS_DIR)/websterite_sch.lef BOUNDARY_LIB=$(VIEWS_DIR)/websterite_sch_SS.lib BOUNDARY_DIR=$(BUILD)/boundary \
+	BOUNDARY_LEF=$(VIEWS_DIR)/$(VIEW_CELL).lef BOUNDARY_LIB=$(VIEWS_DIR)/$(VIEW_CELL)_SS.lib BOUNDARY_DIR=$(BUILD)/boundary \
 	BOUNDARY_PERIOD_PS=$(PERIOD_PS) \
 	    openroad -exit -no_init -no_splash scripts/boundary_timing.tcl
 

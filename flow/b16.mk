@@ -28,7 +28,7 @@ B16_OUTLINE   := 244.026 162.540 248.346 166.860
 # of margin
 B16_MAKE = $(MAKE) GRADE=b16 NUM_BANKS=$(B16_BANKS) PLACE_DIR=$(B16_DIR)/global SPARES=1 \
     SPARE_SETTINGS=$(B16_SPARES) SPEC_OUTLINE="$(B16_OUTLINE)" POWER_SOURCES=$(B16_SOURCES) VIEW_CELL=$(B16_CELL) \
-    VIEW_REVISION="revision 4 at 16 banks" CTS_SETUP_MARGIN=150
+    CTS_SETUP_MARGIN=150
 
 # ============================================================================
 # Patched sources
@@ -107,7 +107,7 @@ ci-b16:
 
 # Pictures of the placed and routed layout and of the spare cells over the
 # macros, scaled by ImageMagick
-b16-readme-pictures: b16-backend
+b16-readme-pictures: b16-backend b16-picture
 	python3 flow/eco_picture.py --start $(B16_DIR)/global/place.def --final $(B16_DIR)/layout/place.def \
 	    --out $(B16_DIR)/spares.svg $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 	convert $(B16_DIR)/spares.svg -resize 640x doc/images/b16_spares.png

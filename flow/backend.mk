@@ -93,24 +93,34 @@ VIEW_CORNERS := SS TT FF
 # A later revision's views name it in their header line
 VIEW_REVISION ?=
 
-views: $(BACKEND_DIR)/views/websterite_sch.lef
+# Cell name of the hand-off set; a derivative's differs from the slice's
+VIEW_CELL ?= websterite_sch
 
-$(BACKEND_DIR)/views/websterite_sch.lef: $(BUILD)/stamps/views $(BACKEND_DIR)/final.gds
+views: $(BACKEND_DIR)/views/$(VIEW_CELL).lef
+
+$(BACKEND_DIR)/views/$(VIEW_CELL).lef: $(BUILD)/stamps/views $(BACKEND_DIR)/final.gds
 	@mkdir -p $(BACKEND_DIR)/views
-	$(BACKEND_ENV) VIEW_ECO="$(VIEW_REVISION)" $(LAYOUT_RUN) flow/views.tcl > $(BACKEND_DIR)/views.log 2>&1 \
+	$(BACKEND_ENV) VIEW_ECO="$(VIEW_REVISION)" VIEW_CELL=$(VIEW_CELL) $(LAYOUT_RUN) flow/views.tcl > $(BACKEND_DIR)/views.log 2>&1 \
 	    || { tail -20 $(BACKEND_DIR)/views.log; exit 1; }
 	$(LAYOUT_LOG_CHECK) $(BACKEND_DIR)/views.log
 	@grep "^views:" $(BACKEND_DIR)/views.log
 	@for session in VIEW_MODE=func VIEW_MODE=shift $(addprefix VIEW_CORNER=,$(VIEW_CORNERS)); do \
 	    log=$(BACKEND_DIR)/views_$${session#*=}.log; \
-	    $(BACKEND_ENV) VIEW_ECO="$(VIEW_REVISION)" env $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
+	    $(BACKEND_ENV) VIEW_ECO="$(VIEW_REVISION)" VIEW_CELL=$(VIEW_CELL) env $$session $(LAYOUT_RUN) flow/views.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    $(LAYOUT_LOG_CHECK) $$log || exit 1; \
 	    grep "^views:" $$log; \
 	done
+ifeq ($(VIEW_CELL),websterite_sch)
 	cp $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/views/websterite_sch.gds
 	cp $(BACKEND_DIR)/final.v $(BACKEND_DIR)/views/websterite_sch.v
 	cp $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/views/websterite_sch.spef
+else
+	python3 flow/handoff_cell.py --cell $(VIEW_CELL) \
+	    --gds $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/views/$(VIEW_CELL).gds \
+	    --verilog $(BACKEND_DIR)/final.v $(BACKEND_DIR)/views/$(VIEW_CELL).v \
+	    --spef $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/views/$(VIEW_CELL).spef
+endif
 
 # Picture of the routed layout
 routed-picture: $(BACKEND_DIR)/routed.png

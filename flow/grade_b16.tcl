@@ -6,10 +6,16 @@
 # revision 4's RTL at 16 banks: its 6,891.7 um2 of standard cells and
 # 12,172.2 um2 of macros fill 48% of a 3:2 core of 244.026 x 162.540 um
 # (4,519 sites by 602 rows). With the 2.160 um pin margin the die is
-# 248.346 x 166.860 um. Every other setting is release 1.0's: macro halos,
-# channels, strips, straps, routing layers, placement density and chains.
+# 248.346 x 166.860 um. The other settings are release 1.0's but for the
+# table memories' straps below.
 set core_width       244.026
 set core_height      162.540
 
 # Cells: release 1.0's Vt plan, with nothing more barred
 set grade_dont_use {}
+
+# The four table memories sit 6.5 um lower than in release 1.0, between
+# two M6 straps where release 1.0's had three, and the first sign-off run
+# found 3.6% drop on VDD at their pins against 1.2% at most elsewhere. Their
+# M5 straps sit at half the core pitch, as in the 1 GHz grade.
+set table_strap_pitch 2.700

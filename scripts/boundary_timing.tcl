@@ -26,9 +26,14 @@ file mkdir $out
 # Wrapper netlist from the abstract's pins
 # ============================================================================
 
+# The block's cell is the abstract's macro
+
 set file [open $::env(BOUNDARY_LEF)]
 set abstract [read $file]
 close $file
+if {![regexp -line {^MACRO (\S+)$} $abstract -> cell]} {
+    error "boundary_timing: the abstract has no MACRO"
+}
 set widths [dict create]
 set directions [dict create]
 foreach {- name direction use} [regexp -all -inline -line {^  PIN (\S+)\n\s+DIRECTION (\w+) ;\n\s+USE (\w+)} $abstract] {
@@ -55,11 +60,11 @@ dict for {bus width} $widths {
 }
 set wrapper $out/boundary_top.v
 set file [open $wrapper w]
-puts $file "// Wrapper of one websterite_sch, written by scripts/boundary_timing.tcl"
+puts $file "// Wrapper of one $cell, written by scripts/boundary_timing.tcl"
 puts $file "module boundary_top ("
 puts $file [join $declarations ",\n"]
 puts $file ");"
-puts $file "  websterite_sch u_block ("
+puts $file "  $cell u_block ("
 puts $file [join $connections ",\n"]
 puts $file "  );"
 puts $file "endmodule"
