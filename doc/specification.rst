@@ -1155,22 +1155,26 @@ fault.
 16.8  Results
 -------------
 
-Both revision 3 configurations passed every sign-off check but the record
-in runs rev3-signoff-1 and 1ghz-rev3-signoff-1, whose rows in the record
-file are still to be written. The plan's aims are compared with the
-measured figures below.
+Both revision 3 configurations passed every sign-off check in runs
+rev3-signoff-1 and 1ghz-rev3-signoff-1 but the record, for want of rows in
+runs/signoff.csv. Release 1.3 wrote those rows and signed both off with
+``--release`` from a clean clone (runs release-1.3-rev3 and
+release-1.3-1ghz-rev3, 32 checks each), and the project's own steps passed
+on the same layouts in release 1.3's clones (runs/release.rst, section 8).
+The plan's aims are compared with the measured figures below.
 
 ======================= ===================== =====================
 Figure                  800 MHz (aim / run)   1 GHz (aim / run)
 ======================= ===================== =====================
 Setup slack, SS         +190 / +206.9 ps      +100 / +105.6 ps
 Hold slack, FF          +5.9 / +6.6 ps        +10.8 / +11.6 ps
-Cell area               9,518.1 um2           10,156 um2
+``clk`` insertion, SS   320 / 274.3-304.9 ps  320 / 272.0-311.1 ps
+SLVT share              under 4% / 3.2%       under 4% / 3.8%
+Scan chains             1,208-1,209 flops     1,208-1,209 flops
+IR drop, VDD            2.59%                 2.68%
+Cell area               9,518.1 um²           10,156 um²
 Power                   126.8 mW              159.1 mW
 ======================= ===================== =====================
-
-The clock insertion delay, the SLVT share and the other own steps have not
-been measured on the signed-off layouts yet.
 
 17  Revision 4: Metal-Only ECO 2
 ================================

@@ -66,3 +66,11 @@ eco2-signoff-3,2026-12-24,d1eb2de,signoff,196.5,0.0,6.7,0,0,9518.1,64439,ECO 2 a
 1ghz-eco2-signoff-2,2026-12-24,d1eb2de,signoff,94.2,0.0,11.7,0,0,10156.0,72370,ECO 2 on the grade with the slew repair: SIGNOFF PASS (--record) 31 checks; worst slew 282.1 ps at SS; 0 cells changed; 431 nets rerouted; V5 to M9 kept; 12 of 12 faults; 8 own steps passed; rev3.rst 2.5
 release-1.4-eco2,2026-12-24,c9f1919,signoff,196.5,0.0,6.7,0,0,9518.1,64439,release 1.4: clean clone beside the locked limits; make signoff-eco2 --release SIGNOFF PASS 32 checks and 8 own steps; layout equal to eco2-signoff-3's; release.rst 9
 release-1.4-1ghz-eco2,2026-12-24,c9f1919,signoff,94.2,0.0,11.7,0,0,10156.0,72370,release 1.4 on the grade: --release SIGNOFF PASS 32 checks and 8 own steps; layout equal to 1ghz-eco2-signoff-2's; release.rst 9
+b16-trial-0,2026-12-25,d372785,synth,,,,,,6891.7,45977,derivative's sources with revision 4's ID 0x5753_0004 at 16 banks: exactly the outline basis; b16.rst 1
+b16-trial-1,2026-12-25,d372785,place,134.8,0.0,17.9,,,8337.8,52353,plan variant before d372785: 24 um base pitch and a logic-cell rule that found nothing; 122 spare sets (36 base and 86 dense) 179.8 um2; b16.rst 2.1
+b16-trial-2,2026-12-25,d372785,place,134.8,0.0,17.9,,,8337.8,52353,committed spare plan: 183 sets (34 base and 149 dense) 2765 cells 266.1 um2; floorplan check 19 of 19; b16.rst 2.1
+b16-trial-3,2026-12-25,d372785,finish,166.8,0.0,6.6,0,0,9282.7,62869,first routed: first global routes 62476 tracks over and none after three extra rounds; 0 router markers; layout tool's extraction; b16.rst 2.2
+b16-signoff-1,2026-12-25,d4f9ccc,signoff,177.6,0.0,6.8,0,0,9282.7,62869,layout of b16-trial-3: SIGNOFF FAIL 29 passed; IR 3.587% VDD and 3.808% VSS at the table memories; record wants a row; power 108.3 mW; faults 11 of 11; b16.rst 3.1
+b16-trial-4,2026-12-25,1071bae,finish,191.5,0.0,13.2,0,0,9284.9,62550,table memory M5 straps at 2.7 um: own steps pass; sign-off IR alone (--only ir) 3.012% VDD and 3.252% VSS at u_primary_digests; b16.rst 3.2
+b16-trial-5,2026-12-25,1071bae,finish,160.5,0.0,13.0,0,0,,,stage variant in a clone: table memories' own grid with M6 straps at 5.4 um joined to M7; sign-off IR alone 10.464% VDD and 10.936% VSS (2.7 um: 10.364% and 10.851%); dropped; b16.rst 3.3
+b16-trial-6,2026-12-25,1071bae,finish,133.9,0.0,12.4,0,0,9326.4,63096,stage variant in a clone: core M6 straps at 5.4 um: sign-off IR alone 1.4436% VDD and 1.3461% VSS; 0 router markers; b16.rst 3.3

@@ -1,0 +1,173 @@
+..
+   ============================================================================
+   b16.rst: the 16-bank derivative websterite_sch_b16
+   ============================================================================
+
+=================================================
+16-bank Derivative websterite_sch_b16: Run Record
+=================================================
+
+The derivative is revision 4's RTL at 16 banks with ``ID`` 0x5753_1004,
+laid out in its own outline at 800 MHz with the released scripts, its
+settings file and its spare plan (Websterite-SCH Specification, section 18).
+The figures marked "layout tool" come from the flow's own extraction, which
+reads setup a little below sign-off. Rows of runs/runs.csv carry the same
+names.
+
+1  Synthesis and Outline
+========================
+
+The outline was set from a synthesis of revision 4's sources at 16 banks:
+45,977 cells with macros, 6,891.7 um² of standard cells and 12,172.2 um² of
+macros. The derivative's own synthesis (b16-trial-1) gave 45,934 cells and
+6,878.8 um², and the floorplan measured 48.03% against the fixed core. The
+same sources with revision 4's ``ID`` constant synthesized to exactly 45,977
+cells (b16-trial-0), so the 43 cells are the new ``ID`` in the register read
+multiplexer.
+
+2  Trials
+=========
+
+2.1  Spare plan at placement
+----------------------------
+
+The first placement (b16-trial-1) ran a draft of the spare plan with a base
+pitch of 24 um, the control units extended to the chunk allocator and the
+bank arbiters, and one more dense site for every quarter tile holding twelve
+logic cells of the register block. It gave 122 sets (36 base, 86 dense),
+179.8 um², fewer than revision 3's 125. The logic criterion found nothing,
+because the synthesized netlist names the register block's gates without
+their hierarchy. A count of the placed registers by 12 um tile showed that
+the register block's 335 registers fill 17 tiles, most of them already
+dense, and that the bank arbiters' 128 registers lie in 14 tiles near the
+center, so the rule was changed to a second set wherever a quarter tile
+holds two or more register block registers, and the base pitch to 20 um.
+That plan (b16-trial-2, committed in d372785) gave 183 sets, 34 base and 149
+dense, 2,765 cells and 266.1 um². The floorplan check first failed on the
+outline, which it compared with release 1.0's; it now takes the outline
+that the make gives, and passed 19 of 19 items.
+
+====================== =============== ===============
+Figure                 b16-trial-1     b16-trial-2
+====================== =============== ===============
+Spare sets             122 (36 + 86)   183 (34 + 149)
+Sets over the control  not counted     174
+units
+Spare cell area        179.8 um²       266.1 um²
+Setup at placement     +134.8 ps       +134.8 ps
+(ideal clocks)
+====================== =============== ===============
+
+2.2  First routed layout
+------------------------
+
+The first routed trial (b16-trial-3) ran the whole flow. The first global
+routes overflowed 62,476 tracks, against 17,737 in release 1.0, because the
+central band is 17% lower. Three extra rounds left none, and detailed
+routing left no marker.
+
+::
+
+   [INFO GRT-9038] Overflow of the first routes: 62476 tracks on 12267 gcell edges
+   [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 2 edges short of tracks.
+   [INFO GRT-9011] Tightest area (103.7, 22.8) (106.0, 25.1) um: 121% of what detailed routing can fill; 5.5% of the die is above 100%.
+   route: 0 router markers, 0 antenna violations
+
+The layout tool read setup +166.8 ps and hold +6.6 ps at FF, with ``clk``
+arriving in 223.6 to 298.5 ps at SS, on 62,869 cells.
+
+3  Sign-off
+===========
+
+3.1  First run: IR drop at the table memories
+---------------------------------------------
+
+Run b16-signoff-1, on the layout of b16-trial-3 with the views built from
+it, passed 29 checks and failed two: IR drop, and the record, which had no
+row for the derivative yet.
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.587 % (at most 3), 25.1 mV at u_primary_digests.u_ram (106.726, 83.04)
+           fail drop/VSS: 3.808 % (at most 3), 26.7 mV at u_primary_digests.u_ram (106.726, 83.04)
+
+A map of the VDD drop by 20 um tile, read from the sign-off run's voltage
+file, showed 23 to 25 mV at the four table memories and at most 8.3 mV
+(1.2%) anywhere else. The tables stand in the middle of the lower band, at
+y = 69.1 to 97.1 um, between two of the M6 straps that run every 10.8 um,
+where release 1.0's tables, 6.5 um higher, met three. Their M4 supply pins
+reach the grid only through the M5 straps over them at 5.4 um. The
+derivative's settings now put those straps at 2.7 um, as the 1 GHz grade
+does for the same reason. The other figures of the run were met: setup
++177.6 ps on the register block's counter, hold +6.8 ps, power 108.3 mW,
+coverage 100% of lines and 99.0% of branches, mutants 28 of 30 and 20 of
+20, and 11 of 11 faults.
+
+3.2  Table straps at half pitch
+-------------------------------
+
+The whole flow ran again with the denser straps (b16-trial-4). Global route
+ended without overflow, the tightest area moved beside the primary digest
+table at (103.7, 91.2) um with the same 121%, and detailed routing left no
+marker. The project's own steps passed on this layout.
+
+================================= ================== ==================
+Figure                            b16-trial-3        b16-trial-4
+================================= ================== ==================
+Setup at SS, layout tool          +166.8 ps          +191.5 ps
+Hold at FF, layout tool           +6.6 ps            +13.2 ps
+``clk`` insertion, SS             261.6-298.4 ps     258.0-289.7 ps
+``lite_clk`` insertion, SS        262.1-268.3 ps     261.8-267.7 ps
+Skew, SS and FF                   36.9, 42.5 ps      31.6, 34.9 ps
+SLVT share                        2.1%               2.4%
+Cells                             62,869             62,550
+Detailed route wire length        850,429 um         850,472 um
+================================= ================== ==================
+
+The drop fell only to 3.0%, as sign-off's IR check alone on that layout
+showed (``--only ir``):
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.012 % (at most 3), 21.1 mV at u_primary_digests.u_ram (106.726, 83.04)
+           fail drop/VSS: 3.2521 % (at most 3), 22.8 mV at u_primary_digests.u_ram (106.726, 83.04)
+
+The standard cells beside the table read 9.4 mV, so 11.7 mV of the drop lay
+between the table's pins and the grid around it, against about 8 mV in
+release 1.0 (18.2 mV at the tables, 10.4 mV beside them, run eco2-signoff-3).
+More M5 straps add M4 to M5 cuts but no M5 to M6 crossing, and the two M6
+straps over each table were the narrow part of the path.
+
+3.3  M6 straps at half pitch
+----------------------------
+
+Two trials in clones of commit 1071bae ran the whole flow and sign-off's IR
+check alone.
+
+* b16-trial-5 added M6 straps at 5.4 um and 2.7 um to the table memories'
+  own grid, with a connection to M7. The drop rose to 10.4% at the same
+  pins. The table grid's M6 straps evidently did not reach the M7 straps
+  beside the tables, and the cause was not pursued: the change was dropped.
+* b16-trial-6 set the core grid's M6 straps to 5.4 um over the whole core
+  (``core_m6_pitch`` in flow/grade_b16.tcl, read by flow/pdn.tcl with
+  release 1.0's 10.8 um as its default), which gives each table five M6
+  crossings. The drop fell to 1.44% on VDD and 1.35% on VSS. The layout tool
+  read setup +133.9 ps, against +191.5 ps before, because the straps take
+  M6 tracks from the signal routes, and detailed routing left no marker.
+
+================================= ================ ================ ================
+Figure                            b16-trial-4      b16-trial-5      b16-trial-6
+================================= ================ ================ ================
+Table M5 straps                   2.7 um           2.7 um           2.7 um
+M6 straps                         10.8 um          10.8 um, 5.4 um  5.4 um
+                                                   over the tables
+IR drop, VDD / VSS                3.01 / 3.25%     10.46 / 10.94%   1.44 / 1.35%
+Setup at SS, layout tool          +191.5 ps        +160.5 ps        +133.9 ps
+Global route wire length          997,418 um       not read         1,002,817 um
+Router markers                    0                0                0
+================================= ================ ================ ================
+
+b16-trial-5's figures are those of its M6 pitch of 5.4 um; the 2.7 um
+variant gave 10.36% and 10.85%.
