@@ -141,3 +141,36 @@ it takes lie mostly over the controller between x 40 and 130 um, with a few
 buffers beyond it on the long nets of the change
 (doc/images/eco2_spares.png, taken spares in red, free ones in green).
 
+
+8  Derivative with 16 Banks
+===========================
+
+``websterite_sch_b16`` has its own outline by the rule of section 1: a
+244.026 x 162.540 um core in a 248.346 x 166.860 um die (41,439.0 um²), which
+its netlist fills to 48.03% at the floorplan and 48.56% with the tap cells.
+The same scripts place its 16 banks as two arcs of two groups, north and
+south, with no group in the central band. The band is 60.5 um high, against
+73.2 um at 20 banks, and holds the intake and write path, the controller
+with the four table memories, and the arbiters, address generators and
+crossbar. The pins keep their edges, layers and order. The clock enters at
+the southwest corner and the trunk and tree are the released ones.
+
+The table memories sit lower in the band than at 20 banks, between two of
+the released M6 straps, and the first sign-off run found 3.6% static drop at
+their pins. The derivative's grid therefore has M6 straps every 5.4 um over
+the whole core and M5 straps every 2.7 um over the table memories. Its spare
+plan holds 183 sets, each with a BUFx2 and a BUFx4, dense over the
+controller, the chunk allocator, the bank arbiters and the register block
+(doc/images/b16_spares.png). The routed figures of run b16-signoff-2 are
+listed below.
+
+================================== ==================
+Figure                             Derivative
+================================== ==================
+``clk`` insertion delay, SS (ps)   272.6 to 303.9
+``lite_clk`` insertion delay, SS   264.3 to 270.5
+(ps)
+Skew over both clocks, SS (ps)     39.6
+Static IR drop, VDD and VSS        1.44%, 1.35%
+Routing overflow, router markers   0, 0
+================================== ==================

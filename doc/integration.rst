@@ -551,7 +551,80 @@ setup slack 249.6 ps and 138.4 ps (runs eco2-signoff-3 and
 grades; the worst slew inside the change is 298.1 ps and 282.1 ps at SS,
 under the block's limit of 320 ps.
 
-13  Known Limits
+13  Derivative with 16 Banks
+============================
+
+``websterite_sch_b16`` is revision 4's function with 16 source banks (32 KB)
+in its own slot (Websterite-SCH Specification, section 18). It reads
+0x5753_1004 in ``ID``. Its ports, port timing, register map, clocks, resets
+and scan ports are revision 4's, and its chunk holds 4 beats (128 bytes), so
+the buffer holds 256 chunks of 1,024 beats in all. A DMA channel that feeds
+it must spend a chunk credit on job beats 0, 4, 8 and so on, and a channel
+that serves both slices must take G from the bank count in ``ID`` bits
+[15:8] (Websterite-SCH Interface, section 10.2). The 256 credits after reset
+and ``OCCUPANCY``'s reset value 0x0100_0000 are those of the 20-bank slice.
+A job longer than 1,024 beats is rejected, and jobs up to 158 beats run at
+full load.
+
+The slot is listed below against revision 4's.
+
+======================= ========================= =========================
+Item                    Revision 4                Derivative
+======================= ========================= =========================
+Die                     267.192 x 179.550 um      248.346 x 166.860 um
+Core                    262.872 x 175.230 um      244.026 x 162.540 um
+Macros                  20 banks, 4 table         16 banks, 4 table
+                        memories                  memories
+Cell name of the views  ``websterite_sch``        ``websterite_sch_b16``
+Scan chains             1,208 to 1,209 flops      1,195 flops each
+======================= ========================= =========================
+
+The pins keep their edges, layers and order, spread over the shorter edges
+as the table shows. The abstract gives each pin's place.
+
+====== ===== ============================================== ===== ==============
+Edge   Layer Interfaces                                     Pins  Length (um)
+====== ===== ============================================== ===== ==============
+West   M4    DMA, completion; clock and resets at the south 500   166.860
+             end
+North  M5    engine ports 0 to 3, west to east              564   248.346
+East   M4    engine ports 4 to 7, north to south            564   166.860
+South  M5    AXI4-Lite and ``irq`` at the west end; scan    128   248.346
+====== ===== ============================================== ===== ==============
+
+``make b16-backend`` writes the hand-off set to ``build/b16/backend/views/``
+under the derivative's cell name: ``websterite_sch_b16.gds`` (top cell
+``websterite_sch_b16``), ``.v``, ``.lef``, ``.spef``, the ``func`` and
+``shift`` constraints, and timing models at SS, TT and FF whose library is
+``websterite_sch_b16_SS`` and so on. The abstract and the models are
+committed in ``views/b16/``. Both slices can therefore stand in one chip
+library: the netlists are flat, and the GDS files share only the kit's cells
+and the router's via cells, which are named by their shape.
+
+The supply pins are 23 upright M7 straps for each rail, 0.544 um wide and
+10.8 um apart, from y = 2.151 to 164.709 um, VDD from x = 4.592 um and VSS
+from x = 3.888 um. The chip's M8 straps must cross them as in section 7,
+every 20 um for each rail, which gives the 184 feed points of each rail in
+signoff/power_sources_b16.toml. The block's grid has M6 straps every 5.4 um,
+twice as dense as the 20-bank slice's, which the chip sees only as more
+obstruction on M6 inside the outline.
+
+The boundary figures are listed below, from the project's own checks on the
+routed layout and the committed views at SS (make signoff-b16).
+
+================================ ==================
+Figure                           Derivative
+================================ ==================
+``clk`` insertion delay, SS      272.6 to 303.9 ps
+``lite_clk`` insertion delay, SS 264.3 to 270.5 ps
+Skew over both clocks, SS and FF 39.6 ps, 45.0 ps
+Least port setup slack at SS     234.7 ps (completion
+                                 inputs)
+Least port hold slack at SS      48.0 ps (engine
+                                 digest inputs)
+================================ ==================
+
+14  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and

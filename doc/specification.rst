@@ -1461,9 +1461,12 @@ pins of each engine port over 38.6 um, a pitch of 0.27 um or 5.7 M4 tracks.
 The register block is placed by the placer near its pins at the south edge,
 below the south arc and in the gap between its groups.
 
-The power grid keeps the released pitches and layers: M1 rails, M5 and M6
-straps over the core and the macros at 5.4 um over the banks and the table
-memories, and M7 straps that are the supply pins. The IR feed points are the
+The power grid keeps the released layers: M1 rails, M5 and M6 straps over
+the core and the macros, and M7 straps that are the supply pins. The plan
+kept the released pitches too. After the first sign-off run found 3.6% drop
+at the table memories (section 18.7), the derivative's M6 straps run every
+5.4 um in place of 10.8 um and its M5 straps over the table memories every
+2.7 um, as in the 1 GHz grade. The IR feed points are the
 crossings of those straps with the chip's M8 straps every 20 um, 184 on each
 rail (signoff/power_sources_b16.toml, written from the floorplan).
 
@@ -1607,3 +1610,51 @@ because the outline is new. The planted faults are the released ones on the
 derivative's sources, the spare fault, and the derivative's own: ``ID`` left
 at revision 4's value, which the register run catches, and the intake's
 chunk size left at 5 beats, which the bench catches.
+
+18.7  Results
+-------------
+
+Run b16-signoff-2 (commit 4cde894, ``--record``) passed every check of the
+derivative's configuration, and the project's own steps passed on the same
+layout (make signoff-b16's steps). The first run, b16-signoff-1, had failed
+the IR drop limit at the four table memories (3.59% on VDD), which the
+power grid change of section 18.2 mended; runs/b16.rst records the trials.
+The plan's aims are compared with the measured figures below.
+
+=========================== ================ ==================== ==========
+Figure                      Aim              b16-signoff-2        Release
+                                                                  1.0
+=========================== ================ ==================== ==========
+Setup slack, SS             +150 ps or more  +147.5 ps            +199.7 ps
+Hold slack, FF              +5 ps or more    +12.5 ps             +5.9 ps
+``clk`` insertion, SS       250-295 ps       272.6-303.9 ps       272.1-302.4
+                                                                  ps
+``lite_clk`` insertion, SS  250-300 ps       264.3-270.5 ps       279.0-281.8
+                                                                  ps
+Skew, both clocks, SS       40 ps or less    39.6 ps              30.2 ps
+Least port setup slack, SS  met              234.7 ps             met
+Static IR drop, VDD / VSS   2.6% or less     1.44% / 1.35%        2.60% /
+                                                                  2.48%
+Power, workload run         about 110 mW     108.6 mW (91.1 mW    126.7 mW
+                                             macros)
+Cells placed                about 61,000     63,096               61,802
+Wire length, router         about 1,000,000  1,002,817 um global, 1,108,622
+                            um (global)      854,504 um detailed  um global
+Routing overflow, markers   0, 0             0, 0                 0, 0
+Throughput, bench           32.0 B/cycle     32.0 B/cycle         32.0
+Read latency, bench         4 cycles         4 cycles             4
+Setup slack, shift mode     +1,000 ps        +1,148 ps            +1,142 ps
+=========================== ================ ==================== ==========
+
+Setup misses its aim by 2.5 ps and the ``clk`` insertion by 8.9 ps, both far
+inside their limits. The worst setup path runs from the primary digest
+table's read data into the controller's ``slot_done_q``, and the M6 straps
+at half pitch took about 58 ps from the layout tool's setup figure by taking
+M6 tracks from the signal routes. The insertion follows from the grid too:
+the trial before the change read 258.0 to 289.7 ps. The netlist is 1,714
+cells smaller than release 1.0's, and the 2,765 spare cells put the placed
+count 1,294 above it. Coverage reaches 100% of lines
+and 99.0% of branches, the mutant draws catch 28 of 30 and 20 of 20, and the
+12 planted faults, the derivative's ``ID`` and chunk size among them, are
+all caught.
+

@@ -171,3 +171,65 @@ Router markers                    0                0                0
 
 b16-trial-5's figures are those of its M6 pitch of 5.4 um; the 2.7 um
 variant gave 10.36% and 10.85%.
+
+3.4  Run of record
+------------------
+
+Run b16-signoff-2 took the layout of b16-trial-6, rebuilt by make in the
+work tree at commit 4cde894 to the same ``final.def`` (SHA-256), and passed
+with ``--record``, which wrote the derivative's rows of runs/signoff.csv.
+
+::
+
+   PASS  ir           2 of 2 items passed
+   PASS  faults       12 of 12 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS websterite_sch_b16: 30 passed; not applicable: frozen, antenna, levels, record
+
+The project's own steps passed on the same layout: IR feed points equal to
+signoff/power_sources_b16.toml, scan flush through the ten chains of 1,195
+flops, the four-state reset check with ``ID`` 0x5753_1004, clock targets,
+SLVT share, the routed floorplan check (19 of 19 items) and the port budgets
+against views/b16.
+
+=============================== ====================
+Figure                          b16-signoff-2
+=============================== ====================
+Setup slack, func, SS           +147.5 ps (primary
+                                digest table to
+                                ``slot_done_q``)
+Hold slack, FF                  +12.5 ps
+Setup slack, shift, SS          +1,148 ps
+Worst slew, SS                  232.4 ps (limit 320)
+IR drop, VDD / VSS              1.44% / 1.35%
+Power, workload                 108.6 mW, 91.1 mW of
+                                it the macros
+Placed cells, cell area         63,096, 9,326.4 um²
+Routed wire                     854,611 um
+``clk`` insertion, SS           272.6 to 303.9 ps
+``lite_clk`` insertion, SS      264.3 to 270.5 ps
+Skew, SS and FF                 39.6 ps, 45.0 ps
+SLVT share                      1.8% (1,166 cells)
+Least port setup, hold at SS    234.7 ps (completion
+                                inputs), 48.0 ps
+                                (engine digest inputs)
+Coverage, lines and branches    100%, 99.0%
+Mutants, all and control        28 of 30, 20 of 20
+Planted faults                  12 of 12
+=============================== ====================
+
+The two survivors are mutants 8 and 25 of this draw, which are revision 4's
+known pair: slot 62's job-information clock gate inverted, and bit 1 of the
+rerun copy's state stuck at 0 where the replay exclusions are formed
+(``dispatch_control.sv`` line 594 in the derivative's copy). Both are
+equivalent at the ports, and the lockstep run fails unless the assertions
+of their premises have been checked (2,866 and 78 times in that run).
+
+4  Not Run or Not Judged
+========================
+
+* The DRC deck ran on the sign-off draw of windows only, as for every
+  configuration.
+* The derivative has no speed grade at 1 GHz and no earlier layout to
+  freeze against.
+* The bench's new credit and buffer checks were run at 16 banks only.

@@ -74,3 +74,4 @@ b16-signoff-1,2026-12-25,d4f9ccc,signoff,177.6,0.0,6.8,0,0,9282.7,62869,layout o
 b16-trial-4,2026-12-25,1071bae,finish,191.5,0.0,13.2,0,0,9284.9,62550,table memory M5 straps at 2.7 um: own steps pass; sign-off IR alone (--only ir) 3.012% VDD and 3.252% VSS at u_primary_digests; b16.rst 3.2
 b16-trial-5,2026-12-25,1071bae,finish,160.5,0.0,13.0,0,0,,,stage variant in a clone: table memories' own grid with M6 straps at 5.4 um joined to M7; sign-off IR alone 10.464% VDD and 10.936% VSS (2.7 um: 10.364% and 10.851%); dropped; b16.rst 3.3
 b16-trial-6,2026-12-25,1071bae,finish,133.9,0.0,12.4,0,0,9326.4,63096,stage variant in a clone: core M6 straps at 5.4 um: sign-off IR alone 1.4436% VDD and 1.3461% VSS; 0 router markers; b16.rst 3.3
+b16-signoff-2,2026-12-25,4cde894,signoff,147.5,0.0,12.5,0,0,9326.4,63096,SIGNOFF PASS with --record: 30 checks; IR 1.44% VDD 1.35% VSS; power 108.6 mW; mutants 28/30 and 20/20; faults 12 of 12; own steps pass; b16.rst 3.4
