@@ -443,3 +443,55 @@ Least port setup slack, SS (ps) 254.8       249.6       138.4       138.4
 
 The worst slew of revision 3 was not taken from its runs, so the table
 leaves it out.
+
+10  Release 1.5
+===============
+
+Release 1.5 adds the 16-bank derivative ``websterite_sch_b16``
+(Websterite-SCH Specification, section 18, and runs/b16.rst). The scripts
+that the released layouts share changed for it: the SDC takes the
+derivative's grade, the power grid script reads an M6 pitch, the spare
+stage reads the plan that the make names, and the view script writes a cell
+name. Each change keeps the released behaviour by default, and the whole set
+was checked by rebuilding every released layout.
+
+One clean clone of commit 9f55951, beside the locked limits, with its build
+folder a link to an empty folder, ran the commands below side by side. The
+later commit of this record changes documents only.
+
+* ``make backend eco1-backend rev3-backend eco2-backend THREADS=4``, and the
+  same with ``GRADE=1ghz``, side by side: releases 1.0 and 1.1 and revisions
+  2, 3 and 4 of both grades rebuilt in 19 minutes.
+* ``make signoff-b16 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release``: the
+  derivative built from the RTL and signed off, SIGNOFF PASS with 31 checks,
+  and the eight own steps passed, in 53 minutes.
+
+Every released layout rebuilt from the empty folder to the same database as
+release 1.4's: ``final.odb`` and ``final.def`` of all eight equal release
+1.4's by SHA-256, each ``final.gds`` equals release 1.4's apart from its
+dates (``scripts/gds_same.py``), and the 32 committed abstracts and timing
+models of the eight equal those just built. None of them was signed off
+again. The derivative's ``final.odb`` and ``final.def`` equal those of run
+b16-signoff-2 in the work tree, and its committed abstract and models equal
+those just built.
+
+The derivative's release run ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 6 s
+   PASS  faults       12 of 12 items passed, 376 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_b16: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures are those of run b16-signoff-2: setup +147.5 ps and hold
++12.5 ps, IR drop 1.44% on VDD, power 108.6 mW, 63,096 cells placed in the
+41,439.0 um² die, mutants 28 of 30 and 20 of 20, and 12 of 12 planted faults.
+The own steps (IR feed points, scan flush, four-state reset check, clock
+targets, SLVT share, routed floorplan check and port budgets) passed in the
+same clone.
+
+CI ran ``.ci/run`` on a clone of 9f55951 with an empty home folder while
+the release runs went on: 15 steps passed in 1,930 s, of which the
+derivative's step took 438 s.

@@ -75,3 +75,5 @@ b16-trial-4,2026-12-25,1071bae,finish,191.5,0.0,13.2,0,0,9284.9,62550,table memo
 b16-trial-5,2026-12-25,1071bae,finish,160.5,0.0,13.0,0,0,,,stage variant in a clone: table memories' own grid with M6 straps at 5.4 um joined to M7; sign-off IR alone 10.464% VDD and 10.936% VSS (2.7 um: 10.364% and 10.851%); dropped; b16.rst 3.3
 b16-trial-6,2026-12-25,1071bae,finish,133.9,0.0,12.4,0,0,9326.4,63096,stage variant in a clone: core M6 straps at 5.4 um: sign-off IR alone 1.4436% VDD and 1.3461% VSS; 0 router markers; b16.rst 3.3
 b16-signoff-2,2026-12-25,4cde894,signoff,147.5,0.0,12.5,0,0,9326.4,63096,SIGNOFF PASS with --record: 30 checks; IR 1.44% VDD 1.35% VSS; power 108.6 mW; mutants 28/30 and 20/20; faults 12 of 12; own steps pass; b16.rst 3.4
+release-1.5-b16,2026-12-25,9f55951,signoff,147.5,0.0,12.5,0,0,9326.4,63096,release 1.5: clean clone beside the locked limits; make signoff-b16 --release SIGNOFF PASS 31 checks and 8 own steps; layout equal to b16-signoff-2's; release.rst 10
+release-1.5-rebuild,2026-12-25,9f55951,finish,,,,,,,,release 1.5: the eight released layouts rebuilt from an empty build folder to release 1.4's final.odb and final.def (SHA-256) and GDS (apart from dates); not signed off again; release.rst 10

@@ -1,6 +1,6 @@
 # Websterite-SCH
 
-Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept. Revision 3 lays each grade out again in the same floorplan with spare cells designed in (`ID` 0x5753_0003), and revision 4 is a metal-only ECO on it that brings a `RELEASE` write to the edge at which the core takes it (`ID` 0x5753_0004).
+Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept. Revision 3 lays each grade out again in the same floorplan with spare cells designed in (`ID` 0x5753_0003), and revision 4 is a metal-only ECO on it that brings a `RELEASE` write to the edge at which the core takes it (`ID` 0x5753_0004). The derivative `websterite_sch_b16` is revision 4's function with sixteen banks (32 KB) and 20 macros, laid out afresh in its own smaller outline at 800 MHz with a revised spare plan (`ID` 0x5753_1004).
 
 ![Routed layout](doc/images/routed.png)
 
@@ -20,37 +20,39 @@ Release 1.3 adds revision 3 of both grades, the slice laid out again in the same
 
 Release 1.4 signs off revision 4, metal-only ECO 2, in both grades. Its ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers and repairs the slew of the routed change, which the first sign-off runs of revision 4 had found over the limit (runs/rev3.rst, sections 2.4 and 2.5). On a clean clone beside the locked limits, `make signoff-eco2 SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32 checks and all eight own steps passing in each grade: no cell added, removed, moved or resized, 480 and 431 nets rerouted, setup +196.5 and +94.2 ps, hold +6.7 and +11.7 ps, worst slew 298.1 and 282.1 ps against 320. Revisions 1 to 3 are unchanged from release 1.3. Release 1.4 has the annotated tag v1.4, and the runs are recorded as release-1.4 in runs/release.rst and runs/runs.csv.
 
+Release 1.5 adds the 16-bank derivative `websterite_sch_b16` (Specification, section 18): revision 4's function at 16 banks with `ID` 0x5753_1004, in its own 248.346 x 166.860 um outline at 800 MHz, with a spare plan of 183 sets of two buffers each and a denser M6 grid. On one clean clone of commit 9f55951 beside the locked limits, with an empty build folder, `make signoff-b16 SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 31 checks and all eight own steps passing: setup +147.5 ps, hold +12.5 ps, IR drop 1.44%, 108.6 mW. In the same clone every released layout (releases 1.0 and 1.1, revisions 2 to 4 of both grades) was rebuilt to the same `final.odb` and `final.def` as release 1.4's by checksum, and to the same GDS apart from its dates; those were not signed off again. Release 1.5 has the annotated tag v1.5, and the runs are recorded as release-1.5 in runs/release.rst and runs/runs.csv.
+
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated, and of run b16-signoff-2 for the 16-bank derivative (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Revisions 3 and 4 are listed in runs/release.rst, sections 8 and 9. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
-| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade |
-|---|---|---|---|---|---|
-| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns |
-| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate | 2.5 ns | 2.0 ns |
-| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) | +90.3 ps | +68.7 ps |
-| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF | +5.8 ps at FF | +10.8 ps at FF |
-| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps | met, port skew 12.1 ps | met, port skew 13.1 ps |
-| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS | 272.5 to 302.4 ps at SS | 289.5 to 330.2 ps at SS |
-| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS | 279.5 to 286.9 ps at SS | 298.7 to 307.9 ps at SS |
-| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF | 29.9 ps at SS, 30.4 ps at FF | 40.7 ps at SS, 27.7 ps at FF |
-| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) | unchanged | unchanged |
-| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same | unchanged | unchanged |
-| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's | unchanged, abstract equal to release 1.0's | unchanged, abstract equal to the grade's |
-| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same | 10 chains of 1,206 to 1,207 flops, each shifted through | the same |
-| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT | 2.9% (1,802 of 61,968) | 1.7% (1,176 of 69,515) |
-| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS | 2.60% on VDD, 2.48% on VSS | 2.68% on VDD, 2.62% on VSS |
-| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 | 32.0 | 32.0 |
-| Read latency, every bank to every port | at most 5 cycles | 4 | 4 | 4 | 4 |
-| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed | 47,482 after synthesis, 61,968 placed (229 added, 63 removed, none moved) | 48,138 after synthesis, 69,515 placed (266 added, 50 removed, none moved) |
-| Power on the workload run | not bounded | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros | 126.7 mW | 158.5 mW |
+| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade | Derivative b16 (run b16-signoff-2) |
+|---|---|---|---|---|---|---|
+| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns |
+| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate | 2.5 ns | 2.0 ns | 2.5 ns, generated at the lite clock gate |
+| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) | +90.3 ps | +68.7 ps | +147.5 ps (shift mode +1,148 ps) |
+| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF | +5.8 ps at FF | +10.8 ps at FF | +12.5 ps at FF |
+| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps | met, port skew 12.1 ps | met, port skew 13.1 ps | met, least setup 234.7 ps (completion inputs), port skew 15.2 ps |
+| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS | 272.5 to 302.4 ps at SS | 289.5 to 330.2 ps at SS | 272.6 to 303.9 ps at SS |
+| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS | 279.5 to 286.9 ps at SS | 298.7 to 307.9 ps at SS | 264.3 to 270.5 ps at SS |
+| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF | 29.9 ps at SS, 30.4 ps at FF | 40.7 ps at SS, 27.7 ps at FF | 39.6 ps at SS, 45.0 ps at FF |
+| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) | unchanged | unchanged | its own: die 248.346 x 166.860 um (41,439.0 um², the locked goal), core 244.026 x 162.540 um, 48.03% (48.56% with tap cells) |
+| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same | unchanged | unchanged | 20 macros, no cell within 1.5 um |
+| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's | unchanged, abstract equal to release 1.0's | unchanged, abstract equal to the grade's | nothing above M7, all pins on their edge and layer |
+| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same | 10 chains of 1,206 to 1,207 flops, each shifted through | the same | 10 chains of 1,195 flops, each shifted through |
+| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT | 2.9% (1,802 of 61,968) | 1.7% (1,176 of 69,515) | 1.8% (1,166 of 63,096) |
+| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS | 2.60% on VDD, 2.48% on VSS | 2.68% on VDD, 2.62% on VSS | 1.44% (10.1 mV) on VDD, 1.35% (9.4 mV) on VSS |
+| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 | 32.0 | 32.0 | 32.0 |
+| Read latency, every bank to every port | at most 5 cycles | 4 | 4 | 4 | 4 | 4 |
+| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed | 47,482 after synthesis, 61,968 placed (229 added, 63 removed, none moved) | 48,138 after synthesis, 69,515 placed (266 added, 50 removed, none moved) | 45,934 after synthesis, 63,096 placed (2,765 spare cells); at most 92,000 |
+| Power on the workload run | not bounded | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros | 126.7 mW | 158.5 mW | 108.6 mW, 91.1 mW of it the macros |
 
-Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught in both configurations (sign-off's faults check).
+Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught in both configurations (sign-off's faults check). The derivative's bench is revision 4's with its own checks of credits, `OCCUPANCY` and a full buffer at 4 beats a chunk (eco/b16/bench.patch): 100% of lines and 99.0% of branches, mutants 28 of 30 and 20 of 20, and 12 of 12 planted faults caught, its `ID` and chunk size among them.
 
 ## 3 Hand-off Views
 
-`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line. Revisions 3 and 4 are built by `make rev3-backend` and `make eco2-backend` (and `GRADE=1ghz`), and their abstracts and models are committed in views/rev3/, views/1ghz_rev3/, views/eco2/ and views/1ghz_eco2/, each abstract equal to its grade's released one apart from the header line.
+`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. The derivative's set (`make b16-backend`, build/b16/backend/views/) carries the cell name `websterite_sch_b16` in every file, so that both slices can stand in one chip library, and its abstract and models are committed in views/b16/. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line. Revisions 3 and 4 are built by `make rev3-backend` and `make eco2-backend` (and `GRADE=1ghz`), and their abstracts and models are committed in views/rev3/, views/1ghz_rev3/, views/eco2/ and views/1ghz_eco2/, each abstract equal to its grade's released one apart from the header line.
 
 ## 4 Tools
 
@@ -81,7 +83,11 @@ Revision 3 (spare cells) and revision 4 (metal-only ECO 2) are built in build/re
 
 Each builds its revision first (`signoff-eco2` builds revision 3 as well) and runs the revision's sign-off configuration and the same own steps, the floorplan check with the spare items included. `make signoff-all` runs `signoff`, `signoff-rev3` and `signoff-eco2` of one grade in turn, about three and a half hours at eight threads. The pictures of the spares (doc/images/rev3_spares.png, doc/images/eco2_spares.png, and `_1ghz` for the grade) are made by `make rev3-readme-picture eco2-readme-picture`.
 
-CI adds revision 3's flow through the spare stage with its early run and floorplan check, and the lock, design and testbench checks of revision 4. The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
+The 16-bank derivative is built in build/b16 from revision 4's patches and those in eco/b16 (the top's bank count and `ID`, and the bench's checks at 16 banks). Its settings that differ are in flow/grade_b16.tcl (the outline, M6 straps at 5.4 um and table memory straps at 2.7 um) and its spare plan in flow/spare_settings_b16.tcl (Specification, section 18). The following command builds it from the RTL to the views, runs its sign-off configuration (signoff/websterite_sch_b16.toml) and the same eight own steps; in the clean clone of release 1.5, with `--release` and side by side with the rebuild of every released layout, it took 53 minutes:
+
+    make signoff-b16 THREADS=8
+
+CI adds revision 3's flow through the spare stage with its early run and floorplan check, the lock, design and testbench checks of revision 4, and the derivative's flow through the spare stage with its early run, floorplan check and lock, design and testbench checks; the derivative's layout, sign-off, coverage and mutants run in `make signoff-b16`. The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
 Results repeat exactly only at the same thread count. Every make target takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
@@ -91,7 +97,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 4, and tb/pending, the one list of open items, lists none. The following stay open or estimated for both grades unless marked:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 4 and for the 16-bank derivative, and tb/pending, the one list of open items, lists none. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6). Two more draws on each revision-2 layout raised it to 217 windows for the ECO on release 1.0 and 211 for the ECO on the grade, with no violation (runs/eco1.rst, section 5).
@@ -111,3 +117,8 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
 - Revision 4, metal-only ECO 2 (runs/rev3.rst, Specification section 17), is signed off in both grades (runs eco2-signoff-3 and 1ghz-eco2-signoff-2, and release-1.4 with `--release`). It adds, removes, moves and resizes no cell, reroutes 480 and 431 nets on M1 to M5 and keeps V5 to M9 and the base layers. Setup at SS is +196.5 and +94.2 ps, hold at FF +6.7 and +11.7 ps, and the worst slew 298.1 and 282.1 ps against the limit of 320 ps. The first sign-off runs (eco2-signoff-2, 1ghz-eco2-signoff-1) broke the slew limit on about 55 pins of each grade, because the spares are the smallest cells and the change's nets between them run up to 125 um; the ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers, gives each group of a register's inputs a buffer of its own, and buffers the routed change where it is over 300 ps in the layout tool (runs/rev3.rst, section 2.4).
 - Spare buffers are the scarce kind: ECO 2 takes 61 and 71 buffers (37 and 36 of the 125 and 132 BUFx2, the rest AND2x2 and OR2x2 with joined inputs), and on the layout of trial eco2-trial-9 the register block's decoders at the south edge had no free BUFx2, AND2x2 or OR2x2 within 30 um. A later spare plan should hold more buffers, and stronger ones. The dense spares leave the chunk allocator and the bank arbiters without sets of their own.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
+- The 16-bank derivative (runs/b16.rst, Specification section 18):
+  - It misses two of its plan's aims, both far inside their limits: setup +147.5 ps against +150 ps, and `clk` insertion up to 303.9 ps against 295 ps. The M6 straps at half pitch, which took the IR drop at the table memories from 3.59% to 1.44%, cost about 58 ps of setup in the layout tool.
+  - 174 of its 183 spare sets lie over the control units. The crossbar, the write fan-out and the edge strips have only the base sets at a 20 um pitch.
+  - Its bench's new credit, `OCCUPANCY` and full-buffer checks run at 16 banks only, in the patched copy.
+  - Its two surviving mutants are revision 4's pair (mutants 8 and 25 of its draw, the same two lines as mutants 8 and 26 above).
