@@ -87,9 +87,9 @@ The 16-bank derivative is built in build/b16 from revision 4's patches and those
 
     make signoff-b16 THREADS=8
 
-CI adds revision 3's flow through the spare stage with its early run and floorplan check, the lock, design and testbench checks of revision 4, and the derivative's flow through the spare stage with its early run, floorplan check and lock, design and testbench checks; the derivative's layout, sign-off, coverage and mutants run in `make signoff-b16`. The ECO's coverage and mutants run only in `make signoff`, to keep CI near 15 minutes. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
+CI adds revision 3's flow through the spare stage with its early run and floorplan check, the lock, design and testbench checks of revision 4, and the derivative's flow through the spare stage with its early run, floorplan check and lock, design and testbench checks; the derivative's layout, sign-off, coverage and mutants run in `make signoff-b16`. The ECO's coverage and mutants run only in `make signoff`, to keep CI short. Its last run, on a clone of 9f55951 side by side with the release runs of release 1.5, passed 15 steps in 1,930 s, 438 s of them the derivative's. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
-Results repeat exactly only at the same thread count. Every make target takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
+Results repeat exactly only at the same thread count. Every make target but the derivative's `b16-*` and `signoff-b16`, which set their own configuration, takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
 ## 6 Documents
 
