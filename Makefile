@@ -335,6 +335,7 @@ include flow/eco1.mk
 include flow/rev3.mk
 include flow/eco2.mk
 include flow/b16.mk
+include flow/rev5.mk
 
 # ============================================================================
 # Sign-off

@@ -82,6 +82,27 @@ set every_pin [dict create]
 foreach pin [all_registers -clock_pins] {
     dict set every_pin [get_full_name $pin] 0
 }
+
+# A macro clock pin that launches nothing, such as the table memories'
+# write clock, is no register clock pin to the timer, so macro pins on a
+# clock network are added by clock
+set macro_pins [dict create]
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+            continue
+        }
+        incr macro_count
+        dict set every_pin [get_full_name $pin] 0
+        foreach clock [get_property $pin clocks] {
+            dict lappend macro_pins [get_name $clock] $pin
+        }
+    }
+}
 # Registers of lite_clk count also as clk's, its master, so they are taken
 # out of clk's set
 set lite_names [dict create]
@@ -92,8 +113,18 @@ set earliest {}
 set latest {}
 dict for {clock limit} $limits {
     set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {$clock eq "lite_clk" || ![dict exists $lite_names [get_full_name $pin]]} {
+    set names [dict create]
+    set clock_pins [all_registers -clock $clock -clock_pins]
+    if {[dict exists $macro_pins $clock]} {
+        lappend clock_pins {*}[dict get $macro_pins $clock]
+    }
+    foreach pin $clock_pins {
+        set name [get_full_name $pin]
+        if {[dict exists $names $name]} {
+            continue
+        }
+        dict set names $name 1
+        if {$clock eq "lite_clk" || ![dict exists $lite_names $name]} {
             lappend pins $pin
         }
     }
@@ -118,6 +149,8 @@ dict for {clock limit} $limits {
         [expr {$ok ? "PASS" : "FAIL"}] $clock $corner [llength $pins] $low $high $limit]
     incr failed [expr {!$ok}]
 }
+
+puts "NOTE macro clock pins/$corner: $macro_count on clock networks, counted with their clock"
 
 set unclocked {}
 dict for {pin seen} $every_pin {
