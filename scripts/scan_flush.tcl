@@ -65,6 +65,40 @@ puts $handle [string map [list @LENGTHS@ [join $length_list ", "] @CYCLES@ [expr
 
 `timescale 1ns/1ps
 
+// Macro clocks in shift
+// Every macro clock pin must follow clk while scan_en is high, through any
+// clock gate in front of it, so each macro model gets a monitor that counts
+// its rising edges and answers when the testbench asks.
+package flush_monitor_pkg;
+  int   macro_clocks = 0;
+  int   stopped      = 0;
+  int   shift_edges  = 0;
+  event judge;
+endpackage
+
+module macro_clock_monitor (
+  input wire clock
+);
+
+  int rises = 0;
+
+  initial flush_monitor_pkg::macro_clocks++;
+
+  always @(posedge clock) rises++;
+
+  always @(flush_monitor_pkg::judge) begin
+    if (rises < flush_monitor_pkg::shift_edges) begin
+      flush_monitor_pkg::stopped++;
+      $error("%m: %0d rising edges in %0d shift cycles", rises, flush_monitor_pkg::shift_edges);
+    end
+  end
+
+endmodule
+
+bind fakeram_256x64 macro_clock_monitor u_clock_monitor (.clock(clk));
+bind fakeregfile_64x64 macro_clock_monitor u_write_clock_monitor (.clock(wclk));
+bind fakeregfile_64x64 macro_clock_monitor u_read_clock_monitor (.clock(rclk));
+
 module flush_tb;
 
   localparam real PERIOD_NS = 10.0;
@@ -133,6 +167,15 @@ module flush_tb;
     for (int chain = 0; chain < 10; chain++) begin
       $display("chain %0d: %0d flops, %s", chain, LENGTH[chain], inverted[chain] == 1 ? "inverting" : "true");
     end
+    // macro clocks, counted from the second shift cycle on
+    flush_monitor_pkg::shift_edges = CYCLES - 1;
+    -> flush_monitor_pkg::judge;
+    #1;
+    $display("macro clocks: %0d pins, %0d stopped in shift", flush_monitor_pkg::macro_clocks, flush_monitor_pkg::stopped);
+    if (flush_monitor_pkg::macro_clocks == 0 || flush_monitor_pkg::stopped != 0) begin
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("SCAN FLUSH PASS");
     end else begin

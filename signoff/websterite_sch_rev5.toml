@@ -57,6 +57,17 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 # ============================================================================
+# Own goals
+# ============================================================================
+
+# Power at the plan's estimate with some margin (Websterite-SCH
+# Specification, section 19.4), so that gates lost in the netlist show
+# before the locked 100 mW would
+[[goal]]
+figure = "power_mw"
+max    = 90.0
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -147,10 +158,10 @@ build = "make rev5-sources THREADS=4"
 fails = "bench:run/test=lockstep"
 
 # Revision 5's own: a bank's gate enabled one cycle late and a table's read
-# gate never enabled, which the gates' clock checks find in the workload
-# run; the table write gates without their test enable, which those checks
-# find in the shift window of the run that resets both domains; and ID left
-# at revision 4's value, which the register run tests
+# gate never enabled, which the gates' clock assertions find in the workload
+# run, and ID left at revision 4's value, which the register run tests. The
+# table write gates without their test enable are found by the scan flush
+# of the placed netlist, below.
 [[fault]]
 name  = "rev5_bank_gate_one_cycle_late"
 patch = "tests/faults/rev5_bank_gate_one_cycle_late.patch"
@@ -162,12 +173,6 @@ name  = "rev5_table_read_port_gated"
 patch = "tests/faults/rev5_table_read_port_gated.patch"
 build = "make rev5-sources THREADS=4"
 fails = "bench:run/test=workload"
-
-[[fault]]
-name  = "rev5_gate_without_test_enable"
-patch = "tests/faults/rev5_gate_without_test_enable.patch"
-build = "make rev5-sources THREADS=4"
-fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+11"
 
 [[fault]]
 name  = "rev5_id_left_at_revision_4"
@@ -204,6 +209,15 @@ says    = "FAIL pin_sides"
 [[fault]]
 name    = "scan_stitch_wrong_neighbour"
 patch   = "tests/faults/scan_stitch_wrong_neighbour.patch"
+needs   = ["build/rev5/synth/websterite_sch.synth.v", "build/rev5/global/floorplan.odb", "build/rev5/global/scan_swap.odb"]
+build   = "make rev5-place THREADS=4"
+command = "make rev5-scan-flush THREADS=4"
+says    = "SCAN FLUSH FAIL"
+
+# Macro clocks stopped in shift: every macro clock pin must follow clk
+[[fault]]
+name    = "rev5_gate_without_test_enable"
+patch   = "tests/faults/rev5_gate_without_test_enable.patch"
 needs   = ["build/rev5/synth/websterite_sch.synth.v", "build/rev5/global/floorplan.odb", "build/rev5/global/scan_swap.odb"]
 build   = "make rev5-place THREADS=4"
 command = "make rev5-scan-flush THREADS=4"

@@ -26,34 +26,7 @@ diff -ruN a/tb/websterite_sch_tb_tests.svh b/tb/websterite_sch_tb_tests.svh
      endtask
  
      // Digests that the blamed engine and others send at the edge of the
-@@ -1579,6 +1585,8 @@
-       rst_n_request = 1'b0;
-       lite_rst_n_request = 1'b0;
-       wait_cycles(8);
-+      scan_shift_in_reset(16);
-+      wait_cycles(8);
-       rst_n_request = 1'b1;
-       wait_cycles(8);
-       lite_rst_n_request = 1'b1;
-@@ -1651,6 +1659,17 @@
-       release_across_both_resets(3);
-     endtask
- 
-+    // Scan shift while both resets are held. scan_en opens every clock gate,
-+    // whose own checks then expect each macro clock to follow clk. Flops
-+    // without reset may change in shift, so both resets then stay asserted
-+    // for their minimum length again.
-+    task scan_shift_in_reset(int length);
-+      scan_en = 1'b1;
-+      wait_cycles(length);
-+      scan_en = 1'b0;
-+      $display("NOTE scan shift in reset: %0d cycles with scan_en high", length);
-+    endtask
-+
-     // ==========================================================================
-     // lengths: rejected, capacity and back-to-back short jobs
-     // ==========================================================================
-@@ -3005,7 +3024,7 @@
+@@ -3005,7 +3011,7 @@
        write_register(REG_SAMPLE_RATE, 0);
  
        // identifier of this revision, and the register reads 0
