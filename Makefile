@@ -270,14 +270,17 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # ============================================================================
 
 # Each step is counted by scripts/ci_steps.sh; CI runs on four threads.
-# The 1 GHz grade shares the RTL and bench, so it adds its lock check and
-# its own flow through global placement. The 16-bank derivative adds its
-# flow through the spare stage and the lock, design and bench checks of
-# its configuration (flow/b16.mk).
+# It takes the newest layout of each outline: revision 5 in the 20-bank
+# slot, with its coverage, mutants and equivalence check (flow/rev5.mk), and
+# the 16-bank derivative (flow/b16.mk). The released revisions and the 1 GHz
+# grade keep their own steps in ci-released, which runs outside CI.
 ci:
+	THREADS=4 scripts/ci_steps.sh ci-rev5-checks rev5-early rev5-check-floorplan rev5-equivalence ci-b16
+
+ci-released:
 	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
 	    ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1 \
-	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2 ci-b16
+	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -324,7 +327,7 @@ ci-grade-eco2:
 
 .PHONY: ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
 
-.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
+.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-released ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
 
 # ============================================================================
 # Clock tree, routing and hand-off views

@@ -84,16 +84,15 @@ REV5_STEPS := rev5-signoff-run rev5-power-sources rev5-scan-flush-routed rev5-xc
 signoff-rev5: eco2-backend rev5-backend
 	CI_LOGS=$(REV5_DIR)/ci/logs scripts/ci_steps.sh $(REV5_STEPS)
 
-# CI: the flow through the spare stage with the early run and the floorplan
-# check, and the lock, design and bench checks; the layout and the whole
-# sign-off run in make signoff-rev5
-ci-rev5:
-	$(MAKE) rev5-early
-	$(MAKE) rev5-check-floorplan
-	signoff run $(REV5_SIGNOFF) -j $(THREADS) --only lock,design,bench
+# CI: the lock, design, bench, coverage and mutant checks; the flow through
+# the spare stage with its early run, floorplan check and equivalence check
+# are CI steps of their own (make ci), and the layout and the whole sign-off
+# run in make signoff-rev5
+ci-rev5-checks: $(REV5_SRC)/applied
+	signoff run $(REV5_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 .PHONY: rev5-sources $(addprefix rev5-,$(REV5_FLOW)) rev5-signoff-run rev5-bench rev5-xcheck rev5-commit-views \
-    rev5-check-floorplan-routed signoff-rev5 ci-rev5
+    rev5-check-floorplan-routed signoff-rev5 ci-rev5-checks
 
 # Pictures of the placed and routed layout and of the spare cells over the
 # macros, scaled by ImageMagick
