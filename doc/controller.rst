@@ -127,6 +127,12 @@ Every stage below is one cycle. Each table memory is read at most once per
 job in ordinary operation: the job table at dispatch, one digest table at the
 compare and the other at completion.
 
+From revision 5 on, each table memory's read and write clocks run only at
+the edges at which the controller raises that port's enable (Websterite-SCH
+Specification, section 19). The stages take a table word only in the cycle
+after its read, so nothing changes here, and assertions at the end of the
+module hold each stage that takes a word to a read at the edge before.
+
 ===== =========================================================================
 Stage Work
 ===== =========================================================================

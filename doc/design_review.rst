@@ -697,3 +697,92 @@ runs/b16.rst records.
        20-bank value. Every released configuration and the derivative are
        built from this repository, the derivative from patched copies.
      - fault ``b16_credits_at_20_bank_chunk_size``
+
+8  Review of Revision 5
+=======================
+
+The plan of revision 5 (Websterite-SCH Specification, section 19) was
+reviewed with only the requirements, the specification and the interface,
+after the first routed trial and its power estimate and before the first
+sign-off run. The review ran no tool and recomputed the plan's power
+arithmetic, which it found right. It worked through a read in the cycle
+after a gate closes, a table read on a gated port, a write and reads meeting
+in one bank, the first cycles after reset and the entry into and exit from
+shift, and found each sound. Its findings, and what was done with each, are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 59
+     - The bench patch held ``scan_en`` high for 16 cycles inside the run
+       that resets both domains. In the netlist the scan flops shift instead
+       of taking the synchronous reset, so the outputs are not cleared while
+       the reset is held, and ``lite_clk`` runs at the core rate, so the run
+       no longer tests the minimum reset length.
+     - serious
+     - The window was taken out of the bench, which sign-off's gate-level
+       run had also failed on (run rev5-signoff-1). The scan flush of the
+       placed and routed netlists now requires every macro clock pin to
+       follow the scan clock, which needs no reset.
+     - scan flush (``macro clocks: 28 pins, 0 stopped in shift``); fault
+       ``rev5_gate_without_test_enable``
+   * - 60
+     - Section 19.6 said that a word the crossbar takes must come from a
+       read of its bank "at that edge". The word is taken one edge after
+       the read, so an assertion written from that text would fire on a
+       correct design.
+     - moderate
+     - The text now gives the edge of the load, one edge before the
+       crossbar register takes the word, which is what the assertion in the
+       top checks. No fault was planted for a grant delayed by a cycle.
+     - the crossbar read assertions in every bench run
+   * - 61
+     - A gate lost or bypassed in the netlist is seen only by the power
+       limit: 12 of the 20 bank gates lost still give 99.3 mW.
+     - moderate
+     - The configuration adds its own goal of at most 90 mW, which four
+       lost bank gates would break, and the scan flush finds a gate that
+       stops a clock in shift. A structural check of the gates' enables in
+       the netlist was not written, and is listed as a weakness.
+     - sign-off's goals check, scan flush
+   * - 62
+     - The plan did not say where sign-off takes the gated pins' activity.
+       With the timer's own rule for clock gates the bank saving would be
+       21.2 mW, not 26.3 mW, and the total about 88.7 mW.
+     - minor
+     - Section 19.2 states that the activity of every pin, gated clock pins
+       included, comes from the workload run on the routed netlist.
+     - sign-off's power check (83.2 mW in run rev5-power-1)
+   * - 63
+     - The expected cell count did not add up: the spare cells grow by
+       1,175, not 1,155, which gives 65,642 cells and not 66,200.
+     - minor
+     - Section 19.4 now expects about 65,700 cells, and section 19.7
+       accounts for the rest.
+     - sign-off's size check
+   * - 64
+     - The interface still gave ``ID`` 0x5753_0004 and a bank count of 0
+       for revisions 1 to 4 only, so 0x5753_0005 was not specified.
+     - minor
+     - The interface's register map and revision table give revision 5,
+       and bank count 0 stands for revisions 1 to 5.
+     - register run; fault ``rev5_id_left_at_revision_4``
+   * - 65
+     - The plan put the bank arbiters beside the banks, gave 0.2 mW for
+       the other macro pins where the bank row implies 0.8 mW, said that
+       the IR drop falls without saying which macro power the IR check
+       takes, and said that the test enable is timed in shift, where
+       ``scan_en`` is a constant.
+     - minor
+     - Section 19 now places the arbiters in the central band, gives the
+       0.6 mW of the banks' read data nets, states that the IR check takes
+       the kit's power plus the estimate, and that the test enable is a
+       constant in both modes.
+     - sign-off's IR check

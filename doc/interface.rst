@@ -680,7 +680,7 @@ only, any write with a strobe set clears the whole register).
 ====== ===================== ====== ============= ==========================================
 Offset Name                  Access Reset         Contents
 ====== ===================== ====== ============= ==========================================
-0x000  ``ID``                RO     0x5753_0004   block identifier and version
+0x000  ``ID``                RO     0x5753_0005   block identifier and version
 0x004  ``SAMPLE_RATE``       RW     0x0000_0008   [7:0] N, 0 samples flagged jobs only
 0x008  ``PROGRESS_LIMIT``    RW     0x0000_1000   [19:0] limit in core cycles, 0 disables
 0x00C  ``IRQ_ENABLE``        RW     0x0000_00FF   [7:0] mask of ``STATUS``
@@ -699,12 +699,16 @@ Offset Name                  Access Reset         Contents
 Unlisted bits read 0. The counters are 32 bits wide, count every event even
 when several fall in one cycle, and wrap at 2\ :sup:`32`.
 
-This document describes revision 4 of the slice. The ``ID`` of each
-revision and its difference from revision 4 are listed below.
+This document describes revisions 4 and 5 of the slice, which behave alike
+at every port and register but ``ID``. Revision 5 gates its memory clocks to
+draw less power. The ``ID`` of each revision and its difference from
+revision 4 are listed below.
 
 ======== ============= =======================================================
 Revision ``ID``        Difference from revision 4
 ======== ============= =======================================================
+5        0x5753_0005   none at the ports; the source bank and table memory
+                       clocks run only in cycles that use them
 4        0x5753_0004   none
 3        0x5753_0003   the function of revision 2, in which a ``RELEASE``
                        acts one edge later, at H+4 (section 7.6)
@@ -718,7 +722,7 @@ after it has read 0x5753_0002 or a later revision in ``ID``.
 
 ``ID`` is read as three fields: 0x5753 in bits [31:16], the bank count in
 bits [15:8] and the revision in bits [7:0]. A bank count of 0 stands for the
-20 banks of revisions 1 to 4. The derivative ``websterite_sch_b16`` has 16
+20 banks of revisions 1 to 5. The derivative ``websterite_sch_b16`` has 16
 banks and reads 0x5753_1004, with revision 4's function. From the bank count
 B a driver takes the chunk size G = B / 4 beats (section 4.2) and the buffer
 capacity of 256 chunks, 64B beats. The DMA's credits after reset and the
@@ -728,7 +732,7 @@ counts.
 ======== ============= ======= ========== ==================
 Slice    ``ID``        Banks   Chunk (G)  Buffer
 ======== ============= ======= ========== ==================
-20-bank  0x5753_0004   20      5 beats    1,280 beats, 40 KB
+20-bank  0x5753_0005   20      5 beats    1,280 beats, 40 KB
 b16      0x5753_1004   16      4 beats    1,024 beats, 32 KB
 ======== ============= ======= ========== ==================
 

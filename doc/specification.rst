@@ -1658,3 +1658,218 @@ and 99.0% of branches, the mutant draws catch 28 of 30 and 20 of 20, and the
 12 planted faults, the derivative's ``ID`` and chunk size among them, are
 all caught.
 
+
+19  Revision 5: Power Recovery
+==============================
+
+Revision 5 is revision 4's function at 800 MHz in the 20-bank slot with the
+memory clocks gated, so that the slice draws less on the chip's budget. Its
+ports behave as revision 4's cycle for cycle, apart from ``ID``, which reads
+0x5753_0005. The layout is made afresh in revision 4's slot, with the same
+outline, pins, pin order and abstract. The 1 GHz grade and the 16-bank
+derivative stay at revision 4. The sources are patched copies in the
+revision's own build folder (revision 4's patches, then eco/rev5), and the
+released flow runs there with the derivative's spare plan fitted to the
+slot (flow/spare_settings_rev5.tcl). This section was written from
+sign-off's power report of revision 4 (run eco2-signoff-3) and the
+workload's access counts. The first routed trial, rev5-trial-1, ran while it
+was written and before any sign-off run, and section 19.3 quotes its
+timing. Its other figures are estimates until section 19.7.
+
+19.1  Where the power goes
+--------------------------
+
+Sign-off's power of revision 4 on the workload run is 126.8 mW, of which
+108.2 mW is counted as macro power. The report by instance splits as listed
+below. The per-macro figures of the requirements (2 mW per bank and 1 mW
+per table memory) are added to every macro whatever it does, 44.0 mW in all.
+
+=============================== ========= ============ ====================
+Group                           Instances Power, mW    Of which
+=============================== ========= ============ ====================
+Requirements' macro estimate    24        44.0         20 x 2.0 + 4 x 1.0
+Source banks, kit views         20        46.4         43.0 on clock pins,
+                                                       2.6 leakage
+Table memories, kit views       4         17.7         17.2 on clock pins,
+                                                       0.5 leakage
+Clock tree buffers              1,047     4.5
+Clock gates                     110       0.1
+Registers                       12,082    8.0
+Other buffers and logic         176,848   6.1          3.0 in the write data
+                                                       path
+Total                                     126.8
+=============================== ========= ============ ====================
+
+The kit's SRAM views charge 1.345 pJ on each edge of a macro clock pin,
+whether or not the macro is enabled, which is 2.15 mW for each of the 20
+bank clocks and the 8 table memory clocks at 800 MHz (60.3 mW). All other
+macro pins together draw 0.2 mW, and the nets that the banks' read data
+drive 0.6 mW. The logic, clock tree and registers draw
+18.7 mW. The derivative draws 17.1 mW less with four banks fewer, 4.3 mW a
+bank, which is a bank's 2.0 mW estimate and its 2.3 mW of clock and leakage,
+so the cost of a bank does not depend on its accesses. These figures rest
+on typical-only SRAM views and are estimates.
+
+The workload run enables each bank in 38.9% of cycles (reads and writes
+alike, about 0.2 each) and each table port in 1.4% of cycles, the shadow
+digests' in 0.17%. The clock pins of idle macros are therefore the largest
+share that the design can change.
+
+19.2  Changes
+-------------
+
+The changes, their expected savings from the report and the access counts,
+and their cost are listed below.
+
+=============================== ============ =========== ========================
+Change                          Saving, mW   Cells       Timing cost
+=============================== ============ =========== ========================
+Each bank's clock gated by its  26.3         20 gates    enable to the gate
+chip enable, gate beside the                             within the cycle
+bank
+Each table memory's write and   17.0         8 gates     enable to the gate
+read clock gated by its port's                           within the cycle
+enable
+Gates' own power                -0.03
+Total                           43.3         28
+=============================== ============ =========== ========================
+
+The bank gate takes the bank's chip enable (``bank_enable``), which the
+bank's arbiter raises for a write or any read request, and a bank is enabled
+in exactly the cycles in which it is read or written. Its saving is
+20 x 2.15 mW x (1 - 0.389). The table gates take the write and read enables
+that already drive the macro pins, and save 2.15 mW x (8 - 0.089). The
+chip enable and port enables stay on the macro pins as well. Every new gate
+is the wrapper's integrated clock gate (``ICGx2``), with its test enable on
+``scan_en``, so scan shift opens every gate as the macro clocks ran before.
+The macros are not on the scan chains. Expected power is 83.5 mW. The
+figure holds because sign-off takes the activity of every pin, the gated
+clock pins included, from the workload run on the routed netlist, so a
+gated pin is charged only for the edges that it sees.
+
+The following are left alone.
+
+* The 256-bit write data. It is held in ``center_data_q`` and changes only
+  on a source beat, and a write goes to one group of four banks, but each
+  64-bit slice runs to all five groups. Its 1,164 buffers and inverters draw
+  3.0 mW and its registers 0.4 mW. Holding the data still at the four groups
+  that are not written would save at most four fifths of the branches,
+  about 2.4 mW, and needs 1,280 gates or registers at the groups (2.7% more
+  cells) in the central band, where the crossbar already takes most tracks.
+  The saving does not pay for that.
+* The clock tree and the registers. The tree draws 4.5 mW and the 12,082
+  registers 8.0 mW, 0.5 uW a register in the controller, where most are
+  gated already, and up to 1.6 uW in the write path, which loads every
+  cycle. Finer gating in the controller would save 1 to 3 mW at most and
+  changes the clock structure of every unit, for a goal that the macro
+  gates meet with 16 mW to spare.
+* Leakage (3.1 mW) and the requirements' macro estimate, which no design
+  change can move.
+
+19.3  Timing of the gates
+-------------------------
+
+The enable of a bank's gate is the arbiter's OR of eight request bits and
+the write flag. Its longest path starts at an address generator's request
+register, passes the bank's arbiter in the central band (section 10), and
+runs from there to the gate, which placement puts next to the macro's clock
+pin. The gate's
+setup check (about 57 ps at SS) is taken against the gate's own clock pin,
+about 100 ps earlier than the registers' because the gates are leaves of
+the tree. On trial rev5-trial-1 the path to the farthest bank
+(``g_port[7]`` to ``g_bank[19]``) arrives at 767.4 ps and keeps +600.4 ps
+at SS. The least slack of any bank gate's enable is +476.1 ps, and of any
+table gate's +279.9 ps (the primary digest table's read gate). Hold at the
+gates' enables is +120.2 ps or more at FF.
+
+Each gated macro clock is one gate below a leaf of the ``clk`` tree. The
+clock tree stage holds every macro clock pin within the registers' arrival
+range, give or take 10 ps, so the gated pins count in the insertion limit
+of 350 ps and the skew limit of 80 ps like any register. The project's clock
+check now counts every macro pin on a clock network, the table write clocks
+included, which launch nothing and were not counted before (28 pins, 24 in
+revisions 1 to 4). The constraints hold ``scan_en`` at 0 in function and at
+1 in shift, so the test enable is a constant in both modes and is not
+timed. In shift the gates pass the 100 MHz scan clock.
+
+19.4  Expected figures
+----------------------
+
+Revision 5 is expected to differ from revision 4 as listed below.
+
+=========================== ============== ================ ================================
+Figure                      Revision 4     Revision 5, aim  Reason
+=========================== ============== ================ ================================
+Setup slack, SS             +196.5 ps      +150 ps or more  relaid with revision 3's 150 ps
+                                                            repair margin
+Hold slack, FF              +6.7 ps        +5 ps or more    the released hold margin
+``clk`` insertion, SS       274.4-305.0 ps 275-320 ps       macro pins one gate below the
+                                                            leaves, held within the
+                                                            registers' range
+Skew, both clocks           27.8 ps (FF)   40 ps or less    the released tree stage
+Static IR drop, VDD         2.59%          about 1.6%       sign-off's IR check takes each
+                                                            macro's kit power plus the
+                                                            estimate, so the current at
+                                                            the tables, which set the
+                                                            worst drop, falls from 5.4 to
+                                                            1.2 mW each
+Power, workload run         126.8 mW       about 83.5 mW    section 19.2
+Macro power                 108.2 mW       about 65 mW      clock pins of idle macros
+Clock power                 4.6 mW         about 4.5 mW     the tree drives 28 gate pins in
+                                                            place of 28 macro pins
+Register and logic power    14.1 mW        about 14.1 mW    unchanged
+Cells placed                64,439         about 65,700     28 gates and 1,175 more spare
+                                                            cells
+Utilization, floorplan      48.08%         48.07%           revision 4's netlist with 28
+                                                            gates, against revision 3's
+                                                            netlist under revision 4
+Throughput, bench           32.0 B/cycle   32.0 B/cycle     the same stimulus
+Read latency, bench         4 cycles       4 cycles         the same read pipeline
+=========================== ============== ================ ================================
+
+19.5  Layout and spare cells
+----------------------------
+
+The floorplan, pins, grid, clock entry and trunk are the released ones,
+found by query, in the same outline. The spare plan is the derivative's
+(section 18.3): two buffers a set, sets over the chunk allocator and the
+bank arbiters, a second set near the register block, a 20 um base pitch.
+In the 20-bank slot it gives 195 sets (49 base and 146 dense), 177 of them
+over the control units, with 2,925 logic and tie cells (283.1 um²) and 20
+spare flops. The floorplan check holds the layout to at least 170 sets over
+the control units and 15 elsewhere.
+
+19.6  Checks and planted faults
+-------------------------------
+
+Revision 4's testbench runs unchanged on revision 5, apart from the
+expected ``ID``. Revision 5's bench patch makes the lockstep run fail unless
+each premise of the equivalent mutants was checked. Checks of the gates
+themselves stand in the RTL as assertions, because the bench sees only the
+ports. Each gated macro clock must rise at every edge at which its enable or
+``scan_en`` is high and at no other edge. Each word that the crossbar loads
+must come from an enabled read of its bank at the edge of the load, one edge
+before the crossbar register takes it, and each table word taken by the
+controller from an enabled read of its table at the edge before. In shift
+mode the scan flush of the placed and routed netlists requires every macro
+clock pin to follow the scan clock. The planted faults are the released
+ones on revision 5's sources, the spare fault, and four of the revision's
+own.
+
+=================================== ============================================
+Fault                               Caught by
+=================================== ============================================
+Bank gate enabled one cycle late    the bank clock assertion, workload run
+Table read gates never enabled      the table clock assertion, workload run
+Table write gates without test      the scan flush of the placed netlist
+enable
+``ID`` left at 0x5753_0004          the register run
+=================================== ============================================
+
+signoff/websterite_sch_rev5.toml includes revision 5's locked limits, which
+add power on the workload run at most 100 mW, and its own goal of at most
+90 mW, the expected figure with some margin, so that gates lost in the
+netlist show before the limit would. It holds ports, pins, pin order
+and outline to revision 4's layout as make rebuilds it, and holds the
+committed abstract and timing models in views/rev5 equal to those that make
+builds.
