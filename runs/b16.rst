@@ -148,8 +148,9 @@ check alone.
 
 * b16-trial-5 added M6 straps at 5.4 um and 2.7 um to the table memories'
   own grid, with a connection to M7. The drop rose to 10.4% at the same
-  pins. The table grid's M6 straps evidently did not reach the M7 straps
-  beside the tables, and the cause was not pursued: the change was dropped.
+  pins, and the change was dropped. Section 3.5 gives the cause, found
+  later: the table grid cut the core's M6 straps, and one table was left
+  without M7 over it.
 * b16-trial-6 set the core grid's M6 straps to 5.4 um over the whole core
   (``core_m6_pitch`` in flow/grade_b16.tcl, read by flow/pdn.tcl with
   release 1.0's 10.8 um as its default), which gives each table five M6
@@ -224,6 +225,80 @@ rerun copy's state stuck at 0 where the replay exclusions are formed
 (``dispatch_control.sv`` line 594 in the derivative's copy). Both are
 equivalent at the ports, and the lockstep run fails unless the assertions
 of their premises have been checked (2,866 and 78 times in that run).
+
+3.5  Cause of the drop in b16-trial-5
+-------------------------------------
+
+The grid of b16-trial-5 was rebuilt at the floorplan from commit 1071bae and
+the derivative's synthesized netlist, with the change that the trial made.
+The table memories' macro grid was given M6 straps 0.288 um wide at 5.4 um
+(2.7 um in the variant) and a connection from M6 to M7 on the core's cut
+pitch. The unchanged scripts of that commit give special nets equal to those
+of b16-trial-4's routed layout, and those of commit 4cde894 give the
+derivative's floorplan exactly, so the rebuilt grids can stand for the
+trials' own.
+
+A macro grid that draws a layer takes that layer over the macro and its
+halo. The core's M6 straps were therefore cut at every table, and each table
+kept only its own M6 straps. These end at the table's outer M5 straps and
+meet M7 only where a core M7 strap passes over them. The M7 straps repeat
+every 10.8 um, and a table is 8.36 um wide. Three tables have one M7 pair
+over them, but ``u_primary_digests`` (x = 102.546 to 110.906 um) lies
+between the pairs at x = 101.360 and 102.064 um and at x = 112.160 and
+112.864 um. Its grid was left with no path to the rest of the net. A grid
+check on that floorplan, built without the layout tool's repair, reports 26
+VDD shapes (18 M4 pin bars, 3 M5 and 5 M6 straps) and 28 VSS shapes as
+unconnected.
+
+::
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (103.678um, 70.360um) - (109.198um, 70.648um), layer: M6.
+   [WARNING PSM-0039] Unconnected instance u_primary_digests.u_ram/VDD at location (106.726um, 83.040um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The layout tool joins such a part by itself, and it reports this only as
+information. It lengthened one M6 strap of each net at the table's south
+end onto the M7 straps west of the table (VDD at y = 70.504 um to
+x = 101.792 um, VSS at y = 70.120 um to x = 101.088 um). All 5.4 mW of the
+table therefore reached M7 through one V6 stack on each net, and through
+M5 straps 0.12 um wide that reach up to 26 um beyond that stack. The other three tables
+were better fed than in b16-trial-4, so the straps helped wherever they met
+M7. In all three grids every crossing of two straps of one net carries its
+via, and no via lands on the other net, so no via was dropped for spacing,
+blockages or halos.
+
+The drop was computed on b16-trial-4's placed and routed layout with each
+trial's grid, with the resistances, feed points and instance power of
+sign-off's IR check. The table below gives the grids at
+``u_primary_digests`` and the figures for each net.
+
+============================== ================ ================ ================
+Figure                         b16-trial-4      b16-trial-5      b16-trial-6
+============================== ================ ================ ================
+M6 straps over the table       2, core          5 VDD, 6 VSS,    5, core
+                                                table grid
+V5 cuts from its M5 straps     6                15 VDD, 18 VSS   15
+V6 stacks on those M6 straps   46               1                115
+Drop at its pins, VDD / VSS    21.1 / 22.8 mV   73.2 / 76.5 mV   10.1 / 9.4 mV
+Other tables' pins, VDD        16.2-19.4 mV     10.8-13.6 mV     7.9-9.5 mV
+IR drop, VDD / VSS             3.01 / 3.25%     10.46 / 10.94%   1.44 / 1.35%
+============================== ================ ================ ================
+
+The computed drops equal those of the trials' sign-off runs. The 2.7 um
+variant gives 10.37% and 10.85%, against 10.36% and 10.85% in its run.
+
+The fault lies in the trial's change and not in the released grid script.
+The released macro grids draw M5 alone, which cuts only the core's M5 straps
+at the macros, and every table reaches M7 through the full-length core M6
+straps, as in the adopted grid of b16-trial-6. No floorplan log of the
+released layouts or of the derivative shows the layout tool's repair. No
+script was changed.
+
+Two points were not checked. The trial was not routed again, so its
+figures rest on b16-trial-4's placement and power and were not taken from
+the sign-off command. The trial's script was not kept, so the width and
+spacing of its M6 straps and the cut pitch of its M6 to M7 connection are
+assumed to be the core grid's.
 
 4  Not Run or Not Judged
 ========================
