@@ -77,3 +77,8 @@ b16-trial-6,2026-12-25,1071bae,finish,133.9,0.0,12.4,0,0,9326.4,63096,stage vari
 b16-signoff-2,2026-12-25,4cde894,signoff,147.5,0.0,12.5,0,0,9326.4,63096,SIGNOFF PASS with --record: 30 checks; IR 1.44% VDD 1.35% VSS; power 108.6 mW; mutants 28/30 and 20/20; faults 12 of 12; own steps pass; b16.rst 3.4
 release-1.5-b16,2026-12-25,9f55951,signoff,147.5,0.0,12.5,0,0,9326.4,63096,release 1.5: clean clone beside the locked limits; make signoff-b16 --release SIGNOFF PASS 31 checks and 8 own steps; layout equal to b16-signoff-2's; release.rst 10
 release-1.5-rebuild,2026-12-25,9f55951,finish,,,,,,,,release 1.5: the eight released layouts rebuilt from an empty build folder to release 1.4's final.odb and final.def (SHA-256) and GDS (apart from dates); not signed off again; release.rst 10
+rev5-trial-0,2026-12-25,6048cea,synth,,,,,,6858.9,47889,revision 5's sources: revision 4's RTL with 28 clock gates and ID 0x5753_0005; 131 cells more than revision 4's RTL alone (47758); rev5.rst 1
+rev5-trial-1,2026-12-25,6048cea,finish,188.5,0.0,6.7,0,0,9683.4,66180,first routed layout: placement +82.8 ps; first global routes 13447 tracks over and none after four extra rounds; 0 router markers; clk 281.0-313.2 ps and skew 32.2 ps at SS with the 28 macro clock pins; layout tool's extraction; rev5.rst 2
+rev5-power-1,2026-12-25,6048cea,signoff,,,,,,,,power and IR checks alone on rev5-trial-1: 83.2 mW against 126.8 mW of revision 4 (macros 64.8 mW); IR 0.89%; rev5.rst 3
+rev5-signoff-1,2026-12-25,b9c6dad,signoff,,,,,,9683.4,66180,layout of rev5-trial-1 with --record: SIGNOFF FAIL; gatesim of the run that resets both domains failed in the bench's scan shift window (scan flops shift instead of taking the reset); stopped during the faults check; rev5.rst 4
+rev5-signoff-2,2026-12-25,ff2846a,signoff,200.3,0.0,5.9,0,0,9683.4,66180,SIGNOFF PASS with --record: 31 checks; power 83.2 mW (goal 100, own goal 90) against 126.8 mW; IR 0.89% VDD 0.85% VSS; mutants 28/30 and 20/20; faults 14 of 14; frozen ports pins pin order outline against revision 4; rev5.rst 4

@@ -143,3 +143,19 @@ websterite_sch_rev3,setup_slack_ns,0.206866
 websterite_sch_rev3,synth_cells,47971
 websterite_sch_rev3,timed_endpoints,53308
 websterite_sch_rev3,wire_length_um,930366
+websterite_sch_rev5,bench_read_latency_cycles,4
+websterite_sch_rev5,bench_residency_cycles,558
+websterite_sch_rev5,bench_source_bytes_per_cycle,32
+websterite_sch_rev5,cell_area_um2,9683.38
+websterite_sch_rev5,core_area_um2,46063.1
+websterite_sch_rev5,die_area_um2,47974.3
+websterite_sch_rev5,excepted_endpoints,28
+websterite_sch_rev5,exceptions,6
+websterite_sch_rev5,hold_slack_ns,0.005867
+websterite_sch_rev5,max_delays_ns,1.25
+websterite_sch_rev5,period_ns,1.25
+websterite_sch_rev5,power_mw,83.1759
+websterite_sch_rev5,setup_slack_ns,0.200291
+websterite_sch_rev5,synth_cells,47865
+websterite_sch_rev5,timed_endpoints,53364
+websterite_sch_rev5,wire_length_um,937168
