@@ -172,14 +172,12 @@ module flush_tb;
     -> flush_monitor_pkg::judge;
     #1;
     $display("macro clocks: %0d pins, %0d stopped in shift", flush_monitor_pkg::macro_clocks, flush_monitor_pkg::stopped);
-    if (flush_monitor_pkg::macro_clocks == 0 || flush_monitor_pkg::stopped != 0) begin
-      errors++;
-    end
 
-    if (errors == 0) begin
+    if (errors == 0 && flush_monitor_pkg::macro_clocks > 0 && flush_monitor_pkg::stopped == 0) begin
       $display("SCAN FLUSH PASS");
     end else begin
-      $display("SCAN FLUSH FAIL: %0d mismatches", errors);
+      $display("SCAN FLUSH FAIL: %0d mismatches, %0d of %0d macro clocks stopped", errors,
+               flush_monitor_pkg::stopped, flush_monitor_pkg::macro_clocks);
     end
     $finish;
   end

@@ -59,6 +59,9 @@ expect_failure scan_flush_wrong_ports \
 expect_failure scan_flush_wrong_length \
     make --no-print-directory scan-flush-run SCAN_CHAINS=$cases/scan/long_chains.txt \
     SCAN_NETLIST=$cases/scan/short_chains.v SCAN_DIR=$out/scan
+expect_failure scan_flush_stopped_macro_clock \
+    make --no-print-directory scan-flush-run SCAN_CHAINS=$cases/scan/two_flop_chains.txt \
+    SCAN_NETLIST=$cases/scan/stopped_macro_clock.v SCAN_DIR=$out/scan_macro
 expect_failure xcheck_unreset_irq \
     make --no-print-directory xcheck XCHECK_SOURCES=$cases/xcheck/unreset_irq.sv XCHECK_DIR=$out/xcheck
 
