@@ -624,7 +624,59 @@ Least port hold slack at SS      48.0 ps (engine
                                  digest inputs)
 ================================ ==================
 
-14  Known Limits
+14  Revision 5 (Power Recovery)
+===============================
+
+Revision 5 reads 0x5753_0005 in ``ID`` and behaves as revision 4 at every
+port and register (Websterite-SCH Interface, section 10.2). Its source
+banks' and table memories' clocks run only in the cycles that use them,
+which takes the power on the workload run from 126.8 mW to 83.2 mW
+(Websterite-SCH Specification, section 19). It is laid out again in revision
+4's slot: the die, pins, pin order, layers, supply straps and feed points
+are those of section 7 and the abstract equals revision 4's apart from its
+header line, so the chip's floorplan and routing serve both. The grade and
+the derivative stay at revision 4.
+
+======================= ============= ============= =================
+Slice                   ``ID``        Power,        Run
+                                      workload run
+======================= ============= ============= =================
+Revision 5, 800 MHz     0x5753_0005   83.2 mW       rev5-signoff-2
+Revision 4, 800 MHz     0x5753_0004   126.8 mW      eco2-signoff-3
+Revision 4, 1 GHz grade 0x5753_0004   159.2 mW      1ghz-eco2-signoff-2
+Derivative b16          0x5753_1004   108.6 mW      b16-signoff-2
+======================= ============= ============= =================
+
+Each power figure counts the requirements' estimate of 2 mW per bank and 1
+mW per table memory on top of the kit's SRAM views, which are typical only,
+so all of them are estimates. The static IR drop at that power is 0.89% on
+VDD, against 2.59% for revision 4. A chip budget that took revision 4's
+figure gains the difference and needs nothing else.
+
+``make rev5-backend`` writes the hand-off set to ``build/rev5/backend/views/``,
+and the abstract and timing models are committed in ``views/rev5/``. The
+models' libraries are named ``websterite_sch_revision_5_SS`` and so on. The
+clock tree is built afresh, and each chain holds 1,208 or 1,209 flops, the
+20 spare flops included, as listed in the revision's chain file. The macros
+are not on the chains. During scan shift ``scan_en`` opens every memory
+clock gate, so the macros see the scan clock as in earlier revisions.
+
+The boundary figures are listed below, from the project's own checks on the
+routed layout and the committed views at SS (make signoff-rev5).
+
+================================ ==================
+Figure                           Revision 5
+================================ ==================
+``clk`` insertion delay, SS      281.0 to 313.2 ps
+``lite_clk`` insertion delay, SS 285.2 to 298.5 ps
+Skew over both clocks, SS and FF 32.2 ps, 28.5 ps
+Least port setup slack at SS     283.0 ps (engine
+                                 feed outputs)
+Least port hold slack at SS      41.1 ps (engine
+                                 digest inputs)
+================================ ==================
+
+15  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and

@@ -1873,3 +1873,54 @@ netlist show before the limit would. It holds ports, pins, pin order
 and outline to revision 4's layout as make rebuilds it, and holds the
 committed abstract and timing models in views/rev5 equal to those that make
 builds.
+
+19.7  Results
+-------------
+
+Run rev5-signoff-2 (commit ff2846a, ``--record``) passed every check of
+revision 5's configuration, the power limit of 100 mW and the own goal of
+90 mW among them, on the layout of trial rev5-trial-1, and the project's own
+steps passed on the same layout. The first run, rev5-signoff-1, had failed
+the gate-level run of the reset of both domains on a scan shift window in
+the bench, which finding 59 of the design review removed. runs/rev5.rst
+records the trials and runs. The plan's aims are compared with the measured
+figures below.
+
+=========================== ================ ==================== ==============
+Figure                      Aim              rev5-signoff-2       Revision 4
+=========================== ================ ==================== ==============
+Setup slack, SS             +150 ps or more  +200.3 ps            +196.5 ps
+Hold slack, FF              +5 ps or more    +5.9 ps              +6.7 ps
+``clk`` insertion, SS       275-320 ps       281.0-313.2 ps       274.4-305.0 ps
+``lite_clk`` insertion, SS  balanced         285.2-298.5 ps       282.9-291.0 ps
+Skew, both clocks           40 ps or less    32.2 ps SS, 28.5 ps  30.7 ps SS,
+                                             FF                   27.8 ps FF
+Least port setup slack, SS  met              283.0 ps (engine     249.6 ps
+                                             feed outputs)
+Static IR drop, VDD / VSS   about 1.6%       0.89% / 0.85%        2.59% / 2.48%
+Power, workload run         about 83.5 mW    83.2 mW              126.8 mW
+Macro power                 about 65 mW      64.8 mW              108.2 mW
+Clock power                 about 4.5 mW     4.3 mW               4.6 mW
+Register power              about 8.0 mW     7.9 mW               8.0 mW
+Combinational power         about 6.1 mW     6.1 mW               6.1 mW
+Cells placed                about 65,700     66,180               64,439
+Worst slew, SS              320 ps limit     264.4 ps             298.1 ps
+Throughput, bench           32.0 B/cycle     32.0 B/cycle         32.0 B/cycle
+Read latency, bench         4 cycles         4 cycles             4 cycles
+Setup slack, shift mode     +1,000 ps or     +1,139 ps            +1,142 ps
+                            more
+=========================== ================ ==================== ==============
+
+Every change saved what the plan expected: the bank gates 26.29 mW against
+26.3 mW, the table gates 17.02 mW against 17.0 mW, and the clock tree 0.33
+mW against about 0.1 mW, because its leaves drive the gates' clock pins in
+place of the macros'. The workload took the same 20,105 ns with the same
+bench figures as revision 4's run, so the two figures are for the same work.
+The IR drop fell further than the aim, because its worst point moved from
+the table memories to a cell at the center (6.25 mV), and the plan had
+scaled revision 4's figure with the table current alone. The placed count is
+480 cells above the aim, with 544 more hold buffers and 58 more clock
+buffers than revision 4, from the new clock tree and its hold repair. Where
+the added hold buffers stand was not traced. Coverage reaches 100% of lines and 99.0% of branches, the mutant draws
+catch 28 of 30 and 20 of 20 (the two survivors are revision 4's equivalent
+pair), and the 14 planted faults are all caught.
