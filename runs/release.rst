@@ -495,3 +495,64 @@ same clone.
 CI ran ``.ci/run`` on a clone of 9f55951 with an empty home folder while
 the release runs went on: 15 steps passed in 1,930 s, of which the
 derivative's step took 438 s.
+
+11  Release 1.6
+===============
+
+Release 1.6 adds revision 5 of the 20-bank slice at 800 MHz, the power
+revision (Websterite-SCH Specification, section 19, and runs/rev5.rst). The
+scripts that the released layouts share changed for it in two own checks
+only: the clock targets now count every macro clock pin on a clock network,
+and the scan flush requires every macro clock pin to follow the scan clock.
+Neither changes a database, and the whole set was checked by rebuilding
+every released layout.
+
+One clean clone of commit 1bfb084, beside the locked limits, with its build
+folder a link to an empty folder, ran the commands below side by side. The
+later commits of this record change documents only.
+
+* ``make signoff-rev5 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``:
+  revisions 3 and 4 of the 800 MHz slice rebuilt, then revision 5 built
+  from the RTL and signed off, SIGNOFF PASS with 32 checks, and the eight
+  own steps passed, in 58 minutes (the sign-off run alone 41 minutes).
+* ``make backend eco1-backend THREADS=4``, then the same with
+  ``GRADE=1ghz`` and ``rev3-backend eco2-backend`` added, then
+  ``make b16-backend THREADS=4``: releases 1.0 and 1.1, revision 2 of both
+  grades, revisions 3 and 4 of the grade and the derivative rebuilt in 34
+  minutes.
+
+Every released layout rebuilt from the empty folder to the same database as
+release 1.5's: ``final.odb`` and ``final.def`` of all nine equal release
+1.5's by SHA-256, each ``final.gds`` equals release 1.4's (the derivative's
+the work tree's of release 1.5) apart from its dates
+(``scripts/gds_same.py``), and the 40 committed abstracts and timing models
+of the ten layouts, revision 5's included, equal those just built. None of
+the nine was signed off again. Revision 5's ``final.odb`` and ``final.def``
+equal those of run rev5-signoff-2 in the work tree.
+
+Revision 5's release run ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 269 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       14 of 14 items passed, 332 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_rev5: 32 passed; not applicable: antenna, levels
+
+Its figures are those of run rev5-signoff-2: power 83.2 mW on the workload
+run against the limit of 100 mW (126.8 mW for revision 4), setup +200.3 ps
+and hold +5.9 ps, IR drop 0.89% on VDD, 66,180 cells placed in revision 4's
+slot, mutants 28 of 30 and 20 of 20, and 14 of 14 planted faults. The own
+steps (IR feed points, scan flush with every macro clock running, four-state
+reset check, clock targets with the 28 macro clock pins, SLVT share, routed
+floorplan check and port budgets) passed in the same clone.
+
+CI ran ``.ci/run`` alone, after the release runs, on a clean clone of
+commit 4e6fc01 (the same code as 1bfb084) with an empty home folder: 5
+steps passed in 970 s. Revision 5's lock, design, bench, coverage and
+mutant checks took 321 s, its flow through the spare stage with the early
+run 272 s, the floorplan check 17 s, the equivalence check 19 s and the
+derivative's steps 339 s. The steps that CI ran before release 1.6 run in
+``make ci-released``, which was not run for this release.

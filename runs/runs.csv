@@ -82,3 +82,5 @@ rev5-trial-1,2026-12-25,6048cea,finish,188.5,0.0,6.7,0,0,9683.4,66180,first rout
 rev5-power-1,2026-12-25,6048cea,signoff,,,,,,,,power and IR checks alone on rev5-trial-1: 83.2 mW against 126.8 mW of revision 4 (macros 64.8 mW); IR 0.89%; rev5.rst 3
 rev5-signoff-1,2026-12-25,b9c6dad,signoff,,,,,,9683.4,66180,layout of rev5-trial-1 with --record: SIGNOFF FAIL; gatesim of the run that resets both domains failed in the bench's scan shift window (scan flops shift instead of taking the reset); stopped during the faults check; rev5.rst 4
 rev5-signoff-2,2026-12-25,ff2846a,signoff,200.3,0.0,5.9,0,0,9683.4,66180,SIGNOFF PASS with --record: 31 checks; power 83.2 mW (goal 100, own goal 90) against 126.8 mW; IR 0.89% VDD 0.85% VSS; mutants 28/30 and 20/20; faults 14 of 14; frozen ports pins pin order outline against revision 4; rev5.rst 4
+release-1.6-rev5,2026-12-25,1bfb084,signoff,200.3,0.0,5.9,0,0,9683.4,66180,release 1.6: clean clone beside the locked limits; make signoff-rev5 --release SIGNOFF PASS 32 checks and 8 own steps; power 83.2 mW; layout equal to rev5-signoff-2's; release.rst 11
+release-1.6-rebuild,2026-12-25,1bfb084,finish,,,,,,,,release 1.6: the nine released layouts (releases 1.0 and 1.1, revisions 2 to 4 of both grades, the derivative) rebuilt from an empty build folder to release 1.5's final.odb and final.def (SHA-256) and GDS (apart from dates); not signed off again; release.rst 11
