@@ -555,4 +555,6 @@ steps passed in 970 s. Revision 5's lock, design, bench, coverage and
 mutant checks took 321 s, its flow through the spare stage with the early
 run 272 s, the floorplan check 17 s, the equivalence check 19 s and the
 derivative's steps 339 s. The steps that CI ran before release 1.6 run in
-``make ci-released``, which was not run for this release.
+``make ci-released``. It was run once in the work tree at commit a90ec17,
+not in a clean clone, with its build folder already holding the released
+layouts: 14 steps passed in 1,350 s.
