@@ -264,7 +264,10 @@ Bits       Field
 15:0       tag, returned in the completion
 26:16      length L in source beats (0 to 2047)
 27         lockstep flag, the job is always sampled
-31:28      reserved, passed to the engine unchanged
+28         sampling exemption: with ``SAMPLE_RATE.EXEMPT`` 1 the job is
+           not sampled unless bit 27 is set (section 6.3; revision 6 only,
+           ignored by revisions 1 to 5); passed to the engine unchanged
+31:29      reserved, passed to the engine unchanged
 127:32     engine parameters, passed to the engine unchanged
 ========== ============================================================
 
@@ -379,6 +382,27 @@ value. Every descriptor with the lockstep flag set is also sampled. With N
 equal to 0 only flagged descriptors are sampled and the counter holds. The
 counter is 0 after a core reset, and N is the register's value when the
 descriptor is accepted.
+
+Revision 6 adds the host-enabled exemption, ``SAMPLE_RATE.EXEMPT`` (bit 8).
+A descriptor is exempt when ``EXEMPT`` is 1 at its acceptance, it is not
+rejected, and it has bit 28 set and bit 27 clear. An exempt descriptor is not
+sampled, is not counted in ``JOBS_SAMPLED``, and leaves the sampling counter
+as it was: the counter neither counts it nor restarts on it, so the next
+descriptor that is not exempt is sampled exactly when it would have been had
+the exempt one not been sent. A descriptor with bit 27 set is sampled
+whatever bit 28 holds, and counts as above. A rejected descriptor is never
+sampled or counted, whatever bits 27 and 28 hold. With ``EXEMPT`` 0, bit 28
+is ignored, exactly as in revision 5. With N equal to 0 an exempt descriptor
+is sampled in no case, as any descriptor without the flag. Bit 28 passes to
+the engine unchanged in every case (section 5.3).
+
+``EXEMPT`` and N are taken from the register at the edge at which the
+descriptor is accepted, and a write to ``SAMPLE_RATE`` acts on the core at
+H+3, the edge that section 2 gives for every write that acts on the core: a
+descriptor accepted at H+3 or later is judged under the written values, and
+one accepted at H+2 or earlier under the values before the write. A read of
+``SAMPLE_RATE`` returns the written value from the ``lite_clk`` edge H+2 on,
+as for every configuration register.
 
 6.4  Readiness and dispatch
 ---------------------------
@@ -680,8 +704,11 @@ only, any write with a strobe set clears the whole register).
 ====== ===================== ====== ============= ==========================================
 Offset Name                  Access Reset         Contents
 ====== ===================== ====== ============= ==========================================
-0x000  ``ID``                RO     0x5753_0005   block identifier and version
-0x004  ``SAMPLE_RATE``       RW     0x0000_0008   [7:0] N, 0 samples flagged jobs only
+0x000  ``ID``                RO     0x5753_0006   block identifier and version
+0x004  ``SAMPLE_RATE``       RW     0x0000_0008   [7:0] N, 0 samples flagged jobs only;
+                                                  [8] ``EXEMPT``, 1 lets bit 28 of a
+                                                  descriptor exempt it from sampling
+                                                  (revision 6, section 6.3)
 0x008  ``PROGRESS_LIMIT``    RW     0x0000_1000   [19:0] limit in core cycles, 0 disables
 0x00C  ``IRQ_ENABLE``        RW     0x0000_00FF   [7:0] mask of ``STATUS``
 0x010  ``STATUS``            W1C    0x0000_0000   [7:0] sticky events (section 10.3)
@@ -699,14 +726,21 @@ Offset Name                  Access Reset         Contents
 Unlisted bits read 0. The counters are 32 bits wide, count every event even
 when several fall in one cycle, and wrap at 2\ :sup:`32`.
 
-This document describes revisions 4 and 5 of the slice, which behave alike
-at every port and register but ``ID``. Revision 5 gates its memory clocks to
-draw less power. The ``ID`` of each revision and its difference from
-revision 4 are listed below.
+This document describes revisions 4, 5 and 6 of the slice. Revisions 4 and
+5 behave alike at every port and register but ``ID``; revision 5 gates its
+memory clocks to draw less power. Revision 6 is revision 5 with the sampling
+exemption of section 6.3 (``SAMPLE_RATE.EXEMPT`` and descriptor bit 28), and
+is otherwise revision 5's, cycle for cycle at the ports. The ``ID`` of each
+revision and its difference from revision 4 are listed below.
 
 ======== ============= =======================================================
 Revision ``ID``        Difference from revision 4
 ======== ============= =======================================================
+6        0x5753_0006   as revision 5, and ``SAMPLE_RATE.EXEMPT`` (bit 8):
+                       with it 1, a descriptor with bit 28 set and bit 27
+                       clear is not sampled (section 6.3). In revisions 1
+                       to 5 bit 8 reads 0, a write to it is ignored, and
+                       bit 28 has no effect
 5        0x5753_0005   none at the ports; the source bank and table memory
                        clocks run only in cycles that use them
 4        0x5753_0004   none
@@ -722,7 +756,7 @@ after it has read 0x5753_0002 or a later revision in ``ID``.
 
 ``ID`` is read as three fields: 0x5753 in bits [31:16], the bank count in
 bits [15:8] and the revision in bits [7:0]. A bank count of 0 stands for the
-20 banks of revisions 1 to 5. The derivative ``websterite_sch_b16`` has 16
+20 banks of revisions 1 to 6. The derivative ``websterite_sch_b16`` has 16
 banks and reads 0x5753_1004, with revision 4's function. From the bank count
 B a driver takes the chunk size G = B / 4 beats (section 4.2) and the buffer
 capacity of 256 chunks, 64B beats. The DMA's credits after reset and the
@@ -732,7 +766,7 @@ counts.
 ======== ============= ======= ========== ==================
 Slice    ``ID``        Banks   Chunk (G)  Buffer
 ======== ============= ======= ========== ==================
-20-bank  0x5753_0005   20      5 beats    1,280 beats, 40 KB
+20-bank  0x5753_0006   20      5 beats    1,280 beats, 40 KB
 b16      0x5753_1004   16      4 beats    1,024 beats, 32 KB
 ======== ============= ======= ========== ==================
 
@@ -781,6 +815,8 @@ Transfer at edge H               Effect                                       Ed
 ================================ ============================================ =======
 descriptor, length rejected      ``STATUS.REJECTED`` set                      H+3
 descriptor, sampled              ``JOBS_SAMPLED`` counts                      H+3
+``SAMPLE_RATE`` write            first descriptor accepted under the written  H+3
+                                 N and ``EXEMPT`` (section 6.3)
 completion                       ``JOBS_COMPLETED`` counts                    H+1
 digest discarded                 ``STATUS.DIGEST_DISCARDED`` set,             H+3
                                  ``DIGESTS_DISCARDED`` counts
@@ -873,8 +909,8 @@ cause edge 4 edges after its acceptance.
 ------------------------------
 
 ``lite_rst_n`` resets the ``lite_clk`` domain. It abandons any AXI4-Lite
-transfer in progress and returns ``SAMPLE_RATE``, ``PROGRESS_LIMIT`` and
-``IRQ_ENABLE`` to their reset values. The chip asserts it together with the
+transfer in progress and returns ``SAMPLE_RATE`` (``EXEMPT`` included),
+``PROGRESS_LIMIT`` and ``IRQ_ENABLE`` to their reset values. The chip asserts it together with the
 reset of the interconnect port that drives the block. Jobs in the core go on,
 and ``STATUS``, the counters and the quarantine state are kept. Each
 configuration value takes effect where it is next used: ``SAMPLE_RATE`` at the
@@ -985,8 +1021,10 @@ resource in one cycle, or states that the order is free.
    * - A read and a write of one register
      - The order is free. The read returns the old or the new value.
    * - A write to ``SAMPLE_RATE`` and an accepted descriptor
-     - The order is free. The descriptor is sampled under the old or the new
-       N.
+     - A descriptor accepted at H+3 or later is judged under the written N
+       and ``EXEMPT``, one accepted at H+2 or earlier under the old ones
+       (section 6.3). Revisions 1 to 5 left the order free for N, and
+       behave the same way.
    * - A quarantine and a dispatch to the same engine
      - The quarantine wins. No dispatch to the engine is made after the cause
        edge. A copy dispatched to it at that edge is replayed on another
