@@ -202,6 +202,16 @@ path-classes:
 check-failures:
 	scripts/show_failures.sh
 
+# Each macro clock gate's enable against its macro's enable, and its test
+# enable against scan_en, in a netlist from revision 5 on. It reads the
+# netlist as it stands and never rebuilds it.
+GATE_NETLIST ?= $(BACKEND_DIR)/final.v
+GATE_BANKS   ?= $(NUM_BANKS)
+GATE_TABLES  ?= 4
+
+gate-enables:
+	python3 scripts/gate_enables.py --banks $(GATE_BANKS) --tables $(GATE_TABLES) $(GATE_NETLIST)
+
 # IR feed points of the committed sign-off file, against the floorplan's M7 straps
 power-sources: $(PLACE_DIR)/floorplan.odb
 	SOURCES_DEF=$(PLACE_DIR)/floorplan.def SOURCES_OUT=$(BUILD)/$(notdir $(POWER_SOURCES)) \
@@ -327,7 +337,7 @@ ci-grade-eco2:
 
 .PHONY: ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
 
-.PHONY: all synth floorplan place picture bench early check-floorplan check-failures power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-released ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
+.PHONY: all synth floorplan place picture bench early check-floorplan check-failures gate-enables power-sources model xcheck scan-flush scan-flush-run path-classes ci ci-released ci-signoff ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1
 
 # ============================================================================
 # Clock tree, routing and hand-off views

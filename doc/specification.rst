@@ -1852,9 +1852,19 @@ must come from an enabled read of its bank at the edge of the load, one edge
 before the crossbar register takes it, and each table word taken by the
 controller from an enabled read of its table at the edge before. In shift
 mode the scan flush of the placed and routed netlists requires every macro
-clock pin to follow the scan clock. The planted faults are the released
-ones on revision 5's sources, the spare fault, and four of the revision's
-own.
+clock pin to follow the scan clock.
+
+The gate check of the routed netlist (``make rev5-gate-enables``) traces
+each macro clock pin back through buffers and inverters to its clock gate.
+The gate's enable and the macro's enable pin (``ce_in`` of a bank,
+``wen_in`` or ``ren_in`` of a table) count as one enable when both trace
+back, through buffers, inverters and assignments, to the same net with the
+same parity of inversions. The gate's test enable must trace back in the
+same way to the ``scan_en`` port without inversion. The check fails unless
+it finds exactly 20 bank gates and 8 table gates, one for each clock pin.
+
+The planted faults are the released ones on revision 5's sources, the spare
+fault, and four of the revision's own.
 
 =================================== ============================================
 Fault                               Caught by

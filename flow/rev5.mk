@@ -75,9 +75,14 @@ rev5-commit-views: rev5-views
 rev5-check-floorplan-routed: rev5-backend
 	$(REV5_MAKE) check-floorplan CHECK_DEF=$(REV5_BACKEND)/final.def
 
-# The released own steps on the revision's layout, sources and views
+# Each macro clock gate of the routed netlist against its macro's enables
+rev5-gate-enables:
+	$(REV5_MAKE) gate-enables GATE_NETLIST=$(REV5_BACKEND)/final.v
+
+# The released own steps on the revision's layout, sources and views, and
+# the gate check
 REV5_STEPS := rev5-signoff-run rev5-power-sources rev5-scan-flush-routed rev5-xcheck rev5-clock-targets \
-    rev5-slvt-share rev5-check-floorplan-routed rev5-boundary-timing
+    rev5-slvt-share rev5-check-floorplan-routed rev5-boundary-timing rev5-gate-enables
 
 # Revision 4's layout, whose ports, pins, pin order and outline the
 # configuration holds revision 5 to, comes first
@@ -92,7 +97,7 @@ ci-rev5-checks: $(REV5_SRC)/applied
 	signoff run $(REV5_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 .PHONY: rev5-sources $(addprefix rev5-,$(REV5_FLOW)) rev5-signoff-run rev5-bench rev5-xcheck rev5-commit-views \
-    rev5-check-floorplan-routed signoff-rev5 ci-rev5-checks
+    rev5-check-floorplan-routed rev5-gate-enables signoff-rev5 ci-rev5-checks
 
 # Pictures of the placed and routed layout and of the spare cells over the
 # macros, scaled by ImageMagick

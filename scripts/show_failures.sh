@@ -22,7 +22,7 @@ expect_failure() {
         missed=$((missed + 1))
     else
         echo "FAILED $name, as it must:"
-        grep -E '^(FAIL|Error|ERROR|\[ERROR)|FAIL|^scan_flush:|^usage' "$out/$name.log" | head -n 20 | sed 's/^/    /'
+        grep -E '^(FAIL|Error|ERROR|\[ERROR)|FAIL|^scan_flush:|^check_layout_log:|^usage' "$out/$name.log" | head -n 20 | sed 's/^/    /'
         shown=$((shown + 1))
     fi
 }
@@ -88,6 +88,25 @@ expect_failure boundary_no_pins \
 expect_failure boundary_no_period \
     BOUNDARY_LEF=views/websterite_sch.lef BOUNDARY_LIB=views/websterite_sch_SS.lib BOUNDARY_DIR=$out/boundary BOUNDARY_PERIOD_PS=fast \
     $openroad_run scripts/boundary_timing.tcl
+
+# Macro clock gates: the bank gate's enable moved to the table write enable,
+# a bank count above the netlist's, and a missing netlist
+gates=$cases/gate_enables/macro_gates.v
+if ! python3 scripts/gate_enables.py --banks 1 --tables 1 $gates > "$out/gate_enables_case.log" 2>&1; then
+    echo "MISSED gate_enables: the case netlist fails before its enable is moved"
+    missed=$((missed + 1))
+fi
+sed 's/\.ENA(bank_enable)/.ENA(table_write)/' $gates > "$out/moved_enable.v"
+if cmp -s $gates "$out/moved_enable.v"; then
+    echo "MISSED gate_enables_moved_enable: the case netlist has no bank gate enable to move"
+    missed=$((missed + 1))
+fi
+expect_failure gate_enables_moved_enable python3 scripts/gate_enables.py --banks 1 --tables 1 "$out/moved_enable.v"
+expect_failure gate_enables_count python3 scripts/gate_enables.py --banks 2 --tables 1 $gates
+expect_failure gate_enables_missing python3 scripts/gate_enables.py --banks 1 --tables 1 $cases/gate_enables/absent.v
+
+# Layout log: a grid that the layout tool joined by itself
+expect_failure layout_log_grid_repair tools/check_layout_log.sh tools/grid_repair.log
 
 echo "show_failures: $shown failed as they must, $missed passed on a bad input"
 [ "$missed" -eq 0 ]

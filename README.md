@@ -89,7 +89,7 @@ The 16-bank derivative is built in build/b16 from revision 4's patches and those
 
     make signoff-b16 THREADS=8
 
-Revision 5, the power revision (Specification, section 19), is built in build/rev5 from revision 4's patches and those in eco/rev5 (the memory clock gates, their assertions and `ID`, and the bench's added check), with the derivative's spare plan fitted to the slot (flow/spare_settings_rev5.tcl). The following command builds revision 4 first, whose layout fixes revision 5's ports, pins, pin order and outline, then revision 5 from the RTL to the views, and runs its sign-off configuration (signoff/websterite_sch_rev5.toml) and the same eight own steps:
+Revision 5, the power revision (Specification, section 19), is built in build/rev5 from revision 4's patches and those in eco/rev5 (the memory clock gates, their assertions and `ID`, and the bench's added check), with the derivative's spare plan fitted to the slot (flow/spare_settings_rev5.tcl). The following command builds revision 4 first, whose layout fixes revision 5's ports, pins, pin order and outline, then revision 5 from the RTL to the views, and runs its sign-off configuration (signoff/websterite_sch_rev5.toml), the same eight own steps and the structural check of the memory clock gates' enables (Specification, section 19.6):
 
     make signoff-rev5 THREADS=8
 
