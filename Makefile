@@ -280,17 +280,19 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # ============================================================================
 
 # Each step is counted by scripts/ci_steps.sh; CI runs on four threads.
-# It takes the newest layout of each outline: revision 5 in the 20-bank
-# slot, with its coverage, mutants and equivalence check (flow/rev5.mk), and
-# the 16-bank derivative (flow/b16.mk). The released revisions and the 1 GHz
-# grade keep their own steps in ci-released, which runs outside CI.
+# It takes the newest layout of each outline: revision 6 in the 20-bank
+# slot, with its coverage and mutants, revision 5's flow through the spare
+# stage that it keeps, and the ECO on revision 5's routed database with its
+# netlist proved against the RTL (flow/rev6.mk), and the 16-bank derivative
+# (flow/b16.mk). The released revisions and the 1 GHz grade keep their own
+# steps in ci-released, which runs outside CI.
 ci:
-	THREADS=4 scripts/ci_steps.sh ci-rev5-checks rev5-early rev5-check-floorplan rev5-equivalence ci-b16
+	THREADS=4 scripts/ci_steps.sh ci-rev6-checks rev5-early rev5-check-floorplan rev5-equivalence ci-rev6-proof ci-b16
 
 ci-released:
 	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
 	    ci-grade-lock ci-grade-early ci-grade-floorplan ci-eco1 ci-grade-eco1 \
-	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2
+	    ci-rev3 ci-grade-rev3 ci-eco2 ci-grade-eco2 ci-rev5-checks
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -349,6 +351,7 @@ include flow/rev3.mk
 include flow/eco2.mk
 include flow/b16.mk
 include flow/rev5.mk
+include flow/rev6.mk
 
 # ============================================================================
 # Sign-off

@@ -506,6 +506,8 @@ def main():
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that scan rewired")
     parser.add_argument("--spares", default=None, help="pattern of the old netlist's spare cells")
     parser.add_argument("--avoid", default=None, help="file of old nets that the patch must not read")
+    parser.add_argument("--prove-new-readers", action="store_true",
+                        help="prove every endpoint that reads a new register, whatever its signature")
     parser.add_argument("liberty", nargs="+")
     arguments = parser.parse_args()
 
@@ -526,6 +528,24 @@ def main():
 
     new_registers = sorted({instance for instance, _ in new_endpoints
                             if instance != "<port>" and instance not in old.netlist.cells})
+
+    # A new register behind a wide decode (a read multiplexer) is set by
+    # too few random patterns for its readers to differ, so those are proved
+    reached = set()
+    frontier = [net for instance in new_registers for _, nets in new.netlist.cells[instance][1].items()
+                for net in nets if new.driver.get(net, (None,))[0] == instance]
+    while frontier:
+        net = frontier.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for instance, _ in new.loads[net]:
+            if instance != "<port>" and new.combinational(instance):
+                master, pins = new.netlist.cells[instance]
+                frontier.extend(output for pin, nets in pins.items() if new.directions[master][pin] == "output"
+                                for output in nets)
+    def reads_new_register(net):
+        return net in reached
     changed = []
     for endpoint, net in sorted(new_endpoints.items()):
         instance = endpoint[0]
@@ -536,6 +556,9 @@ def main():
         if endpoint not in old_endpoints:
             raise SystemExit(f"eco_patch: new endpoint {endpoint} on an old cell")
         if new.signature(net) != old.signature(old_endpoints[endpoint]):
+            changed.append(endpoint)
+        elif arguments.prove_new_readers and reads_new_register(net) \
+                and not same_function(old, old_endpoints[endpoint], new, net):
             changed.append(endpoint)
 
     # Old nets by function. A buffer tree carries one function on several

@@ -175,16 +175,21 @@ def main():
     fanout = int(found.group(1))
     cells, inputs, endpoints, dead = read_patch(arguments.patch)
 
-    registers = [name for name, (master, kind) in cells.items() if kind == "register"]
-    if registers:
-        raise SystemExit(f"spare_map: the patch adds registers, which take spare flops: {registers[:4]}")
+    # New registers take spare flops, so their outputs are inputs of the
+    # logic network and their data inputs are outputs of it
+    registers = sorted(name for name, (master, kind) in cells.items() if kind == "register")
+    for register in registers:
+        master = cells[register][0]
+        outputs = [pin for pin, direction in directions[master].items() if direction == "output"]
+        if outputs != ["QN"] or "D" not in inputs.get(register, {}):
+            raise SystemExit(f"spare_map: register {register} ({master}) is not a flop with D and QN alone")
 
     # The patch as a logic network: its sources are the inputs, the
     # endpoints' drivers the outputs
     sources = {}
     def signal(source):
         source = tuple(source)
-        if source[0] == "new":
+        if source[0] == "new" and source[1] not in registers:
             return "c_" + source[1]
         if source not in sources:
             sources[source] = f"x{len(sources)}"
@@ -192,6 +197,8 @@ def main():
 
     lines = []
     for name, (master, kind) in sorted(cells.items()):
+        if kind == "register":
+            continue
         pins = [pin for pin, direction in directions[master].items() if direction == "output"]
         if len(pins) != 1:
             raise SystemExit(f"spare_map: {name} ({master}) has {len(pins)} outputs")
@@ -215,6 +222,14 @@ def main():
         if source[0] == "new":
             outputs.append("c_" + source[1])
         mapped_endpoints.append((instance, pin, tuple(source)))
+    register_data = {}
+    for register in registers:
+        source = tuple(inputs[register]["D"])
+        if source[0] == "new" and source[1] not in registers:
+            outputs.append("c_" + source[1])
+            register_data[register] = "c_" + source[1]
+        else:
+            register_data[register] = source
     outputs = sorted(set(outputs))
 
     folder = tempfile.mkdtemp(prefix="spare_map_")
@@ -278,7 +293,7 @@ def main():
         for pin, net in gate_inputs[name].items():
             loads.setdefault(net, []).append((name, pin))
     for index, (instance, pin, source) in enumerate(mapped_endpoints):
-        if source[0] == "new":
+        if source[0] == "new" and source[1] not in registers:
             loads.setdefault("c_" + source[1], []).append(("<endpoint>", index))
     endpoint_nets = {}
     for net, readers in list(loads.items()):
@@ -337,8 +352,13 @@ def main():
             if index in endpoint_nets:
                 target = resolve(endpoint_nets[index])
             else:
-                target = resolve("c_" + source[1]) if source[0] == "new" else source
+                target = resolve("c_" + source[1]) if source[0] == "new" and source[1] not in registers else source
             handle.write(f"    {{{{{instance}}} {pin} {tcl(target)}}}\n")
+        if registers:
+            handle.write("}\n\nset spare_registers {\n")
+            for register in registers:
+                data = register_data[register]
+                handle.write(f"    {{{{{register}}} {tcl(resolve(data) if isinstance(data, str) else data)}}}\n")
         handle.write("}\n\nset spare_idle_gates {\n")
         for instance in dead:
             handle.write(f"    {{{instance}}}\n")
@@ -349,6 +369,10 @@ def main():
     with open(arguments.report, "w") as handle:
         handle.write(f"patch cells {len(cells)}, sources {len(sources)}, endpoints {len(endpoints)}\n")
         handle.write(f"spare gates {len(gates)} ({summary}), proved equal to the patch by ABC's cec\n")
+        if registers:
+            handle.write(f"registers on spare flops {len(registers)}\n")
+            for register in registers:
+                handle.write(f"  {register}\n")
         handle.write(f"gates left idle {len(dead)}\n")
         for instance in dead:
             handle.write(f"  {instance}\n")
