@@ -1934,3 +1934,178 @@ buffers than revision 4, from the new clock tree and its hold repair. Where
 the added hold buffers stand was not traced. Coverage reaches 100% of lines and 99.0% of branches, the mutant draws
 catch 28 of 30 and 20 of 20 (the two survivors are revision 4's equivalent
 pair), and the 14 planted faults are all caught.
+
+20  Revision 6: Metal-Only ECO 3
+================================
+
+Revision 6 is revision 5 with the host-enabled sampling exemption of
+Websterite-SCH Interface, sections 5.1 and 6.3: ``SAMPLE_RATE.EXEMPT``
+(bit 8) and descriptor bit 28. ``ID`` reads 0x5753_0006, and the slice is
+otherwise revision 5's, cycle for cycle at the ports. The change is made on
+revision 5's routed database with metal alone: no cell is added, removed,
+moved or resized, the new logic and the three new registers are built from
+revision 5's spare cells (section 19.5), and only the changed nets are
+routed again. It is the first change drawn from the revised spare plan of
+section 18.3. This section is the plan of the ECO, written from the trials
+of the ECO stage (rev6-trial-1 to rev6-trial-4, runs/rev6.rst) and before
+the first sign-off run. Its timing figures are the layout tool's.
+
+20.1  Change
+------------
+
+The register block keeps ``EXEMPT`` in a ``clk`` flop, ``exempt_q``, that
+loads only in the cycle that ends at a ``lite_clk`` edge (``lite_phase``
+high). It therefore resets with the lite reset, takes a write at H+2 and
+reads back exactly as the ``lite_clk`` registers beside it, and it can be a
+spare flop, which is clocked from the ``clk`` root. The intake takes it at
+the descriptor's handshake into ``desc_exempt_q``, a ``clk`` flop with the
+descriptor gate's enable as its load enable, and the check stage forms
+``check_exempt_q`` from it and bits 27 and 28. A descriptor accepted at H+3
+or later therefore sees the written value, as the rate N does. An exempt
+descriptor clears the sampling decision and holds the sampling counter,
+and the read multiplexer returns ``exempt_q`` in bit 8 of word 1. The
+patch is eco/rev6/rtl.patch on revision 5's patched copies.
+
+20.2  Gate-level patch
+----------------------
+
+The patch is found by function against revision 5's routed netlist, as in
+ECO 2 (section 17.2), with one addition. Random patterns set a wide decode
+too rarely to see a new register behind it: they missed ``r_data_q[8]``,
+which differs from revision 5 only when word 1 is read with ``EXEMPT`` set.
+Every register input whose new cone reads a new register is therefore
+proved against the old one over every assignment of its leaves, and changed
+where the proof fails. The rebuilt patch is proved equal to the library
+patch by ABC's ``cec`` before any spare is taken, with the new registers'
+outputs as its inputs and their data inputs as its outputs.
+
+============================== ===========
+Item                           Count
+============================== ===========
+Changed register inputs        13
+New registers (spare flops)    3
+Patch cells (library)          83
+Spare gates after the rebuild  148
+Old gates left idle            41
+============================== ===========
+
+The changed inputs are ``sample_count_q[7:0]``, ``count_sampled`` and
+``job_new_sampled`` of the intake, and bits 0, 1 and 8 of the read data
+register. The spare gates are 50 AND2, 27 AO22, 7 AOI21, 35 INV, 4 NAND2,
+12 NOR2, 4 OAI21 and 9 OR2.
+
+The reset of ``EXEMPT`` is made from spare gates at the flop's data input.
+The lite reset register ``lite_reset_q`` is read through its old inverter
+into the AOI21 that also takes the write decode of word 1 with byte 1's
+strobe (six AND2 gates over ``aw_word_q`` and the decoders' outputs), so
+that a lite edge with the reset loads the flop as a write does, and into a
+NAND2 with ``w_data_q[8]``, so that the value loaded under the reset is 0.
+``lite_phase_q`` reaches an OR2 and an OAI21 through its old inverter and a
+spare inverter, and without a lite edge the OAI21 pair keeps the flop's
+own output. The two intake flops take an AO22 each, which keeps the flop's
+value unless ``desc_ready_q`` or ``desc_valid_q`` loads it.
+
+20.3  Spares taken
+------------------
+
+Each new register takes the free spare flop nearest to the mean of the
+pins that it connects, among flops whose clock pin reaches the ``clk`` port
+through buffers alone. The flop keeps its scan hop, so the chains are
+unchanged. Each gate of the patch then takes the nearest free spare of its
+kind, and moves and swaps shorten the weighted wire length, as in ECO 2. A
+wire between patch gates weighs four times a wire to an old cell, and a
+wire into a register, or from an old pin with less than 600 ps of setup
+slack, now weighs as much. The first trial, without those weights, placed
+the last gates of the sampled count 70 to 140 um from its register and
+from the compare that feeds it, and missed setup by 5.8 ps on a path with
+434 ps of slack in revision 5.
+
+Old nets reach the patch as in ECO 2, through buffers beside far
+registers, by groups, and beside other far drivers with less than 300 ps of
+setup slack. A trial that buffered every far read under 600 ps lost 130 ps
+more, because the buffers beside the intake's compare at the south edge
+were taken and the nearest free one lay 48 um away. The last trial took
+the spares below.
+
+============================================ ===========================
+Spares taken (rev6-trial-4)                  Count
+============================================ ===========================
+Logic gates of the patch                     148
+Flops for new registers                      3 (15.5 to 19.6 um from
+                                             their anchors)
+Buffers for old nets and groups              23
+Inverters for held sources                   2
+Buffers for slew, before and after routing   3 and 3
+All spares taken                             182
+Buffers among them (BUFx2, BUFx4, OR2x2)     29 (11, 10, 8)
+Gates from their anchors                     35.4 um on average,
+                                             105.5 um at most
+============================================ ===========================
+
+By the unit of the nearest register, 111 of the spares lie over the
+dispatch controller, whose registers fill the centre of the die between the
+intake and the register block, 33 over the register block and 30 over the
+intake. The register block keeps 54 free spares, but no free AND2 and six
+free buffers. Before the change each of its 30 decoder gates (the cells that
+read ``aw_word_q`` and ``ar_word_q``) had a free buffer within 22.2 um;
+after it, 8 of the 30 have one within 30 um, and the farthest lies 54.1 um
+away (``scripts/spare_use.py``). The revised plan thus holds more spares
+near the register block than revision 3's, but a change inside the
+register block and the intake at the south edge still uses up the
+buffers beside its decoders.
+
+20.4  Layers
+------------
+
+The layers are those of ECO 2 (section 17.4). New wires use M1 to M5 and
+their vias, V5 and above keep every shape of revision 5, every net that the
+change does not touch is fixed while the router runs, and a net that only
+gains loads keeps its wires. One register input has an old net with held
+wires and an idle driver that cannot pass the new logic; that net is cut
+back from the register and keeps its held shapes as a stub.
+
+20.5  Nets and timing
+---------------------
+
+The last trial routed 453 nets, 118 of them neighbours freed by the
+router's markers, with no marker left and no antenna violation. The goal is
+at most 1,000 nets, as for ECO 2. Its timing in the layout tool's
+extraction is below, against revision 5's routed database.
+
+=========================== ================ ================ ==============
+Figure (layout tool)        rev6-trial-4     Revision 5       Aim
+=========================== ================ ================ ==============
+Setup slack, SS             +56.9 ps         +188.5 ps        met
+Hold slack, FF              +6.7 ps          +6.7 ps          at revision 5
+Worst slew of the change    295 ps           n/a              under 320 ps
+Cells changed               0                n/a              0
+Nets routed                 453              n/a              at most 1,000
+=========================== ================ ================ ==============
+
+The worst path runs from ``sample_count_q[0]`` through revision 5's
+compare into the spare gates of the sampled decision and on to
+``sample_count_q[5]``. The compare's last gate drives its old loads and a
+new wire to spares 50 um away, and three spare levels follow. Sign-off read
+setup 10 to 36 ps better than the layout tool on ECO 2. Power changes by well
+under 1%, since the new logic toggles only with descriptors and register
+writes, and the spare cells draw leakage already.
+
+20.6  Frozen design and goals
+-----------------------------
+
+The sign-off configuration (signoff/websterite_sch_eco3.toml) includes
+revision 5's locked limits unchanged, with revision 5's own power goal of
+90 mW. It compares the layout with revision 5's as make rebuilds it, and
+keeps ports, pins, pin order, outline, placement, base layers and clock
+tree, with V5 to M9 held. Its own goals are no cell added, removed, moved
+or resized, and at most 1,000 nets routed again. The committed views
+(views/rev6) equal revision 5's apart from the header line of the abstract.
+
+The planted faults are the released ones on revision 6's sources, the spare
+fault of the ECO stage, revision 5's gate faults, a crossbar load one cycle
+ahead of its bank's read, which revision 5 left out, and four of revision
+6's own: an exempt descriptor that still advances the counter, bit 28
+honoured with ``EXEMPT`` 0, ``EXEMPT`` kept through the lite reset, and
+``ID`` left at revision 5. Revision 5's fault of ``ID`` left at revision 4
+cannot be planted under revision 6's patch, which changes the same line,
+and the fourth fault stands in for it.
