@@ -1930,8 +1930,11 @@ The IR drop fell further than the aim, because its worst point moved from
 the table memories to a cell at the center (6.25 mV), and the plan had
 scaled revision 4's figure with the table current alone. The placed count is
 480 cells above the aim, with 544 more hold buffers and 58 more clock
-buffers than revision 4, from the new clock tree and its hold repair. Where
-the added hold buffers stand was not traced. Coverage reaches 100% of lines and 99.0% of branches, the mutant draws
+buffers than revision 4, from the new clock tree and its hold repair.
+Revision 5: Run Record, section 5, traces them to the input ports, mostly
+the engine digest inputs, whose registers the new tree clocks later than
+the port reference. Coverage reaches 100% of lines and 99.0% of branches,
+the mutant draws
 catch 28 of 30 and 20 of 20 (the two survivors are revision 4's equivalent
 pair), and the 14 planted faults are all caught.
 

@@ -128,6 +128,17 @@ a copy of the placed netlist with the table write gates' test enable tied
 low it read 4 stopped and failed. The run was stopped during its faults
 check, whose patches had changed under it.
 
+The message of commit 4ffc1a5, which made that change, gives release 1.0
+24 of 24 macro clock pins. The correct figure is 28, as on revision 5.
+Release 1.0 has 20 bank clocks and a read and a write clock on each of its
+4 table memories, and the scan flush binds a monitor to each of them. The
+clock check, which now counts the table write clocks as well, was run on
+release 1.0's routed layout and reads 28 at every corner
+(``NOTE macro clock pins/SS: 28 on clock networks, counted with their
+clock``), with every clock target met. The derivative's 24 stands, from its
+16 banks and the same 8 table clocks. The scan flush itself was not run
+again on release 1.0.
+
 4.2  Run of record
 ------------------
 
@@ -172,7 +183,186 @@ routed floorplan check (19 of 19) and port budgets against views/rev5 (least
 setup 283.0 ps at the engine feed outputs, least hold 41.1 ps at the engine
 digest inputs).
 
-5  Not Run or Not Judged
+5  Hold Buffers
+===============
+
+5.1  Count against the plan
+---------------------------
+
+The plan expected about 65,700 placed cells, which is revision 4's 64,439
+with the 28 gates and 1,175 more spare cells (Websterite-SCH Specification,
+sections 19.4 and 19.5). Layout rev5-trial-1 placed 66,180, which is 480
+above the aim and 538 above that sum. Its cells are compared below by name
+and kind with revision 4's layout (eco2-signoff-3), counted on both routed
+DEFs.
+
+============================== ============ ============ ============
+Cells                          Revision 4   Revision 5   Change
+============================== ============ ============ ============
+Spare cells                    1,770        2,945        +1,175
+Clock gates                    110          138          +28
+Hold buffers                   6,650        7,194        +544
+Clock tree buffers             1,047        1,105        +58
+Other repair and port buffers  6,995        6,927        -68
+Logic and registers            47,867       47,871       +4
+Total                          64,439       66,180       +1,741
+============================== ============ ============ ============
+
+5.2  Stages that inserted them
+------------------------------
+
+Every hold buffer carries the repair's name ``hold`` and a running number,
+so the stage that inserted it follows from its number. The counts found in
+this way agree exactly with the stage logs. Revision 4's hold buffers are
+revision 3's (rev3-trial-2), because ECO 2 added and removed no cell. The
+buffers that stand in each layout are listed below by the step that
+inserted them.
+
+=============================== ============ ============ ============
+Step                            Revision 4   Revision 5   Change
+=============================== ============ ============ ============
+Clock tree stage, setup repair  40           94           +54
+Clock tree stage, hold repair   4,648        5,310        +662
+Route stage, setup repair       0            128          +128
+Route stage, hold repair        1,707        1,662        -45
+ECO stage                       255          0            -255
+Total                           6,650        7,194        +544
+=============================== ============ ============ ============
+
+The clock tree stage, with its hold margin of 15 ps, accounts for 716 more
+buffers than before. Its log on revision 3 and on revision 5 reads as
+follows.
+
+::
+
+   rev3-trial-2:
+   [INFO RSZ-0046] Found 3687 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4648 hold buffers.
+   rev5-trial-1:
+   [INFO RSZ-0046] Found 4033 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5310 hold buffers.
+
+The setup repair of the route stage also repairs hold. On revision 3 that
+repair was taken back as a whole, with its 116 hold buffers, because it
+ended worse than it began when timed in full. On revision 5 it stood, and
+its 128 buffers stayed. The route stage of revision 5 then left hold at
++6.5 ps at FF, above the ECO stage's target of 5 ps, so the ECO stage
+reported ``eco: nothing to repair``. On revision 3 the route stage left
++1.9 ps, and the ECO stage added 255 buffers.
+
+5.3  Endpoints and start points
+-------------------------------
+
+The chain of each hold buffer was followed to its load pins on the routed
+DEF. The worst hold path at FF through each load pin then gave its start
+point and clocks, timed with the layout tool's extraction and the layout's
+own constraints, in which ``scan_en`` is free. A buffer whose loads fall in
+two classes (111 on revision 5, 75 on revision 4) is counted once, under a
+macro, port or crossing ahead of a scan input. The classes compare as
+follows.
+
+=================================== ============ ============ ============
+Endpoint, with its start points     Revision 4   Revision 5   Change
+=================================== ============ ============ ============
+Digest pin registers, from          1,078        1,501        +423
+``dig_data``, ``dig_slot`` and
+``dig_valid``
+Intake and write registers, from    922          986          +64
+``dma_src_data`` and
+``dma_desc_data``
+Register block, from the AXI4-Lite  77           64           -13
+inputs
+Other input registers, from         13           15           +2
+``feed_credit``, ``lite_phase``
+and ``cpl_ready``
+Scan inputs, from the flop before   4,003        4,031        +28
+``clk`` registers, from             162          172          +10
+``lite_clk`` registers
+``clk`` registers, from ``clk``     118          148          +30
+registers
+Source bank inputs                  65           49           -16
+Table memory inputs                 212          228          +16
+Macro and register clock gate       0            0            0
+enables
+Total                               6,650        7,194        +544
+=================================== ============ ============ ============
+
+Input ports account for 476 of the 544 added buffers, and the engines'
+digest inputs for 423 of those. The digest buffers stand beside the engine
+ports, 1,351 of the 1,501 in the east third of the die above its lowest
+third, and every port gained some (port 6 most, 237 against 146). The DMA
+buffers stand along the west edge, 921 of 986 in the west third above its
+lowest third. The crossings from ``lite_clk`` start at the register
+block's strobe, clear and rate registers (``quarantine_set_strobe_q``,
+``release_strobe_q``, ``status_clear_q``, ``sample_rate_q``) and stand in
+the center and south. The buffers at the banks carry ``center_data_q`` to
+``wd_in``, and those at the tables mostly carry ``u_intake.desc_data_q`` to
+the job tables' ``wdata_in``. The scan buffers moved with the new
+placement, 1,074 in the middle of the west third against 630 and 374 in
+the south-west against 1,037, and changed little in number.
+
+5.4  Cause
+----------
+
+The gated macro clocks are not the cause. On rev5-trial-1's routed layout
+the 28 macro clock pins arrive at FF within 160.3 to 174.3 ps (earliest),
+inside the registers' 158.7 to 179.7 ps. No hold buffer stands on any
+gate's enable, and the macros' inputs carry 277 buffers, as before (the
+banks 49 against 65, the tables 228 against 212).
+
+The added buffers serve the input ports. An input port's minimum delay is
+0 ps from the clock arrival of the register nearest the mean, so a port
+register clocked later than that reference takes hold delay for the
+difference, with the 10 ps of hold uncertainty and the repair's margin,
+less its own wire from the pin. Revision 5's tree was built afresh, with
+58 more buffers, and at the clock tree stage it put the digest registers
+later against the reference than revision 3's tree did. Their wires from
+the pins did not shorten (57.4 um on average against 56.1 um on the routed
+layouts of rev5-trial-1 and eco2-signoff-3), so the added delay came from
+buffers. The clock tree stage's databases read as follows at FF, with the
+placement estimate.
+
+=================================== ============== ==============
+Digest data registers (512)         rev3-trial-2   rev5-trial-1
+=================================== ============== ==============
+Late clock arrival after the        24.6 ps        27.0 ps
+reference's early arrival, mean
+Registers more than 25 ps after it  245            453
+=================================== ============== ==============
+
+Sign-off's worst hold path at FF in rev5-signoff-2 is one of these inputs,
+launched at the reference register's clock and captured 22.2 ps later.
+
+::
+
+   Startpoint: dig_slot[46] (input port clocked by clk)
+   Endpoint: u_dispatch_control.g_port[6].u_digest_port.pin_slot_q[4]$_DFF_P_
+                       0.0089    0.0002    0.1710 ^ u_dispatch_control.g_slot[14].start_group_q[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.1710 v input external delay
+                       0.0063    0.0000    0.1932 ^ u_dispatch_control.g_port[6].u_digest_port.pin_slot_q[4]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+                                           0.0059   slack (MET)
+
+No fix was tried. Hold meets its limit, the added cells miss no target, and
+the layout stays as signed off.
+
+5.5  Not checked
+----------------
+
+* The stage of each buffer rests on its running number and on the logs'
+  counts. The stage databases' netlists were not compared buffer by
+  buffer.
+* The classes and start points use the layout tool's extraction at FF in
+  the layout's constraints. Sign-off's extraction, the shift mode and the
+  other corners were not used for them.
+* The clock tree stage's arrivals are read with that stage's placement
+  estimate at FF alone, while its repair worked at both corners.
+* Buffers that a repair inserted and later removed, such as revision 3's
+  116 at the route stage, are not in the counts.
+* No layout was rebuilt, so it is not known how many of the buffers a
+  different reference for the input delays or a smaller margin would save,
+  nor what power the buffers draw.
+
+6  Not Run or Not Judged
 ========================
 
 * No structural check holds each gate's enable to its macro's enable in
