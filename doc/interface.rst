@@ -52,7 +52,10 @@ counted in ``clk`` edges from it. A write to a configuration register takes
 effect at the next ``lite_clk`` edge, H+2. A write that acts on the core
 (``STATUS``, a counter, ``RELEASE`` or ``QUARANTINE_SET``) is taken by the core
 exactly once, at the ``clk`` edge that follows, H+3. A ``STATUS`` clear, a
-counter clear and a ``RELEASE`` take effect at H+3.
+counter clear and a ``RELEASE`` take effect at H+3. ``SAMPLE_RATE`` is a
+configuration register that the core reads with each descriptor, so a write
+to it also acts on the core at H+3: a descriptor accepted at H+3 or later is
+judged under the written values (section 6.3).
 
 A ``QUARANTINE_SET`` bit takes effect one edge later, when it sets the
 engine's quarantine request at H+4 (section 7.8). The set joins the three
@@ -915,6 +918,9 @@ reset of the interconnect port that drives the block. Jobs in the core go on,
 and ``STATUS``, the counters and the quarantine state are kept. Each
 configuration value takes effect where it is next used: ``SAMPLE_RATE`` at the
 next descriptor accepted, ``PROGRESS_LIMIT`` at the timers' next comparison.
+``SAMPLE_RATE`` returns to its reset value, ``EXEMPT`` 0 included, at the
+``lite_clk`` edge F0+3 defined below, so a descriptor accepted at the ``clk``
+edge after it or later is judged under N of 8 with ``EXEMPT`` 0.
 After the reset, ``irq`` shows the kept ``STATUS`` bits under the reset mask.
 
 ``lite_rst_n`` is sampled by ``lite_clk``. Let F0 and F1 be the first
