@@ -127,6 +127,11 @@ Every stage below is one cycle. Each table memory is read at most once per
 job in ordinary operation: the job table at dispatch, one digest table at the
 compare and the other at completion.
 
+From revision 6 on, the intake clears the sampled bit of an exempt
+descriptor before the job reaches the controller (Websterite-SCH Interface,
+section 6.3), so the controller handles it as any plain job and does not
+change.
+
 From revision 5 on, each table memory's read and write clocks run only at
 the edges at which the controller raises that port's enable (Websterite-SCH
 Specification, section 19). The stages take a table word only in the cycle

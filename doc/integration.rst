@@ -676,7 +676,44 @@ Least port hold slack at SS      41.1 ps (engine
                                  digest inputs)
 ================================ ==================
 
-15  Known Limits
+15  Revision 6 (Sampling Exemption)
+===================================
+
+Revision 6 reads 0x5753_0006 in ``ID`` and adds ``SAMPLE_RATE.EXEMPT``
+(bit 8), with which the host lets descriptor bit 28 exempt a job from
+sampling (Websterite-SCH Interface, sections 5.1 and 6.3). With ``EXEMPT``
+0, its reset value, it behaves as revision 5 at every port and register.
+A driver sets bit 28 only on jobs whose comparison it can forgo, and checks
+``ID`` for 0x5753_0006 or a later revision before it writes bit 8, which
+revisions 1 to 5 ignore.
+
+It is a metal-only change of revision 5's layout (Websterite-SCH
+Specification, section 20): the cells, their places, the clock tree, the
+base layers and the layers from V5 up are revision 5's, and only M1 to M5
+and their vias change. Pins, abstract, supply straps and feed points are
+those of section 14, and the power on the workload run stays at 83.2 mW.
+``make rev6-backend`` writes the hand-off set to ``build/rev6/backend/views/``,
+and the abstract and timing models are committed in ``views/rev6/``, with
+libraries named ``websterite_sch_revision_6_SS`` and so on. The chains are
+revision 5's, since the three new registers are spare flops that keep their
+places on them.
+
+The boundary figures are listed below, from the project's own checks on the
+routed layout and the committed views at SS (make signoff-rev6).
+
+================================ ==================
+Figure                           Revision 6
+================================ ==================
+``clk`` insertion delay, SS      281.0 to 313.2 ps
+``lite_clk`` insertion delay, SS 285.7 to 299.4 ps
+Skew over both clocks, SS and FF 32.2 ps, 28.2 ps
+Least port setup slack at SS     283.0 ps (engine
+                                 feed outputs)
+Least port hold slack at SS      41.1 ps (engine
+                                 digest inputs)
+================================ ==================
+
+16  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and
