@@ -84,3 +84,9 @@ rev5-signoff-1,2026-12-25,b9c6dad,signoff,,,,,,9683.4,66180,layout of rev5-trial
 rev5-signoff-2,2026-12-25,ff2846a,signoff,200.3,0.0,5.9,0,0,9683.4,66180,SIGNOFF PASS with --record: 31 checks; power 83.2 mW (goal 100, own goal 90) against 126.8 mW; IR 0.89% VDD 0.85% VSS; mutants 28/30 and 20/20; faults 14 of 14; frozen ports pins pin order outline against revision 4; rev5.rst 4
 release-1.6-rev5,2026-12-25,1bfb084,signoff,200.3,0.0,5.9,0,0,9683.4,66180,release 1.6: clean clone beside the locked limits; make signoff-rev5 --release SIGNOFF PASS 32 checks and 8 own steps; power 83.2 mW; layout equal to rev5-signoff-2's; release.rst 11
 release-1.6-rebuild,2026-12-25,1bfb084,finish,,,,,,,,release 1.6: the nine released layouts (releases 1.0 and 1.1, revisions 2 to 4 of both grades, the derivative) rebuilt from an empty build folder to release 1.5's final.odb and final.def (SHA-256) and GDS (apart from dates); not signed off again; release.rst 11
+rev6-trial-1,2026-12-25,162d0ca,eco,-5.8,-5.8,6.7,,0,9683.4,66180,stage variant (before the weights): ECO 2's choice of spares; 197 spares and 484 nets; the sampled count's last gates 70 to 140 um from its register; rev6.rst 2.1
+rev6-trial-2,2026-12-25,162d0ca,eco,56.9,0.0,6.7,,0,9683.4,66180,stage variant: wires into registers and from old pins under 600 ps weigh four times; 182 spares and 453 nets; rev6.rst 2.1
+rev6-trial-3,2026-12-25,162d0ca,eco,-72.2,-366.9,6.7,,0,9683.4,66180,stage variant: every far read under 600 ps buffered beside its driver; nearest free buffer 48 um away; 192 spares and 464 nets; rev6.rst 2.2
+rev6-trial-4,2026-12-25,162d0ca,eco,56.9,0.0,6.7,,0,9683.4,66180,the committed stage (trial 2's choice); 182 spares taken (29 as buffers; 10 BUFx4); 0 cells changed; 453 nets; worst slew 295 ps in the layout tool; rev6.rst 2
+rev6-signoff-1,2026-12-25,e989178,signoff,100.6,0.0,5.9,,0,9683.4,66180,trial 4's layout before the bench patch with --only logic layout timing decks rebuilt goals: every check that ran passed; goals stopped on the two bench figures; rev6.rst 4.1
+rev6-signoff-2,2026-12-25,d010343,signoff,100.6,0.0,5.9,,0,9683.4,66180,SIGNOFF PASS with --record: 31 checks; frozen 15 of 15 against revision 5 (0 cells changed; 421 nets rerouted; V5 to M9 kept); power 83.19 mW; IR 0.89%; worst slew 279.1 ps; mutants 28/30 and 19/20 (survivors proved equivalent); faults 19 of 19; own steps 10 of 10; rev6.rst 4

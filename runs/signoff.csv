@@ -127,6 +127,22 @@ websterite_sch_eco2,setup_slack_ns,0.19653
 websterite_sch_eco2,synth_cells,47734
 websterite_sch_eco2,timed_endpoints,53314
 websterite_sch_eco2,wire_length_um,942754
+websterite_sch_eco3,bench_read_latency_cycles,4
+websterite_sch_eco3,bench_residency_cycles,558
+websterite_sch_eco3,bench_source_bytes_per_cycle,32
+websterite_sch_eco3,cell_area_um2,9683.38
+websterite_sch_eco3,core_area_um2,46063.1
+websterite_sch_eco3,die_area_um2,47974.3
+websterite_sch_eco3,excepted_endpoints,28
+websterite_sch_eco3,exceptions,6
+websterite_sch_eco3,hold_slack_ns,0.005897
+websterite_sch_eco3,max_delays_ns,1.25
+websterite_sch_eco3,period_ns,1.25
+websterite_sch_eco3,power_mw,83.1885
+websterite_sch_eco3,setup_slack_ns,0.100597
+websterite_sch_eco3,synth_cells,47811
+websterite_sch_eco3,timed_endpoints,53370
+websterite_sch_eco3,wire_length_um,946379
 websterite_sch_rev3,bench_read_latency_cycles,4
 websterite_sch_rev3,bench_residency_cycles,558
 websterite_sch_rev3,bench_source_bytes_per_cycle,32

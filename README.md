@@ -1,6 +1,6 @@
 # Websterite-SCH
 
-Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept. Revision 3 lays each grade out again in the same floorplan with spare cells designed in (`ID` 0x5753_0003), and revision 4 is a metal-only ECO on it that brings a `RELEASE` write to the edge at which the core takes it (`ID` 0x5753_0004). The derivative `websterite_sch_b16` is revision 4's function with sixteen banks (32 KB) and 20 macros, laid out afresh in its own smaller outline at 800 MHz with a revised spare plan (`ID` 0x5753_1004). Revision 5 (`ID` 0x5753_0005) is revision 4's function at 800 MHz with each source bank's and table memory's clock gated by its own enable, laid out again in revision 4's slot with the same pins and abstract: it draws 83.2 mW on the workload run where revision 4 drew 126.8 mW.
+Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7 at 800 MHz, with 47,648 cells after synthesis and 24 SRAM macros. A second speed grade of the same RTL runs the core clock at 1 GHz in the same outline, with the same pins, so that the chip can place either grade in the same slot. Revision 2 of both grades adds a register through which the host quarantines an engine (`QUARANTINE_SET`) and reads 0x5753_0002 in `ID`. It is made as a functional ECO on each grade's signed-off layout, with the placement, pins and clock tree kept. Revision 3 lays each grade out again in the same floorplan with spare cells designed in (`ID` 0x5753_0003), and revision 4 is a metal-only ECO on it that brings a `RELEASE` write to the edge at which the core takes it (`ID` 0x5753_0004). The derivative `websterite_sch_b16` is revision 4's function with sixteen banks (32 KB) and 20 macros, laid out afresh in its own smaller outline at 800 MHz with a revised spare plan (`ID` 0x5753_1004). Revision 5 (`ID` 0x5753_0005) is revision 4's function at 800 MHz with each source bank's and table memory's clock gated by its own enable, laid out again in revision 4's slot with the same pins and abstract: it draws 83.2 mW on the workload run where revision 4 drew 126.8 mW. Revision 6 (`ID` 0x5753_0006) is a metal-only ECO on revision 5's routed layout, drawn from its spare cells, that adds `SAMPLE_RATE.EXEMPT`: with it set, a descriptor with bit 28 set and bit 27 clear is not sampled.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -26,35 +26,35 @@ Release 1.6 adds revision 5 of the 20-bank slice at 800 MHz (Specification, sect
 
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated, of run b16-signoff-2 for the 16-bank derivative and of run rev5-signoff-2 for revision 5 (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Revisions 3 and 4 are listed in runs/release.rst, sections 8 and 9. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated, of run b16-signoff-2 for the 16-bank derivative, of run rev5-signoff-2 for revision 5 and of run rev6-signoff-2 for revision 6 (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Revisions 3 and 4 are listed in runs/release.rst, sections 8 and 9. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
-| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade | Derivative b16 (run b16-signoff-2) | Revision 5 (run rev5-signoff-2) |
-|---|---|---|---|---|---|---|---|
-| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.25 ns |
-| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate | 2.5 ns | 2.0 ns | 2.5 ns, generated at the lite clock gate | 2.5 ns, generated at the lite clock gate |
-| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) | +90.3 ps | +68.7 ps | +147.5 ps (shift mode +1,148 ps) | +200.3 ps (shift mode +1,139 ps) |
-| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF | +5.8 ps at FF | +10.8 ps at FF | +12.5 ps at FF | +5.9 ps at FF |
-| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps | met, port skew 12.1 ps | met, port skew 13.1 ps | met, least setup 234.7 ps (completion inputs), port skew 15.2 ps | met, least setup 283.0 ps (engine feed outputs), port skew 14.5 ps |
-| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS | 272.5 to 302.4 ps at SS | 289.5 to 330.2 ps at SS | 272.6 to 303.9 ps at SS | 281.0 to 313.2 ps at SS, the 28 gated macro clock pins included |
-| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS | 279.5 to 286.9 ps at SS | 298.7 to 307.9 ps at SS | 264.3 to 270.5 ps at SS | 285.2 to 298.5 ps at SS |
-| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF | 29.9 ps at SS, 30.4 ps at FF | 40.7 ps at SS, 27.7 ps at FF | 39.6 ps at SS, 45.0 ps at FF | 32.2 ps at SS, 28.5 ps at FF |
-| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) | unchanged | unchanged | its own: die 248.346 x 166.860 um (41,439.0 um², the locked goal), core 244.026 x 162.540 um, 48.03% (48.56% with tap cells) | revision 4's slot, with ports, pins, pin order and outline held to its layout; 48.07% |
-| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same | unchanged | unchanged | 20 macros, no cell within 1.5 um | 24 macros, no cell within 1.5 um |
-| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's | unchanged, abstract equal to release 1.0's | unchanged, abstract equal to the grade's | nothing above M7, all pins on their edge and layer | nothing above M7, abstract equal to revision 4's apart from its header |
-| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same | 10 chains of 1,206 to 1,207 flops, each shifted through | the same | 10 chains of 1,195 flops, each shifted through | 10 chains of 1,208 to 1,209 flops, each shifted through with every macro clock running |
-| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT | 2.9% (1,802 of 61,968) | 1.7% (1,176 of 69,515) | 1.8% (1,166 of 63,096) | 2.7% (1,764 of 66,180) |
-| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS | 2.60% on VDD, 2.48% on VSS | 2.68% on VDD, 2.62% on VSS | 1.44% (10.1 mV) on VDD, 1.35% (9.4 mV) on VSS | 0.89% (6.2 mV) on VDD, 0.85% (6.0 mV) on VSS |
-| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 | 32.0 | 32.0 | 32.0 | 32.0 |
-| Read latency, every bank to every port | at most 5 cycles | 4 | 4 | 4 | 4 | 4 | 4 |
-| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed | 47,482 after synthesis, 61,968 placed (229 added, 63 removed, none moved) | 48,138 after synthesis, 69,515 placed (266 added, 50 removed, none moved) | 45,934 after synthesis, 63,096 placed (2,765 spare cells); at most 92,000 | 47,865 after synthesis, 66,180 placed (2,945 spare cells and 28 memory clock gates) |
-| Power on the workload run | not bounded; at most 100 mW for revision 5 | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros | 126.7 mW | 158.5 mW | 108.6 mW, 91.1 mW of it the macros | 83.2 mW, 64.8 mW of it the macros (126.8 mW for revision 4) |
+| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade | Derivative b16 (run b16-signoff-2) | Revision 5 (run rev5-signoff-2) | Revision 6 (run rev6-signoff-2) |
+|---|---|---|---|---|---|---|---|---|
+| Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.25 ns | 1.25 ns |
+| Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate | 2.5 ns | 2.0 ns | 2.5 ns, generated at the lite clock gate | 2.5 ns, generated at the lite clock gate | 2.5 ns, generated at the lite clock gate |
+| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +199.7 ps (shift mode +1,142 ps) | +79.5 ps (shift mode +907.2 ps) | +90.3 ps | +68.7 ps | +147.5 ps (shift mode +1,148 ps) | +200.3 ps (shift mode +1,139 ps) | +100.6 ps (shift mode +1,138 ps) |
+| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +5.9 ps at FF | +10.8 ps at FF | +5.8 ps at FF | +10.8 ps at FF | +12.5 ps at FF | +5.9 ps at FF | +5.9 ps at FF |
+| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, port skew 12.1 ps | met, port skew 17.0 ps | met, port skew 12.1 ps | met, port skew 13.1 ps | met, least setup 234.7 ps (completion inputs), port skew 15.2 ps | met, least setup 283.0 ps (engine feed outputs), port skew 14.5 ps | met, least setup 283.0 ps (engine feed outputs), port skew 14.7 ps |
+| Clock insertion delay, `clk` | at most 350 ps | 272.1 to 302.4 ps at SS | 289.4 to 329.1 ps at SS | 272.5 to 302.4 ps at SS | 289.5 to 330.2 ps at SS | 272.6 to 303.9 ps at SS | 281.0 to 313.2 ps at SS, the 28 gated macro clock pins included | 281.0 to 313.2 ps at SS, revision 5's tree |
+| Clock insertion delay, `lite_clk` | at most 420 ps | 279.0 to 281.8 ps at SS | 296.9 to 307.4 ps at SS | 279.5 to 286.9 ps at SS | 298.7 to 307.9 ps at SS | 264.3 to 270.5 ps at SS | 285.2 to 298.5 ps at SS | 285.7 to 299.4 ps at SS |
+| Clock skew, both clocks | at most 80 ps | 30.2 ps at SS, 30.6 ps at FF | 39.7 ps at SS, 28.1 ps at FF | 29.9 ps at SS, 30.4 ps at FF | 40.7 ps at SS, 27.7 ps at FF | 39.6 ps at SS, 45.0 ps at FF | 32.2 ps at SS, 28.5 ps at FF | 32.2 ps at SS, 28.2 ps at FF |
+| Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, 48.02% (48.57% with tap cells) | the same outline, 48.07% (48.61% with tap cells) | unchanged | unchanged | its own: die 248.346 x 166.860 um (41,439.0 um², the locked goal), core 244.026 x 162.540 um, 48.03% (48.56% with tap cells) | revision 4's slot, with ports, pins, pin order and outline held to its layout; 48.07% | revision 5's layout, with ports, pins, pin order, outline, placement, base layers and clock tree held to it |
+| Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | the same | unchanged | unchanged | 20 macros, no cell within 1.5 um | 24 macros, no cell within 1.5 um | 24 macros, no cell within 1.5 um |
+| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, all pins on their edge and layer | the same, with an abstract equal to release 1.0's | unchanged, abstract equal to release 1.0's | unchanged, abstract equal to the grade's | nothing above M7, all pins on their edge and layer | nothing above M7, abstract equal to revision 4's apart from its header | nothing above M7, V5 to M9 as in revision 5, abstract equal to revision 5's apart from its header |
+| Scan | 10 chains, balanced within one flop | 10 chains of 1,204 to 1,205 flops, each shifted through | the same | 10 chains of 1,206 to 1,207 flops, each shifted through | the same | 10 chains of 1,195 flops, each shifted through | 10 chains of 1,208 to 1,209 flops, each shifted through with every macro clock running | revision 5's 10 chains of 1,208 to 1,209 flops, the new registers' spare flops among them, each shifted through |
+| SLVT share of cells | at most 25% | 2.9% (1,798 of 61,802), mostly RVT | 1.7% (1,153 of 69,299), no RVT | 2.9% (1,802 of 61,968) | 1.7% (1,176 of 69,515) | 1.8% (1,166 of 63,096) | 2.7% (1,764 of 66,180) | 2.7% (1,764 of 66,180) |
+| Static IR drop | at most 3% per rail | 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS | 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS | 2.60% on VDD, 2.48% on VSS | 2.68% on VDD, 2.62% on VSS | 1.44% (10.1 mV) on VDD, 1.35% (9.4 mV) on VSS | 0.89% (6.2 mV) on VDD, 0.85% (6.0 mV) on VSS | 0.89% (6.3 mV) on VDD, 0.85% (6.0 mV) on VSS |
+| DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 | 32.0 | 32.0 | 32.0 | 32.0 | 32.0 |
+| Read latency, every bank to every port | at most 5 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 |
+| Standard cells | about 50,000 / at most 100,000 | 47,648 after synthesis, 61,802 placed | 47,718 after synthesis, 69,299 placed | 47,482 after synthesis, 61,968 placed (229 added, 63 removed, none moved) | 48,138 after synthesis, 69,515 placed (266 added, 50 removed, none moved) | 45,934 after synthesis, 63,096 placed (2,765 spare cells); at most 92,000 | 47,865 after synthesis, 66,180 placed (2,945 spare cells and 28 memory clock gates) | 47,811 after synthesis, 66,180 placed (none added, removed, moved or resized; 182 spare cells taken into use) |
+| Power on the workload run | not bounded; at most 100 mW for revision 5 | 126.7 mW, 108.2 mW of it the macros | 158.5 mW, 134.4 mW of it the macros | 126.7 mW | 158.5 mW | 108.6 mW, 91.1 mW of it the macros | 83.2 mW, 64.8 mW of it the macros (126.8 mW for revision 4) | 83.2 mW, 64.8 mW of it the macros |
 
 Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted faults special to this design are each caught in both configurations (sign-off's faults check). The derivative's bench is revision 4's with its own checks of credits, `OCCUPANCY` and a full buffer at 4 beats a chunk (eco/b16/bench.patch): 100% of lines and 99.0% of branches, mutants 28 of 30 and 20 of 20, and 12 of 12 planted faults caught, its `ID` and chunk size among them.
 
 ## 3 Hand-off Views
 
-`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. The derivative's set (`make b16-backend`, build/b16/backend/views/) carries the cell name `websterite_sch_b16` in every file, so that both slices can stand in one chip library, and its abstract and models are committed in views/b16/. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line. Revisions 3 and 4 are built by `make rev3-backend` and `make eco2-backend` (and `GRADE=1ghz`), and their abstracts and models are committed in views/rev3/, views/1ghz_rev3/, views/eco2/ and views/1ghz_eco2/, each abstract equal to its grade's released one apart from the header line. Revision 5 is built by `make rev5-backend` in build/rev5/backend/views/, and its abstract and models are committed in views/rev5/, the abstract equal to revision 4's apart from the header line.
+`make views` builds the hand-off set in build/backend/views/ from the routed database: the GDS, the flat netlist, the LEF abstract with the pin order that the pin script sets, timing models at SS, TT and FF, the SPEF and the SDC of each mode (func and shift). The abstract and the three timing models are also committed in views/, and every whole sign-off run holds them equal to the ones just built. The derivative's set (`make b16-backend`, build/b16/backend/views/) carries the cell name `websterite_sch_b16` in every file, so that both slices can stand in one chip library, and its abstract and models are committed in views/b16/. `make views GRADE=1ghz` builds the grade's set in build/1ghz/backend/views/, and its abstract and models are committed in views/1ghz/. The grade's abstract equals release 1.0's. doc/integration.rst says how the chip uses them, with the pin order, clock, reset, power, routing and scan details, and the grade's differences. Revision 2's sets are built by `make eco1-backend` (and `GRADE=1ghz`) in build/eco1/backend/views/ and build/1ghz/eco1/backend/views/, and their abstracts and models are committed in views/eco1/ and views/1ghz_eco1/. Each abstract equals its grade's released one apart from the header line. Revisions 3 and 4 are built by `make rev3-backend` and `make eco2-backend` (and `GRADE=1ghz`), and their abstracts and models are committed in views/rev3/, views/1ghz_rev3/, views/eco2/ and views/1ghz_eco2/, each abstract equal to its grade's released one apart from the header line. Revision 5 is built by `make rev5-backend` in build/rev5/backend/views/, and its abstract and models are committed in views/rev5/, the abstract equal to revision 4's apart from the header line. Revision 6 is built by `make rev6-backend` in build/rev6/backend/views/, and its abstract and models are committed in views/rev6/, the abstract equal to revision 5's apart from the header line.
 
 ## 4 Tools
 
@@ -93,13 +93,19 @@ Revision 5, the power revision (Specification, section 19), is built in build/re
 
     make signoff-rev5 THREADS=8
 
-CI takes the newest layout of each outline. For revision 5 it runs the lock, design, testbench, coverage and mutant checks, the flow through the spare stage, the early sign-off run, the floorplan check and the equivalence check of the placed netlist; for the derivative, its flow through the spare stage with its early run, floorplan check and lock, design and testbench checks. The layouts, their sign-off and the derivative's coverage and mutants run in `make signoff-rev5` and `make signoff-b16`. The steps that CI ran before revision 5, for release 1.0, the 1 GHz grade and revisions 2 to 4, run outside CI in the following target:
+Revision 6, metal-only ECO 3 (Specification, section 20), is built in build/rev6 from revision 5's patches and those in eco/rev6 (the exemption in the RTL, and the bench's changed lines and new checks). Its gate-level patch is found against revision 5's routed netlist and built from revision 5's spare cells (flow/eco_patch.py, flow/spare_map.py, flow/eco3.tcl), with the new registers on spare flops. The following command builds revision 5 first, then the ECO, its GDS and views, and runs its sign-off configuration (signoff/websterite_sch_eco3.toml), revision 5's eight own steps on the ECO's layout, the gate check and the equivalence check of the routed netlist against revision 6's RTL:
+
+    make signoff-rev6 THREADS=8
+
+The spares that the ECO took and left, by unit and kind, and the nearest free buffer to each decoder of the register block, are reported by `python3 scripts/spare_use.py --def build/rev6/backend/final.def --taken build/rev6/backend/eco3_spares.txt`.
+
+CI takes the newest layout of each outline. For revision 6 it runs the lock, design, testbench, coverage and mutant checks, revision 5's flow through the spare stage with the early sign-off run, the floorplan check and the equivalence check of the placed netlist, and then revision 5's layout and the ECO on it, whose routed netlist is proved against revision 6's RTL and held to the gate check (`make ci-rev6-proof`); for the derivative, its flow through the spare stage with its early run, floorplan check and lock, design and testbench checks. The sign-off of the layouts and the derivative's coverage and mutants run in `make signoff-rev6` and `make signoff-b16`. The steps that CI ran before, for release 1.0, the 1 GHz grade, revisions 2 to 4 and revision 5's coverage and mutants, run outside CI in the following target:
 
     make ci-released
 
 CI ran alone on a clean clone of commit 4e6fc01 with an empty home folder and passed its 5 steps in 970 s: revision 5's checks 321 s, its flow through the spare stage with the early run 272 s, floorplan check 17 s, equivalence check 19 s, and the derivative's steps 339 s. `make ci-released` passed its 14 steps in 1,350 s in the work tree at commit a90ec17, whose build folder already held the released layouts. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
-Results repeat exactly only at the same thread count. Every make target but the derivative's `b16-*` and `signoff-b16` and revision 5's `rev5-*` and `signoff-rev5`, which set their own configuration, takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
+Results repeat exactly only at the same thread count. Every make target but the derivative's `b16-*` and `signoff-b16`, revision 5's `rev5-*` and `signoff-rev5` and revision 6's `rev6-*` and `signoff-rev6`, which set their own configuration, takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
 ## 6 Documents
 
@@ -107,7 +113,7 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 4, for revision 5 and for the 16-bank derivative, and tb/pending, the one list of open items, lists none. The following stay open or estimated for both grades unless marked:
+The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Both grades use it unchanged. Revision 2 changes it only through eco/rtl.patch, applied to a copy. Every sign-off check passes in both grades for revisions 1 to 4, for revisions 5 and 6 and for the 16-bank derivative, and tb/pending, the one list of open items, lists none. The following stay open or estimated for both grades unless marked:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows. Four more draws on each layout raised that to 258 windows for release 1.0 and 259 for the 1 GHz grade, with no violation (runs/release.rst, section 6). Two more draws on each revision-2 layout raised it to 217 windows for the ECO on release 1.0 and 211 for the ECO on the grade, with no violation (runs/eco1.rst, section 5).
@@ -125,8 +131,9 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
   - In revisions 1 to 3 a `RELEASE` write clears the quarantine bit one edge after the release pulse register loads (H+4), so a digest at that edge is still judged as from a quarantined engine. Revision 4 brings it to H+3, the edge that interface section 2 gives for every write that acts on the core.
 - Revision 3 (runs/rev3.rst, Specification section 16) is signed off in both grades (runs rev3-signoff-1 and 1ghz-rev3-signoff-1, and release-1.3 with `--release`): setup +206.9 and +105.6 ps, hold +6.6 and +11.6 ps, `clk` insertion at most 304.9 and 311.1 ps, 125 and 132 spare sets. The routed floorplan check found that the repair after the clock tree had sized up or changed the flavour of four spare flops and buffered three scan hops from them, which leaves them usable; the check accepts that.
 - Revision 4, metal-only ECO 2 (runs/rev3.rst, Specification section 17), is signed off in both grades (runs eco2-signoff-3 and 1ghz-eco2-signoff-2, and release-1.4 with `--release`). It adds, removes, moves and resizes no cell, reroutes 480 and 431 nets on M1 to M5 and keeps V5 to M9 and the base layers. Setup at SS is +196.5 and +94.2 ps, hold at FF +6.7 and +11.7 ps, and the worst slew 298.1 and 282.1 ps against the limit of 320 ps. The first sign-off runs (eco2-signoff-2, 1ghz-eco2-signoff-1) broke the slew limit on about 55 pins of each grade, because the spares are the smallest cells and the change's nets between them run up to 125 um; the ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers, gives each group of a register's inputs a buffer of its own, and buffers the routed change where it is over 300 ps in the layout tool (runs/rev3.rst, section 2.4).
-- Spare buffers were the scarce kind in revisions 3 and 4: ECO 2 takes 61 and 71 buffers (37 and 36 of the 125 and 132 BUFx2, the rest AND2x2 and OR2x2 with joined inputs), and on the layout of trial eco2-trial-9 the register block's decoders at the south edge had no free BUFx2, AND2x2 or OR2x2 within 30 um. The later plan of the derivative and revision 5 (Specification, section 18.3) holds two buffers a set, a BUFx2 and a BUFx4, with sets over the chunk allocator and the bank arbiters and a second set near the register block: 183 sets in the derivative and 195 in revision 5, against 125 and 132. Revisions 3 and 4 keep their own plan, and no ECO has yet drawn on the new one.
-- Revision 5 (runs/rev5.rst, Specification section 19) is signed off in run rev5-signoff-2: 83.2 mW against the limit of 100 mW and its own goal of 90 mW, setup +200.3 ps, hold +5.9 ps. The gates' checks are RTL assertions, since the bench sees only the ports, and no structural check holds each gate's enable to its macro's enable in the netlist; a lost gate shows in the equivalence checks and in power. The bench never raises `scan_en`, so the gates' test enable is exercised only in the scan flush of the netlists. The 1 GHz grade and the derivative stay at revision 4.
+- Spare buffers were the scarce kind in revisions 3 and 4: ECO 2 takes 61 and 71 buffers (37 and 36 of the 125 and 132 BUFx2, the rest AND2x2 and OR2x2 with joined inputs), and on the layout of trial eco2-trial-9 the register block's decoders at the south edge had no free BUFx2, AND2x2 or OR2x2 within 30 um. The later plan of the derivative and revision 5 (Specification, section 18.3) holds two buffers a set, a BUFx2 and a BUFx4, with sets over the chunk allocator and the bank arbiters and a second set near the register block: 183 sets in the derivative and 195 in revision 5, against 125 and 132. Revisions 3 and 4 keep their own plan. ECO 3 (revision 6) is the first change drawn from the new one (runs/rev6.rst, section 5): it took 182 spares, 29 of them as buffers (10 BUFx4), and left 2,373 free, but before it each of the register block's 30 decoder gates had a free buffer within 22.2 um, and after it 8 of 30 have one within 30 um and the farthest lies 54.1 um away. The register block is left with no free AND2 and six free buffers. A later plan should give the register block and the intake at the south edge more sets, with more buffers a set, since a change inside them draws on the same few sets as its buffers.
+- Revision 5 (runs/rev5.rst, Specification section 19) is signed off in run rev5-signoff-2: 83.2 mW against the limit of 100 mW and its own goal of 90 mW, setup +200.3 ps, hold +5.9 ps. The gates' checks are RTL assertions, since the bench sees only the ports, and the gate check of the routed netlist (`make rev5-gate-enables`, Specification 19.6) holds each gate's enable to its macro's enable and its test enable to `scan_en`. The bench never raises `scan_en`, so the gates' test enable is exercised only in the scan flush of the netlists. The 1 GHz grade and the derivative stay at revision 4.
+- Revision 6 (runs/rev6.rst, Specification section 20) is signed off in run rev6-signoff-2 as a metal-only change of revision 5: no cell added, removed, moved or resized, 421 nets rerouted by sign-off's count, V5 to M9 and the clock tree unchanged, setup +100.6 ps against revision 5's +200.3 ps, hold +5.9 ps, power 83.2 mW. The worst setup path runs from the sampling counter through revision 5's compare into spare gates up to 50 um away. Revision 5's planted fault of `ID` left at revision 4 cannot be planted under revision 6's patch, which changes the same line, and `ID` left at revision 5 stands in for it.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
 - The 16-bank derivative (runs/b16.rst, Specification section 18):
   - It misses two of its plan's aims, both far inside their limits: setup +147.5 ps against +150 ps, and `clk` insertion up to 303.9 ps against 295 ps. The M6 straps at half pitch, which took the IR drop at the table memories from 3.59% to 1.44%, cost about 58 ps of setup in the layout tool.
