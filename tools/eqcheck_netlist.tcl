@@ -1,8 +1,8 @@
 # ============================================================================
-# eqcheck_netlist.tcl: layout netlist without scan outputs
+# eqcheck_netlist.tcl: placed netlist without scan outputs
 # ============================================================================
 
-read_db [expr {[info exists ::env(EQ_ODB)] ? $::env(EQ_ODB) : "$::env(FLOW_BUILD)/place.odb"}]
+read_db $::env(FLOW_BUILD)/place.odb
 set block [ord::get_db_block]
 
 # The RTL ties scan_out low and the reference drops it, so the copy does too

@@ -34,7 +34,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	cd $$(readlink -f $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck exit $$status"; exit 1; fi
-	@echo "equivalence: the netlist of $(EQ_NETLIST) equals the RTL"
+	@echo "equivalence: place netlist equals the RTL"
 
 .PHONY: eqcheck equivalence
 
