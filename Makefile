@@ -282,9 +282,9 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # Each step is counted by scripts/ci_steps.sh; CI runs on four threads.
 # It takes the newest layout of each outline: revision 6 in the 20-bank
 # slot, with its coverage and mutants, revision 5's flow through the spare
-# stage that it keeps, and the ECO on revision 5's routed database with its
-# netlist proved against the RTL (flow/rev6.mk), and the 16-bank derivative
-# (flow/b16.mk). The released revisions and the 1 GHz grade keep their own
+# stage that it keeps, and revision 5's routed layout with the ECO's patch
+# found and proved against its netlist (flow/rev6.mk), and the 16-bank
+# derivative (flow/b16.mk). The released revisions and the 1 GHz grade keep their own
 # steps in ci-released, which runs outside CI.
 ci:
 	THREADS=4 scripts/ci_steps.sh ci-rev6-checks rev5-early rev5-check-floorplan rev5-equivalence ci-rev6-proof ci-b16

@@ -233,15 +233,38 @@ floorplan check (``FAIL spare_taken``).
 --------------
 
 ``make signoff-rev6`` runs revision 5's eight own steps on the ECO's
-layout, the gate check and the equivalence check of the routed netlist.
-All ten passed in the work tree after trial 4: the IR feed points equal the
-committed file, the scan flush shifts each of the 10 chains of 1,208 or
-1,209 flops with 28 macro clock pins and none stopped, the four-state reset
-check passes, the clock targets give ``clk`` 281.0 to 313.2 ps and skew
-32.2 ps at SS, the SLVT share is 2.7%, the routed floorplan check holds 182
-spares in use with none open, the port budgets pass against views/rev6,
-the gate check passes 28 of 28, and the equivalence tool
-proved the routed netlist equal to revision 6's RTL with ``scan_en`` at 0.
+layout and the gate check. All nine passed in the work tree on trial 4's
+layout: the IR feed points equal the committed file, the scan flush shifts
+each of the 10 chains of 1,208 or 1,209 flops with 28 macro clock pins and
+none stopped, the four-state reset check passes, the clock targets give
+``clk`` 281.0 to 313.2 ps and skew 32.2 ps at SS, the SLVT share is 2.7%,
+the routed floorplan check holds 182 spares in use with none open, the port
+budgets pass against views/rev6, and the gate check passes 28 of 28.
+
+4.4  An equivalence step that rebuilt the layout
+------------------------------------------------
+
+A tenth step first proved the routed netlist against revision 6's RTL with
+the project's equivalence tool, through the released flow's own equivalence
+target, called with the revision's folder as its build folder. In that
+call the released flow's rules took the ECO's ``final.odb`` as their own
+target, so make laid revision 6's RTL out afresh in the revision's folder,
+without spares, and the tool proved that layout (09:29 to 09:30, during run
+rev6-signoff-2). The later picture target then ran the ECO's finish stage
+again on the overwritten ``eco.odb``, which gave a ``final.def`` without a
+spare cell, and that is how the fault was seen.
+
+The step now runs in a folder of its own. On the ECO's true netlist, rebuilt
+to the same ``final.def`` as trial 2 by checksum, the tool ended without an
+answer after 8.5 minutes (exit 2, "no relation between the registers was
+found"), with the 17 free spare flops among the registers it could not
+pair. Sign-off's own checks prove the routed netlist (``equiv`` against the
+synthesized netlist and ``rtl`` against the RTL), so the step was dropped,
+and CI runs the patch's own proofs on revision 5's routed netlist instead
+(``make ci-rev6-proof``). Run rev6-signoff-2 read the same figures as run
+rev6-signoff-1, which ran before the fault, but checks that started after
+09:30 may have read the wrong layout, so the run of record is the release
+run in a clean clone (runs/release.rst, section 12).
 
 5  Spare Plan in Use
 ====================

@@ -93,13 +93,13 @@ Revision 5, the power revision (Specification, section 19), is built in build/re
 
     make signoff-rev5 THREADS=8
 
-Revision 6, metal-only ECO 3 (Specification, section 20), is built in build/rev6 from revision 5's patches and those in eco/rev6 (the exemption in the RTL, and the bench's changed lines and new checks). Its gate-level patch is found against revision 5's routed netlist and built from revision 5's spare cells (flow/eco_patch.py, flow/spare_map.py, flow/eco3.tcl), with the new registers on spare flops. The following command builds revision 5 first, then the ECO, its GDS and views, and runs its sign-off configuration (signoff/websterite_sch_eco3.toml), revision 5's eight own steps on the ECO's layout, the gate check and the equivalence check of the routed netlist against revision 6's RTL:
+Revision 6, metal-only ECO 3 (Specification, section 20), is built in build/rev6 from revision 5's patches and those in eco/rev6 (the exemption in the RTL, and the bench's changed lines and new checks). Its gate-level patch is found against revision 5's routed netlist and built from revision 5's spare cells (flow/eco_patch.py, flow/spare_map.py, flow/eco3.tcl), with the new registers on spare flops. The following command builds revision 5 first, then the ECO, its GDS and views, and runs its sign-off configuration (signoff/websterite_sch_eco3.toml), revision 5's eight own steps on the ECO's layout and the gate check:
 
     make signoff-rev6 THREADS=8
 
 The spares that the ECO took and left, by unit and kind, and the nearest free buffer to each decoder of the register block, are reported by `python3 scripts/spare_use.py --def build/rev6/backend/final.def --taken build/rev6/backend/eco3_spares.txt`.
 
-CI takes the newest layout of each outline. For revision 6 it runs the lock, design, testbench, coverage and mutant checks, revision 5's flow through the spare stage with the early sign-off run, the floorplan check and the equivalence check of the placed netlist, and then revision 5's layout and the ECO on it, whose routed netlist is proved against revision 6's RTL and held to the gate check (`make ci-rev6-proof`); for the derivative, its flow through the spare stage with its early run, floorplan check and lock, design and testbench checks. The sign-off of the layouts and the derivative's coverage and mutants run in `make signoff-rev6` and `make signoff-b16`. The steps that CI ran before, for release 1.0, the 1 GHz grade, revisions 2 to 4 and revision 5's coverage and mutants, run outside CI in the following target:
+CI takes the newest layout of each outline. For revision 6 it runs the lock, design, testbench, coverage and mutant checks, revision 5's flow through the spare stage with the early sign-off run, the floorplan check and the equivalence check of the placed netlist, and then revision 5's routed layout with the ECO's gate-level patch found against its netlist, each match and each register input that reads a new register proved, and the patch rebuilt from the spare kinds proved equal to it (`make ci-rev6-proof`); for the derivative, its flow through the spare stage with its early run, floorplan check and lock, design and testbench checks. The sign-off of the layouts and the derivative's coverage and mutants run in `make signoff-rev6` and `make signoff-b16`. The steps that CI ran before, for release 1.0, the 1 GHz grade, revisions 2 to 4 and revision 5's coverage and mutants, run outside CI in the following target:
 
     make ci-released
 
