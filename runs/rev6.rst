@@ -294,6 +294,12 @@ registers fill the centre of the die between the intake and the register
 block, gave most of the spares and keeps 1,583. No XOR2 or XNOR2 was taken,
 and AND2 was the kind most used (50 of the 148 patch gates).
 
+The picture below (``make rev6-readme-pictures``) shows the spares taken in
+red and the free ones in green over the macros, with the south edge at the
+bottom.
+
+.. image:: ../doc/images/rev6_spares.png
+
 The revised plan gave a second set near the register block so that its
 decoders at the south edge would not again be left without a buffer, as in
 ECO 2's trial eco2-trial-9, which found none within 30 um of them. The
