@@ -1950,7 +1950,7 @@ moved or resized, the new logic and the three new registers are built from
 revision 5's spare cells (section 19.5), and only the changed nets are
 routed again. It is the first change drawn from the revised spare plan of
 section 18.3. This section is the plan of the ECO, written from the trials
-of the ECO stage (rev6-trial-1 to rev6-trial-4, runs/rev6.rst) and before
+of the ECO stage (rev6-trial-1 to rev6-trial-4, Revision 6: Run Record, section 2) and before
 the first sign-off run. Its timing figures are the layout tool's.
 
 20.1  Change
@@ -2112,3 +2112,39 @@ honoured with ``EXEMPT`` 0, ``EXEMPT`` kept through the lite reset, and
 ``ID`` left at revision 5. Revision 5's fault of ``ID`` left at revision 4
 cannot be planted under revision 6's patch, which changes the same line,
 and the fourth fault stands in for it.
+
+20.7  Results
+-------------
+
+Revision 6 signed off with ``--release`` in a clean clone (run
+release-1.7-rev6), on the layout of trial rev6-trial-4, which the clone
+rebuilt to the same ``final.def`` by checksum. The plan's figures are
+compared below with that run's.
+
+=============================== ===================== =====================
+Figure                          Plan                  release-1.7-rev6
+=============================== ===================== =====================
+Cells added, removed, moved,    0                     0
+resized
+Nets routed again               453 (stage), at most  421 (sign-off's
+                                1,000                 count)
+Held layers V5 to M9            unchanged             unchanged
+Setup slack, SS                 met (+56.9 ps in the  +100.6 ps
+                                layout tool)
+Hold slack, FF                  at revision 5's       +5.9 ps
+Worst slew, SS                  under 320 ps          279.1 ps
+Power, workload run             about 83.2 mW         83.19 mW
+IR drop, VDD                    about 0.89%           0.89%
+Spares taken                    182                   182
+Planted faults                  all caught            19 of 19
+=============================== ===================== =====================
+
+Sign-off read setup 43.7 ps better than the layout tool, on the same path
+from the sampling counter through revision 5's compare and three spare
+levels. Setup fell from revision 5's +200.3 ps, but the change added no
+cell and kept revision 5's clock tree, power and IR drop. The revised spare
+plan served the change: the flops, gates and buffers that it took were all
+free, and no register input needed a copy of its register. It left the
+register block's decoders with a free buffer within 30 um in 8 cases of 30
+(Revision 6: Run Record, section 5), so the next change there would meet the
+shortage that ECO 2 met.

@@ -558,3 +558,66 @@ derivative's steps 339 s. The steps that CI ran before release 1.6 run in
 ``make ci-released``. It was run once in the work tree at commit a90ec17,
 not in a clean clone, with its build folder already holding the released
 layouts: 14 steps passed in 1,350 s.
+
+12  Release 1.7
+===============
+
+Release 1.7 adds revision 6 of the 20-bank slice at 800 MHz, metal-only ECO
+3 on revision 5's routed layout (Websterite-SCH Specification, section 20,
+and Revision 6: Run Record). The scripts that the released layouts share
+changed in four places: the layout log check now also fails a stage whose
+power grid the layout tool joined by itself, the gate-level patch finder and
+the spare map take new registers (behind an option and only where a patch
+has them), a structural check of the memory clock gates joins revision 5's
+own steps, and the spare-use report is new. The patch finder and the spare
+map are inputs of revision 4's patch stage, which gave the same patch in
+both grades; the others are inputs of no released stage. The whole set was
+checked by rebuilding every released layout.
+
+One clean clone of commit 62ad761, beside the locked limits, with its build
+folder a link to an empty folder, ran the commands below side by side. The
+later commits of this record change documents and pictures only.
+
+* ``make signoff-rev6 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``:
+  revision 5 built from the RTL, then revision 6 made on its routed
+  database and signed off, SIGNOFF PASS with 32 checks, and the nine own
+  steps passed, in 59 minutes (the sign-off run alone 45 minutes).
+* ``make backend eco1-backend THREADS=4``, then the same with
+  ``GRADE=1ghz`` and ``rev3-backend eco2-backend`` added, then
+  ``make rev3-backend eco2-backend THREADS=4`` and
+  ``make b16-backend THREADS=4``: releases 1.0 and 1.1, revisions 2 to 4 of
+  both grades and the derivative rebuilt in 37 minutes.
+
+Every released layout rebuilt from the empty folder to the same database as
+release 1.6's: ``final.odb`` and ``final.def`` of all ten, revision 5's
+included, equal release 1.6's by SHA-256, each ``final.gds`` equals release
+1.6's apart from its dates (``scripts/gds_same.py``), and the 44 committed
+abstracts and timing models of the eleven layouts, revision 6's included,
+equal those just built. None of the ten was signed off again. Revision 6's
+``final.def`` equals that of trial rev6-trial-4 in the work tree.
+
+Revision 6's release run ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       15 of 15 items passed, 150 s
+   PASS  gatesim      24 of 24 items passed, 960 s
+   PASS  mutants      2 of 2 items passed, 1318 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 752 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_eco3: 32 passed; not applicable: antenna, levels
+
+Its figures are those of runs rev6-signoff-1 and rev6-signoff-2: no cell
+added, removed, moved or resized against revision 5, 421 nets rerouted, V5
+to M9 and the clock tree unchanged, setup +100.6 ps and hold +5.9 ps, worst
+slew 279.1 ps, power 83.19 mW on the workload run, IR drop 0.89% on VDD,
+mutants 28 of 30 and 19 of 20 with the survivors proved equivalent, and 19
+of 19 planted faults. It is the run of record of revision 6, because run
+rev6-signoff-2 in the work tree ran while a faulty own step rebuilt the
+layout under it (Revision 6: Run Record, section 4.4). The own steps (IR
+feed points, scan flush with every macro clock running, four-state reset
+check, clock targets, SLVT share, routed floorplan check with the 182
+spares in use, port budgets and the gate check) passed in the same clone.
+

@@ -264,7 +264,7 @@ and CI runs the patch's own proofs on revision 5's routed netlist instead
 (``make ci-rev6-proof``). Run rev6-signoff-2 read the same figures as run
 rev6-signoff-1, which ran before the fault, but checks that started after
 09:30 may have read the wrong layout, so the run of record is the release
-run in a clean clone (runs/release.rst, section 12).
+run in a clean clone (Closure at the Fixed Outline, Release 1.0, section 12).
 
 5  Spare Plan in Use
 ====================

@@ -90,3 +90,5 @@ rev6-trial-3,2026-12-25,162d0ca,eco,-72.2,-366.9,6.7,,0,9683.4,66180,stage varia
 rev6-trial-4,2026-12-25,162d0ca,eco,56.9,0.0,6.7,,0,9683.4,66180,the committed stage (trial 2's choice); 182 spares taken (29 as buffers; 10 BUFx4); 0 cells changed; 453 nets; worst slew 295 ps in the layout tool; rev6.rst 2
 rev6-signoff-1,2026-12-25,e989178,signoff,100.6,0.0,5.9,,0,9683.4,66180,trial 4's layout before the bench patch with --only logic layout timing decks rebuilt goals: every check that ran passed; goals stopped on the two bench figures; rev6.rst 4.1
 rev6-signoff-2,2026-12-25,d010343,signoff,100.6,0.0,5.9,,0,9683.4,66180,SIGNOFF PASS with --record: 31 checks; frozen 15 of 15 against revision 5 (0 cells changed; 421 nets rerouted; V5 to M9 kept); power 83.19 mW; IR 0.89%; worst slew 279.1 ps; mutants 28/30 and 19/20 (survivors proved equivalent); faults 19 of 19; own steps 9 of 9; an equivalence step rebuilt the layout under the run at 09:29 and was dropped, so checks that started after it may have read that layout; rev6.rst 4.4
+release-1.7-rev6,2026-12-25,62ad761,signoff,100.6,0.0,5.9,,0,9683.4,66180,release 1.7: clean clone beside the locked limits; make signoff-rev6 --release SIGNOFF PASS 32 checks and 9 own steps in 59 minutes; revision 5 rebuilt first to release 1.6's database; revision 6's final.def equal to rev6-trial-4's; run of record of revision 6; release.rst 12
+release-1.7-rebuild,2026-12-25,62ad761,finish,,,,,,,,release 1.7: the ten released layouts (releases 1.0 and 1.1, revisions 2 to 4 of both grades, the derivative, revision 5) rebuilt from an empty build folder to release 1.6's final.odb and final.def (SHA-256) and GDS (apart from dates); 44 committed views equal to those built; not signed off again; release.rst 12

@@ -24,11 +24,13 @@ Release 1.5 adds the 16-bank derivative `websterite_sch_b16` (Specification, sec
 
 Release 1.6 adds revision 5 of the 20-bank slice at 800 MHz (Specification, section 19): revision 4's function with each source bank's and table memory's clock gated by its own enable, `ID` 0x5753_0005, laid out again in revision 4's slot with its pins and abstract. On one clean clone of commit 1bfb084 beside the locked limits, with an empty build folder, `make signoff-rev5 SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32 checks and all eight own steps passing: power 83.2 mW on the workload run against the limit of 100 mW and revision 4's 126.8 mW, setup +200.3 ps, hold +5.9 ps, IR drop 0.89%. In the same clone every released layout (releases 1.0 and 1.1, revisions 2 to 4 of both grades and the derivative) was rebuilt to the same `final.odb` and `final.def` as release 1.5's by checksum, and to the same GDS apart from its dates; those were not signed off again. The 1 GHz grade and the derivative stay at revision 4. Release 1.6 has the annotated tag v1.6, and the runs are recorded as release-1.6 in runs/release.rst and runs/runs.csv.
 
+Release 1.7 adds revision 6 (Specification, section 20): metal-only ECO 3 on revision 5's routed layout, drawn from its spare cells, with `SAMPLE_RATE.EXEMPT` and `ID` 0x5753_0006. On one clean clone of commit 62ad761 beside the locked limits, with an empty build folder, `make signoff-rev6 SIGNOFF_ARGS=--release` built revision 5 from the RTL and revision 6 on it and ended in SIGNOFF PASS with 32 checks and all nine own steps passing: no cell added, removed, moved or resized, 421 nets rerouted, V5 to M9 kept, setup +100.6 ps, hold +5.9 ps, 83.19 mW. In the same clone every released layout (releases 1.0 and 1.1, revisions 2 to 4 of both grades, the derivative and revision 5) was rebuilt to the same `final.odb` and `final.def` as release 1.6's by checksum, and to the same GDS apart from its dates; those were not signed off again. Release 1.7 has the annotated tag v1.7, and the runs are recorded as release-1.7 in runs/release.rst and runs/runs.csv.
+
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated, of run b16-signoff-2 for the 16-bank derivative, of run rev5-signoff-2 for revision 5 and of run rev6-signoff-2 for revision 6 (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Revisions 3 and 4 are listed in runs/release.rst, sections 8 and 9. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
+The table below lists the specification's targets against the figures of run release-1.0 for release 1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and 1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated, of run b16-signoff-2 for the 16-bank derivative, of run rev5-signoff-2 for revision 5 and of run release-1.7-rev6 for revision 6 (the project's own checks on the same layouts give the clock, scan, SLVT and port figures). Revisions 3 and 4 are listed in runs/release.rst, sections 8 and 9. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate.
 
-| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade | Derivative b16 (run b16-signoff-2) | Revision 5 (run rev5-signoff-2) | Revision 6 (run rev6-signoff-2) |
+| Target | Limit | Release 1.0 | 1 GHz grade | Revision 2 on release 1.0 | Revision 2 on the grade | Derivative b16 (run b16-signoff-2) | Revision 5 (run rev5-signoff-2) | Revision 6 (run release-1.7-rev6) |
 |---|---|---|---|---|---|---|---|---|
 | Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns | 1.25 ns | 1.25 ns |
 | Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns, generated at the lite clock gate | 2.5 ns | 2.0 ns | 2.5 ns, generated at the lite clock gate | 2.5 ns, generated at the lite clock gate | 2.5 ns, generated at the lite clock gate |
@@ -131,9 +133,9 @@ The RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), 
   - In revisions 1 to 3 a `RELEASE` write clears the quarantine bit one edge after the release pulse register loads (H+4), so a digest at that edge is still judged as from a quarantined engine. Revision 4 brings it to H+3, the edge that interface section 2 gives for every write that acts on the core.
 - Revision 3 (runs/rev3.rst, Specification section 16) is signed off in both grades (runs rev3-signoff-1 and 1ghz-rev3-signoff-1, and release-1.3 with `--release`): setup +206.9 and +105.6 ps, hold +6.6 and +11.6 ps, `clk` insertion at most 304.9 and 311.1 ps, 125 and 132 spare sets. The routed floorplan check found that the repair after the clock tree had sized up or changed the flavour of four spare flops and buffered three scan hops from them, which leaves them usable; the check accepts that.
 - Revision 4, metal-only ECO 2 (runs/rev3.rst, Specification section 17), is signed off in both grades (runs eco2-signoff-3 and 1ghz-eco2-signoff-2, and release-1.4 with `--release`). It adds, removes, moves and resizes no cell, reroutes 480 and 431 nets on M1 to M5 and keeps V5 to M9 and the base layers. Setup at SS is +196.5 and +94.2 ps, hold at FF +6.7 and +11.7 ps, and the worst slew 298.1 and 282.1 ps against the limit of 320 ps. The first sign-off runs (eco2-signoff-2, 1ghz-eco2-signoff-1) broke the slew limit on about 55 pins of each grade, because the spares are the smallest cells and the change's nets between them run up to 125 um; the ECO stage now also takes free spare AND2x2 and OR2x2 cells as buffers, gives each group of a register's inputs a buffer of its own, and buffers the routed change where it is over 300 ps in the layout tool (runs/rev3.rst, section 2.4).
-- Spare buffers were the scarce kind in revisions 3 and 4: ECO 2 takes 61 and 71 buffers (37 and 36 of the 125 and 132 BUFx2, the rest AND2x2 and OR2x2 with joined inputs), and on the layout of trial eco2-trial-9 the register block's decoders at the south edge had no free BUFx2, AND2x2 or OR2x2 within 30 um. The later plan of the derivative and revision 5 (Specification, section 18.3) holds two buffers a set, a BUFx2 and a BUFx4, with sets over the chunk allocator and the bank arbiters and a second set near the register block: 183 sets in the derivative and 195 in revision 5, against 125 and 132. Revisions 3 and 4 keep their own plan. ECO 3 (revision 6) is the first change drawn from the new one (runs/rev6.rst, section 5): it took 182 spares, 29 of them as buffers (10 BUFx4), and left 2,373 free, but before it each of the register block's 30 decoder gates had a free buffer within 22.2 um, and after it 8 of 30 have one within 30 um and the farthest lies 54.1 um away. The register block is left with no free AND2 and six free buffers. A later plan should give the register block and the intake at the south edge more sets, with more buffers a set, since a change inside them draws on the same few sets as its buffers.
+- Spare buffers were the scarce kind in revisions 3 and 4: ECO 2 takes 61 and 71 buffers (37 and 36 of the 125 and 132 BUFx2, the rest AND2x2 and OR2x2 with joined inputs), and on the layout of trial eco2-trial-9 the register block's decoders at the south edge had no free BUFx2, AND2x2 or OR2x2 within 30 um. The later plan of the derivative and revision 5 (Specification, section 18.3) holds two buffers a set, a BUFx2 and a BUFx4, with sets over the chunk allocator and the bank arbiters and a second set near the register block: 183 sets in the derivative and 195 in revision 5, against 125 and 132. Revisions 3 and 4 keep their own plan. ECO 3 (revision 6) is the first change drawn from the new one (Revision 6: Run Record, section 5): it took 182 spares, 29 of them as buffers (10 BUFx4), and left 2,373 free, but before it each of the register block's 30 decoder gates had a free buffer within 22.2 um, and after it 8 of 30 have one within 30 um and the farthest lies 54.1 um away. The register block is left with no free AND2 and six free buffers. A later plan should give the register block and the intake at the south edge more sets, with more buffers a set, since a change inside them draws on the same few sets as its buffers.
 - Revision 5 (runs/rev5.rst, Specification section 19) is signed off in run rev5-signoff-2: 83.2 mW against the limit of 100 mW and its own goal of 90 mW, setup +200.3 ps, hold +5.9 ps. The gates' checks are RTL assertions, since the bench sees only the ports, and the gate check of the routed netlist (`make rev5-gate-enables`, Specification 19.6) holds each gate's enable to its macro's enable and its test enable to `scan_en`. The bench never raises `scan_en`, so the gates' test enable is exercised only in the scan flush of the netlists. The 1 GHz grade and the derivative stay at revision 4.
-- Revision 6 (runs/rev6.rst, Specification section 20) is signed off in run rev6-signoff-2 as a metal-only change of revision 5: no cell added, removed, moved or resized, 421 nets rerouted by sign-off's count, V5 to M9 and the clock tree unchanged, setup +100.6 ps against revision 5's +200.3 ps, hold +5.9 ps, power 83.2 mW. The worst setup path runs from the sampling counter through revision 5's compare into spare gates up to 50 um away. Revision 5's planted fault of `ID` left at revision 4 cannot be planted under revision 6's patch, which changes the same line, and `ID` left at revision 5 stands in for it.
+- Revision 6 (Revision 6: Run Record, and Specification, section 20) is signed off with `--release` in run release-1.7-rev6 as a metal-only change of revision 5 (run rev6-signoff-2 in the work tree ran while a faulty own step, since dropped, rebuilt the layout under it): no cell added, removed, moved or resized, 421 nets rerouted by sign-off's count, V5 to M9 and the clock tree unchanged, setup +100.6 ps against revision 5's +200.3 ps, hold +5.9 ps, power 83.2 mW. The worst setup path runs from the sampling counter through revision 5's compare into spare gates up to 50 um away. Revision 5's planted fault of `ID` left at revision 4 cannot be planted under revision 6's patch, which changes the same line, and `ID` left at revision 5 stands in for it.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
 - The 16-bank derivative (runs/b16.rst, Specification section 18):
   - It misses two of its plan's aims, both far inside their limits: setup +147.5 ps against +150 ps, and `clk` insertion up to 303.9 ps against 295 ps. The M6 straps at half pitch, which took the IR drop at the table memories from 3.59% to 1.44%, cost about 58 ps of setup in the layout tool.
