@@ -222,11 +222,12 @@ rev6-readme-pictures: rev6-backend
 
 .PHONY: $(REV6_STEPS) rev6-commit-views signoff-rev6 rev6-readme-pictures
 
-# CI: revision 5's layout, and the ECO's patch found against its routed
-# netlist, with every register input that reads a new register proved and
-# the patch rebuilt from the spare kinds proved equal to it
+# CI: revision 5's routed layout, without its GDS and views, and the ECO's
+# patch found against its netlist, with every register input that reads a
+# new register proved and the patch rebuilt from the spare kinds proved
+# equal to it
 ci-rev6-proof:
-	$(MAKE) rev5-backend
+	$(MAKE) rev5-finish
 	$(MAKE) rev6-patch
 
 .PHONY: ci-rev6-proof
