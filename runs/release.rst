@@ -576,7 +576,8 @@ checked by rebuilding every released layout.
 
 One clean clone of commit 62ad761, beside the locked limits, with its build
 folder a link to an empty folder, ran the commands below side by side. The
-later commits of this record change documents and pictures only.
+later commits change documents and pictures, and one of them (f6b1766) the
+CI step of revision 6, which builds no released database.
 
 * ``make signoff-rev6 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``:
   revision 5 built from the RTL, then revision 6 made on its routed
@@ -620,4 +621,16 @@ layout under it (Revision 6: Run Record, section 4.4). The own steps (IR
 feed points, scan flush with every macro clock running, four-state reset
 check, clock targets, SLVT share, routed floorplan check with the 182
 spares in use, port budgets and the gate check) passed in the same clone.
+
+CI ran ``.ci/run`` alone, after the release runs, on clean clones with an
+empty home folder. On commit 5ebb04e its 6 steps passed in 1,444 s, with
+revision 5's whole layout built for the ECO's patch (273 s). Commit f6b1766
+stops that layout at the routed database, which the patch reads, and on a
+clone of it the 6 steps passed in 1,031 s: revision 6's lock, design,
+bench, coverage and mutant checks 328 s, revision 5's flow through the
+spare stage with the early run 263 s, the floorplan check 16 s, the
+equivalence check 15 s, revision 5's routed layout with the ECO's patch and
+its proofs 118 s, and the derivative's steps 291 s. The step times of the
+first clone were 20 to 30% longer on the steps that both ran. Revision 5's
+coverage and mutant checks moved to ``make ci-released``. CI_RELEASED_RECORD
 

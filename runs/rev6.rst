@@ -42,8 +42,11 @@ gave 79 patch cells and 142 spare gates.
 =============
 
 Each trial ran the ECO stage on revision 5's routed database as make
-rebuilds it, then fill and the final reports, in a few minutes. None added,
-removed, moved or resized a cell, and the router left no marker.
+rebuilds it, then fill and the final reports, in a few minutes. The stage
+compares every cell's master, place and orientation with revision 5's and
+stops on any change, and sign-off's frozen table compares the layers from
+V5 up. No trial added, removed, moved or resized a cell, and the router
+left no marker.
 
 =========================================== ========= ======= ======= ======= ========
 Trial                                       Setup SS  Hold FF Spares  Nets    Slew
