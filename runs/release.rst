@@ -632,5 +632,8 @@ spare stage with the early run 263 s, the floorplan check 16 s, the
 equivalence check 15 s, revision 5's routed layout with the ECO's patch and
 its proofs 118 s, and the derivative's steps 291 s. The step times of the
 first clone were 20 to 30% longer on the steps that both ran. Revision 5's
-coverage and mutant checks moved to ``make ci-released``. CI_RELEASED_RECORD
+coverage and mutant checks moved to ``make ci-released``, which was run
+once in the work tree at commit 3c63ec5, not in a clean clone, with its
+build folder already holding the released layouts: 15 steps passed in
+1,591 s.
 

@@ -105,7 +105,7 @@ CI takes the newest layout of each outline. For revision 6 it runs the lock, des
 
     make ci-released
 
-CI ran alone on a clean clone of commit f6b1766 with an empty home folder and passed its 6 steps in 1,031 s: revision 6's checks 328 s, revision 5's flow through the spare stage with the early run 263 s, floorplan check 16 s, equivalence check 15 s, revision 5's routed layout with the ECO's patch and its proofs 118 s, and the derivative's steps 291 s. `make ci-released` CI_RELEASED_TEXT `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
+CI ran alone on a clean clone of commit f6b1766 with an empty home folder and passed its 6 steps in 1,031 s: revision 6's checks 328 s, revision 5's flow through the spare stage with the early run 263 s, floorplan check 16 s, equivalence check 15 s, revision 5's routed layout with the ECO's patch and its proofs 118 s, and the derivative's steps 291 s. `make ci-released` passed its 15 steps, revision 5's coverage and mutants now among them, in 1,591 s in the work tree at commit 3c63ec5, whose build folder already held the released layouts. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs.
 
 Results repeat exactly only at the same thread count. Every make target but the derivative's `b16-*` and `signoff-b16`, revision 5's `rev5-*` and `signoff-rev5` and revision 6's `rev6-*` and `signoff-rev6`, which set their own configuration, takes `GRADE=1ghz`. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about six minutes, outside CI).
 
