@@ -355,8 +355,8 @@ Bits       Field
 A descriptor is accepted while fewer than 64 jobs are in the block. Each
 accepted descriptor takes the next slot of a ring of 64, so the slot is the
 acceptance sequence number modulo 64, starting at 0 after a core reset. The
-slot names the job on the feed and digest ports. A job leaves the block at its
-completion handshake, and its slot can be taken from the next cycle on.
+slot names the job on the feed and digest ports. A job leaves the block at H+1
+of its completion handshake at H, and a descriptor can take its slot from H+2.
 
 The tag, buffer start and chunk count of a job are recorded once, in the cycle
 in which its descriptor is accepted, and are read no earlier than two cycles
@@ -445,7 +445,8 @@ dispatched to engine p, whose frame was sent to the end, and whose digest from
 engine p has not yet been accepted. The epoch must equal the port's current
 epoch. Any other digest is discarded, counted in ``DIGESTS_DISCARDED``, sets
 ``STATUS.DIGEST_DISCARDED`` and quarantines engine p. A digest from an engine
-that is already quarantined is discarded and counted, with no further effect.
+that is already quarantined is discarded, counted and sets
+``STATUS.DIGEST_DISCARDED``, with no further effect.
 ``dig_ready`` keeps working on a quarantined port. While a quarantine of the
 engine is pending (section 7.3), ``dig_ready`` of its port is low.
 
@@ -487,10 +488,11 @@ healthy engine, and every later one as from a quarantined engine.
 When the quarantine acts, the engine's bit of ``QUARANTINE`` is set, the port
 launches no further beat, and ``STATUS.QUARANTINE`` is set one edge later
 (section 10.5). Every job that the engine holds and whose digest from it has
-not been accepted is replayed. A replay sends a new frame to a healthy engine
-chosen as in section 6.4, counts in ``JOBS_REPLAYED`` and sets the replayed
-bit of the job's completion. A digest accepted from the engine before its
-quarantine stays valid.
+not been accepted is replayed, or given up as below. A replay sends a new
+frame to a healthy engine chosen as in section 6.4, and counts in
+``JOBS_REPLAYED`` and sets the replayed bit of the job's completion when it is
+dispatched. A copy that is given up is not counted. A digest accepted from the
+engine before its quarantine stays valid.
 
 A copy dispatched to the engine no later than the cause edge may not have
 launched its first beat when the quarantine acts, for example on a port
@@ -500,7 +502,8 @@ frame is seen at the ports. A sampled job can thus show a frame on one port
 only at first, with its other copy sent later to another engine.
 
 A replay or rerun copy excludes every engine that holds another copy of its
-job: a rerun copy avoids both engines of the pair, also when it is replayed,
+job or whose digest of one was accepted, also after that engine is released:
+a rerun copy avoids both engines of the pair, also when it is replayed,
 and a replayed pair copy avoids the survivor. When every healthy engine is
 excluded and one engine at least is healthy, the copy is given up. A lost pair
 copy ends as section 7.4 gives, and a lost rerun copy completes the job
@@ -532,10 +535,12 @@ the engine owes a credit for a beat launched to it (its credit count is below
 8) or owes a digest for a job whose frame was sent to the end. It restarts at
 0 when such a debt begins and at every credit or digest sampled from the
 engine. An engine whose timer reaches ``PROGRESS_LIMIT`` is quarantined and
-``STATUS.PROGRESS_TIMEOUT`` is set. At the ports, this happens no earlier than
-``PROGRESS_LIMIT`` and no later than ``PROGRESS_LIMIT + 4`` core cycles after
-the launch, credit or digest that last restarted the timer. A credit or digest
-sampled in the cycle in which the timer would expire restarts it instead.
+``STATUS.PROGRESS_TIMEOUT`` is set. At the ports, ``dig_ready`` of the
+engine's port falls no earlier than ``PROGRESS_LIMIT`` and no later than
+``PROGRESS_LIMIT + 4`` core cycles after the launch, credit or digest that
+last restarted the timer. The cause edge (section 7.3) is the edge before that
+fall. A credit or digest sampled at the edge before the cause edge restarts
+the timer instead, and one sampled at the cause edge does not.
 ``PROGRESS_LIMIT`` equal to 0 disables every timer.
 
 An engine of a lockstep pair whose partner has stopped returning credits has
@@ -554,18 +559,19 @@ the engine again. The epochs are 0 after a core reset and can be read in
 
 The release acts at edge H+3 of its write (section 2). From that edge
 ``QUARANTINE`` shows the engine as not quarantined and with its new epoch, and
-the engine can be chosen for a dispatch. The credit count is 8 from edge H+4,
-before the port can launch the first beat of a new frame. A digest taken on
-the port at or before H+3 is judged as from a quarantined engine: it is
-discarded and counted, with no further effect. A digest taken at H+4 or later
-is judged as from a healthy engine under the new epoch.
+a dispatch at H+5 or later (the dispatch edge of section 7.8) can choose it.
+The credit count is 8 from edge H+4, before the port can launch the first beat
+of a new frame. A digest taken on the port at or before H+3 is judged as from
+a quarantined engine: it is discarded, counted and sets
+``STATUS.DIGEST_DISCARDED``, with no further effect. A digest taken at H+4 or
+later is judged as from a healthy engine under the new epoch.
 
 Up to and including H+3 no cause quarantines the engine again. Its digests
-taken by then are discarded without effect, its progress timer does not run,
-a ``QUARANTINE_SET`` bit for it has no effect and a rerun does not blame it. A
-discarded digest, a progress timeout or a ``QUARANTINE_SET`` bit whose cause
-edge (section 7.3) is H+4 or later quarantines it again. A rerun does not
-blame it after the release either, because its epoch has changed
+taken by then are discarded without quarantining it, its progress timer does
+not run, a ``QUARANTINE_SET`` bit for it has no effect and a rerun does not
+blame it. A discarded digest, a progress timeout or a ``QUARANTINE_SET`` bit
+whose cause edge (section 7.3) is H+4 or later quarantines it again. A rerun
+does not blame it after the release either, because its epoch has changed
 (section 7.2), except after two releases as given below.
 
 Writing 1 for an engine whose quarantine has not acted before H+3 has no
@@ -649,8 +655,8 @@ acceptance order, one record per job, and a done job waits for every older
 job. The record's digest is the result of section 7, the primary digest for an
 unresolved job, and 0 for a rejected one.
 
-At the completion handshake the job's slot is freed, its chunks are freed and
-their credits fall due (section 4.2), and ``JOBS_COMPLETED`` counts. A job's
+At H+1 of the completion handshake the job's slot and chunks are freed, their
+credits fall due (section 4.2), and ``JOBS_COMPLETED`` counts. A job's
 chunks are never freed while any copy of it is still being sent or replayed.
 
 ``cpl_ready`` may change in any cycle. It goes only into the load enables of
@@ -831,13 +837,14 @@ engine
 ``STATUS`` write, bit b set      ``STATUS`` bit b cleared                     H+3
 write to a counter               counter cleared                              H+3
 ``RELEASE`` write, bit p set,    quarantine of engine p cleared and its       H+3
-engine p quarantined             epoch toggled (``QUARANTINE``), engine p
-                                 can be chosen for a dispatch
+engine p quarantined             epoch toggled (``QUARANTINE``)
 ``RELEASE`` write, as above      last edge at which a digest taken on port p  H+3
                                  is judged as from a quarantined engine
 ``RELEASE`` write, as above      credit count of port p at 8, first edge at   H+4
                                  which a digest taken on port p is judged
                                  under the new epoch
+``RELEASE`` write, as above      first dispatch edge (section 7.8) that can   H+5
+                                 choose engine p
 ``QUARANTINE_SET`` write, bit p  quarantine request of engine p set (cause    H+4
 set                              edge, section 7.8)
 ``QUARANTINE_SET`` write, bit p  quarantine of engine p acts                  H+6
@@ -1010,7 +1017,7 @@ resource in one cycle, or states that the order is free.
    * - A completion handshake and a new descriptor that would take the same
        slot
      - The descriptor waits. ``dma_desc_ready`` is low while 64 jobs are in
-       the block and rises in the cycle after the handshake.
+       the block and rises at H+1 of the handshake at H.
    * - A completion handshake and a source beat that needs a chunk when none
        is free
      - The beat waits. A chunk freed at the handshake can be taken from the
@@ -1043,9 +1050,9 @@ resource in one cycle, or states that the order is free.
    * - A release and a digest from the same engine
      - A digest taken at or before the edge at which the release acts, H+3 of
        the ``RELEASE`` write, is judged against the state before the release.
-       It is discarded and counted, with no further effect, and the release
-       takes effect. A digest taken at H+4 or later is judged under the new
-       epoch (section 7.6).
+       It is discarded, counted and sets ``STATUS.DIGEST_DISCARDED``, with
+       no further effect, and the release takes effect. A digest taken at H+4
+       or later is judged under the new epoch (section 7.6).
    * - A release and a cause of a quarantine of the same engine: a discarded
        digest, a rerun that blames it, a progress timer expiry or a
        ``QUARANTINE_SET`` bit
@@ -1062,7 +1069,8 @@ resource in one cycle, or states that the order is free.
      - The credit count becomes 8.
    * - A beat launch and a ``feed_credit`` pulse on the same port
      - The credit count is unchanged.
-   * - A credit or digest and the expiry of the engine's progress timer
+   * - A credit or digest sampled at the edge before the cause edge of the
+       engine's progress timer expiry
      - The timer restarts, and the engine is not quarantined.
    * - A ``QUARANTINE_SET`` bit and a discarded digest, a rerun that blames
        the engine, or a progress timer expiry of the same engine, with one
