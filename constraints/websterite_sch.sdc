@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Times in ps, capacitance in fF. Sign-off names the mode, func or shift.
-# Without a mode the file gives func with scan_en left free, for the layout
-# flow: shift paths then get hold repair beside the functional ones.
+# Without a mode the file gives func with scan_en free and timed as a clk
+# input, for the layout flow: shift paths then get hold repair beside the
+# functional ones, and the scan_en tree gets setup repair.
 if {[info exists ::SIGNOFF_MODE]} {
     set sdc_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -46,7 +47,7 @@ if {$shift_mode} {
 set lite_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_lite_clock_gate*]
 set lite_gate_out [get_pins -of_objects $lite_gate -filter "direction == output"]
 if {$shift_mode} {
-    # scan_en holds the gate open in shift, so lite_clk equals clk
+    # scan_en opens the gate in shift, so lite_clk equals clk
     create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 1 $lite_gate_out
 } else {
     # the gate passes every second clk pulse, enabled by the registered lite_phase
@@ -56,13 +57,11 @@ if {$shift_mode} {
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
-# Mode select, left free for layout
+# Mode select. Shift and layout leave scan_en free, so that its paths to
+# the SE pins and the gates' test enables are timed against its input delay.
 if {$sdc_mode eq "func"} {
     # func: the scan muxes pass functional data
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$shift_mode} {
-    # shift: the chains shift and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # ============================================================================
@@ -77,11 +76,17 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# SRAM views are typical only, so they carry the wider derate
+# SRAM views are typical only, so they carry the wider derate. A setup
+# check takes the late factor and a hold check the early one, so both check
+# factors are 1.10 to lengthen setup and hold alike.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # ============================================================================
 # Port budgets
@@ -115,6 +120,10 @@ port_budget $core_clock  500 {dma_desc_valid dma_desc_data* dma_src_valid dma_sr
 port_budget $core_clock  440 {cpl_ready} {cpl_valid cpl_data*}
 port_budget $core_clock  625 {feed_credit* dig_valid* dig_data* dig_slot*} \
                              {feed_valid* feed_first* feed_last* feed_data* dig_ready*}
+
+# scan_en has the clk ports' budget outside shift, so the layout flow
+# repairs its tree at the core period
+port_budget $core_clock  500 {scan_en} {}
 port_budget $core_clock 3000 {scan_in*} {scan_out*}
 
 # lite_clk ports

@@ -53,14 +53,12 @@ report_design_area
 # Checks
 # ============================================================================
 
-# Every endpoint timed. Scan enable is left free for layout, so the SE pins
-# are its ends that stay untimed here. The synchronizers' first stages are
-# timed by the resets' set_max_delay alone, which check_setup does not count.
+# Every endpoint timed. The synchronizers' first stages are timed by the
+# resets' set_max_delay alone, which check_setup does not count.
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
 set untimed {}
 foreach line [lrange [split [string trim $unconstrained] "\n"] 1 end] {
     set pin [string trim $line]
-    if {[string match */SE $pin]} continue
     set starts [lsort -unique [lmap start [get_fanin -to [get_pins $pin] -startpoints_only -flat] { get_full_name $start }]]
     if {[llength $starts] && [lsearch -all -inline -not $starts *rst_n] eq ""} continue
     lappend untimed $pin
