@@ -280,14 +280,14 @@ scan-flush-run: $(BUILD)/sim/cells.f
 # ============================================================================
 
 # Each step is counted by scripts/ci_steps.sh; CI runs on four threads.
-# It takes the newest layout of each outline: revision 6 in the 20-bank
-# slot, with its coverage and mutants, revision 5's flow through the spare
-# stage that it keeps, and revision 5's routed layout with the ECO's patch
-# found and proved against its netlist (flow/rev6.mk), and the 16-bank
-# derivative (flow/b16.mk). The released revisions and the 1 GHz grade keep their own
-# steps in ci-released, which runs outside CI.
+# It takes the layout of each configuration: revision 7 in the 20-bank slot
+# at 800 MHz, with its coverage and mutants and its flow through the spare
+# stage (flow/rev7.mk), revision 8 of the 1 GHz grade (flow/rev8.mk) and the
+# 16-bank derivative (flow/b16.mk). The released revisions keep their own
+# steps in ci-released, which runs outside CI at release 1.7.
 ci:
-	THREADS=4 scripts/ci_steps.sh ci-rev6-checks rev5-early rev5-check-floorplan rev5-equivalence ci-rev6-proof ci-b16
+	THREADS=4 scripts/ci_steps.sh ci-rev7-checks rev7-early rev7-check-floorplan rev7-equivalence \
+	    ci-rev8-checks rev8-early rev8-check-floorplan ci-b16
 
 ci-released:
 	THREADS=4 scripts/ci_steps.sh ci-signoff place equivalence early check-floorplan \
@@ -352,6 +352,8 @@ include flow/eco2.mk
 include flow/b16.mk
 include flow/rev5.mk
 include flow/rev6.mk
+include flow/rev7.mk
+include flow/rev8.mk
 
 # ============================================================================
 # Sign-off

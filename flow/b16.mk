@@ -2,9 +2,10 @@
 # b16.mk: the 16-bank derivative websterite_sch_b16
 # ============================================================================
 
-# The derivative is revision 4's function at 16 banks, with ID 0x5753_1004,
-# in its own outline at 800 MHz. Its sources are patched copies in its own
-# build folder (revision 4's patches, then its own), and its whole flow runs
+# The derivative is revision 8's function at 16 banks, with ID 0x5753_1008,
+# in its own outline at 800 MHz: revision 4's function with revision 7's
+# mends. Its sources are patched copies in its own build folder (revision
+# 4's patches, the derivative's, then the mends and its ID), and its whole flow runs
 # there with the released scripts, its settings (flow/grade_b16.tcl), its
 # spare plan (flow/spare_settings_b16.tcl) and the spare stage after
 # placement. Run these targets without GRADE.
@@ -15,7 +16,8 @@ B16_DESIGN    := design_b16.json
 B16_SIGNOFF   := signoff/websterite_sch_b16.toml
 B16_VIEWS     := views/b16
 B16_CELL      := websterite_sch_b16
-B16_PATCHES   := $(ECO2_PATCHES) eco/b16/rtl.patch eco/b16/bench.patch
+B16_PATCHES   := $(ECO2_PATCHES) eco/b16/rtl.patch eco/b16/bench.patch eco/rev7/mends.patch eco/rev8/b16_rtl.patch \
+    eco/rev7/mends_bench.patch eco/rev8/b16_bench.patch
 B16_BACKEND   := $(B16_DIR)/backend
 B16_SPARES    := flow/spare_settings_b16.tcl
 B16_SOURCES   := signoff/power_sources_b16.toml
@@ -71,7 +73,7 @@ b16-bench: $(B16_SRC)/applied
 	$(MAKE) bench BENCH_INCLUDE=$(B16_SRC)/tb DESIGN=$(B16_DESIGN) BENCH_DIR=$(B16_DIR)/testbench BENCH_FILES=$(B16_DIR)/bench.f
 
 b16-xcheck: $(B16_SRC)/applied
-	$(B16_MAKE) xcheck XCHECK_DIR=$(B16_DIR)/xcheck XCHECK_ARGS=+block_id=57531004
+	$(B16_MAKE) xcheck XCHECK_DIR=$(B16_DIR)/xcheck XCHECK_ARGS=+block_id=57531008
 
 # Committed views of the derivative
 b16-commit-views: b16-views

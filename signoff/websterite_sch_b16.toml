@@ -9,7 +9,7 @@ design  = "design_b16.json"
 # Built files
 # ============================================================================
 
-# Revision 4's RTL at 16 banks with the derivative's ID, synthesized with the
+# Revision 8's RTL at 16 banks with the derivative's ID, synthesized with the
 # released script; the layout is the derivative's own, in its own outline,
 # so no earlier layout is frozen
 [files]
@@ -142,11 +142,24 @@ patch = "tests/faults/read_pipeline_past_limit.patch"
 build = "make b16-sources THREADS=4"
 fails = "bench:run/test=latency"
 
-# The derivative's own: ID left at revision 4's value, so that a driver
+# Revision 7's mends, which the derivative carries
+[[fault]]
+name  = "rev7_waiting_copy_kept_ahead"
+patch = "tests/faults/rev7_waiting_copy_kept_ahead.patch"
+build = "make b16-sources THREADS=4"
+fails = "bench:run/test=pair_quarantine"
+
+[[fault]]
+name  = "rev7_timer_without_launch_restart"
+patch = "tests/faults/rev7_timer_without_launch_restart.patch"
+build = "make b16-sources THREADS=4"
+fails = "bench:run/test=progress"
+
+# The derivative's own: ID at the 20-bank slice's value, so that a driver
 # takes the slice for the 20-bank one, which the register run tests
 [[fault]]
-name  = "b16_id_left_at_revision_4"
-patch = "tests/faults/b16_id_left_at_revision_4.patch"
+name  = "b16_id_left_at_20_bank_value"
+patch = "tests/faults/b16_id_left_at_20_bank_value.patch"
 build = "make b16-sources THREADS=4"
 fails = "bench:run/test=registers"
 

@@ -1,0 +1,210 @@
+# ============================================================================
+# websterite_sch_1ghz_rev8.toml: sign-off of revision 8, the mended 1 GHz grade
+# ============================================================================
+
+include = ["signoff/websterite_sch_1ghz.limits.toml", "signoff/power_sources.toml"]
+design  = "design_1ghz_rev8.json"
+
+# ============================================================================
+# Built files
+# ============================================================================
+
+# Revision 8's RTL, synthesized with the released script of the grade
+[files]
+synth = "build/1ghz/rev8/synth/websterite_sch.synth.v"
+def   = "build/1ghz/rev8/backend/final.def"
+gds   = "build/1ghz/rev8/backend/final.gds"
+
+# ============================================================================
+# Frozen design
+# ============================================================================
+
+# The chip's slot: revision 8 is laid out again, but its ports, pins, pin
+# order and outline are those of the grade's release 1.1 layout as make
+# rebuilds it, which every revision of the grade keeps
+[frozen]
+start  = "build/1ghz/backend/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 8 takes the slot of revisions 1 to 4 of the grade in the chip"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# One SDC serves both modes and grades, and picks its settings from
+# SIGNOFF_MODE and GRADE
+[[mode]]
+name = "func"
+sdc  = ["constraints/websterite_sch.sdc"]
+vars = { GRADE = "1ghz" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/websterite_sch.sdc"]
+vars = { GRADE = "1ghz" }
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The kit's register file model has other ports than its LEF, and the bank
+# model ORs writes, so both take the project's own models.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing models equal those that make views
+# builds from the signed-off database
+[[rebuilt]]
+committed = "views/1ghz_rev8/websterite_sch.lef"
+built     = "build/1ghz/rev8/backend/views/websterite_sch.lef"
+
+[[rebuilt]]
+committed = "views/1ghz_rev8/websterite_sch_*.lib"
+built     = "build/1ghz/rev8/backend/views/websterite_sch_*.lib"
+
+# ============================================================================
+# Resets and scan
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous slice reset, taken into clk by a two-flop synchronizer and used synchronously after it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lite_rst_n"]
+modes  = ["func"]
+reason = "asynchronous register interface reset, taken into lite_clk by a two-flop synchronizer and used synchronously after it"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the ten chains are stitched by location after global placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Every transfer completes without error, so both response codes are OKAY
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register interface answers every access with OKAY (0), as the interface specification states"
+
+# Registers are word aligned and hold fewer than 32 bits
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wdata[28]", "s_axil_wdata[27]", "s_axil_wdata[26]", "s_axil_wdata[25]", "s_axil_wdata[24]", "s_axil_wdata[23]", "s_axil_wdata[22]", "s_axil_wdata[21]", "s_axil_wdata[20]"]
+reason = "registers are word aligned, so address bits 1:0 are not decoded, and no writable register field lies above bit 19"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Job flow: chunk release, lockstep rerun and replay
+[[fault]]
+name  = "chunks_freed_before_handshake"
+patch = "tests/faults/chunks_freed_before_handshake.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name  = "mismatch_completed_without_rerun"
+patch = "tests/faults/mismatch_completed_without_rerun.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=lockstep"
+
+[[fault]]
+name  = "quarantine_without_replay"
+patch = "tests/faults/quarantine_without_replay.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=registers"
+
+# The host's quarantine set, which the register run goes on to test: a
+# request lost between the clocks
+[[fault]]
+name  = "eco1_set_request_lost_between_clocks"
+patch = "tests/faults/eco1_set_request_lost_between_clocks_rev4.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=registers"
+
+# The release's edge
+[[fault]]
+name  = "eco2_release_at_old_edge"
+patch = "tests/faults/eco2_release_at_old_edge.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=lockstep"
+
+# Revision 7's mends, which revision 8 carries, and revision 8's ID
+[[fault]]
+name  = "rev7_waiting_copy_kept_ahead"
+patch = "tests/faults/rev7_waiting_copy_kept_ahead.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=pair_quarantine"
+
+[[fault]]
+name  = "rev7_timer_without_launch_restart"
+patch = "tests/faults/rev7_timer_without_launch_restart.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=progress"
+
+[[fault]]
+name  = "rev8_id_left_at_revision_4"
+patch = "tests/faults/rev8_id_left_at_revision_4.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=registers"
+
+# Read latency: one added stage still meets the limit of 5 cycles, two do
+# not. Goals cannot catch a fault, so the latency run's own bound does.
+[[fault]]
+name  = "read_pipeline_past_limit"
+patch = "tests/faults/read_pipeline_past_limit.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=latency"
+
+# Floorplan check on the placed design
+[[fault]]
+name    = "table_memories_without_halo"
+patch   = "tests/faults/table_memories_without_halo.patch"
+needs   = ["build/1ghz/rev8/synth/websterite_sch.synth.v", "build/1ghz/rev8/global/floorplan.def"]
+build   = "make rev8-place THREADS=4"
+command = "make rev8-check-floorplan THREADS=4"
+says    = "FAIL keep_out_halos"
+
+[[fault]]
+name    = "clock_pins_off_west_edge"
+patch   = "tests/faults/clock_pins_off_west_edge.patch"
+needs   = ["build/1ghz/rev8/synth/websterite_sch.synth.v", "build/1ghz/rev8/global/floorplan.def"]
+build   = "make rev8-place THREADS=4"
+command = "make rev8-check-floorplan THREADS=4"
+says    = "FAIL pin_sides"
+
+# Scan flush through the placed netlist with its spare flops
+[[fault]]
+name    = "scan_stitch_wrong_neighbour"
+patch   = "tests/faults/scan_stitch_wrong_neighbour.patch"
+needs   = ["build/1ghz/rev8/synth/websterite_sch.synth.v", "build/1ghz/rev8/global/floorplan.odb", "build/1ghz/rev8/global/scan_swap.odb"]
+build   = "make rev8-place THREADS=4"
+command = "make rev8-scan-flush THREADS=4"
+says    = "SCAN FLUSH FAIL"
+
+# Spare cells: inputs left open are found by the floorplan check
+[[fault]]
+name    = "spare_inputs_left_open"
+patch   = "tests/faults/spare_inputs_left_open.patch"
+needs   = ["build/1ghz/rev8/global/floorplan.odb", "build/1ghz/rev8/global/floorplan.def", "build/1ghz/rev8/global/scan_swap.odb", "build/1ghz/rev8/global/place.odb", "build/1ghz/rev8/synth/websterite_sch.synth.v"]
+build   = "make rev8-place THREADS=4"
+command = "make rev8-check-floorplan THREADS=4"
+says    = "FAIL spare_ties"
