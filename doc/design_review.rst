@@ -786,3 +786,59 @@ listed below.
        the kit's power plus the estimate, and that the test enable is a
        constant in both modes.
      - sign-off's IR check
+
+9  Faults Found after Revision 6
+================================
+
+Four faults were found in revision 6, the derivative and the 1 GHz grade
+after their release, by cases worked at the ports and by reading the
+constraints against the specification. No review of a plan preceded them.
+They are listed here with the same columns, and Websterite-SCH
+Specification, section 21, gives the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - A rerun waits for an engine as the replay candidate. A quarantine
+       then makes an older job's copy pending, and a healthy engine with
+       room is free for it, but the copy is not claimed until the rerun is
+       dispatched 777 edges later. The same holds between two replays, and
+       a pair's shadow replay claimed first makes an unresolved job carry
+       the third engine's digest as its primary one.
+     - moderate
+     - The search runs while a candidate is held, and an older copy, or an
+       earlier copy of the same job, takes the candidate's place while it
+       waits. The claim spacing after a dispatch is kept.
+     - pair_quarantine run; fault ``rev7_waiting_copy_kept_ahead``
+   * - 67
+     - An engine's digest is taken four cycles before its next frame's
+       first beat, with nothing else owed. The timer does not restart at
+       that launch, and the engine is quarantined 74 cycles after it with
+       a limit of 76, and 256 cycles after it with a limit of 262 when
+       digests wait to be judged.
+     - minor
+     - The timer keeps the debt as the ports show it and restarts at a
+       launch that begins one.
+     - progress run; fault ``rev7_timer_without_launch_restart``
+   * - 68
+     - The SRAM derate scaled delays only, so the setup and hold checks of
+       both macros stayed at 50 ps where section 7 budgets 55 ps.
+     - minor
+     - Check derates of 1.10 on both sides, and every mode and corner timed
+       again.
+     - sign-off's slack check in every configuration
+   * - 69
+     - ``scan_en`` had no required time in any mode, so nothing bounded
+       its tree to 12,156 SE pins and the clock gates' test enables, and
+       the placement check skipped the SE pins.
+     - moderate
+     - An input delay against ``clk`` in shift (3,000 ps) and in the layout
+       mode (500 ps). The placement check counts the SE pins.
+     - placement check; sign-off's shift mode

@@ -61,8 +61,8 @@ cycles for setup, as section 5 explains.
 
 The two SDC files are for timing the block flat inside the chip, with its
 netlist and parasitics. They name the block's own registers as reference
-pins for the port budgets, and ``scan_en`` is set to 0 in ``func`` and to 1
-in ``shift``.
+pins for the port budgets. ``scan_en`` is set to 0 in ``func``, and in
+``shift`` it is timed like every port with 3,000 ps against ``clk``.
 
 3  Pins
 =======
@@ -554,10 +554,11 @@ under the block's limit of 320 ps.
 13  Derivative with 16 Banks
 ============================
 
-``websterite_sch_b16`` is revision 4's function with 16 source banks (32 KB)
-in its own slot (Websterite-SCH Specification, section 18). It reads
-0x5753_1004 in ``ID``. Its ports, port timing, register map, clocks, resets
-and scan ports are revision 4's, and its chunk holds 4 beats (128 bytes), so
+``websterite_sch_b16`` is revision 8's function, revision 4's with the mends
+of section 16, with 16 source banks (32 KB) in its own slot (Websterite-SCH
+Specification, sections 18 and 21). It reads 0x5753_1008 in ``ID``, and
+0x5753_1004 before the mends. Its ports, port timing, register map, clocks,
+resets and scan ports are revision 4's, and its chunk holds 4 beats (128 bytes), so
 the buffer holds 256 chunks of 1,024 beats in all. A DMA channel that feeds
 it must spend a chunk credit on job beats 0, 4, 8 and so on, and a channel
 that serves both slices must take G from the bank count in ``ID`` bits
@@ -684,8 +685,8 @@ Revision 6 reads 0x5753_0006 in ``ID`` and adds ``SAMPLE_RATE.EXEMPT``
 sampling (Websterite-SCH Interface, sections 5.1 and 6.3). With ``EXEMPT``
 0, its reset value, it behaves as revision 5 at every port and register.
 A driver sets bit 28 only on jobs whose comparison it can forgo, and checks
-``ID`` for 0x5753_0006 or a later revision before it writes bit 8, which
-revisions 1 to 5 ignore.
+``ID`` for 0x5753_0006 or 0x5753_0007 before it writes bit 8, which the
+other revisions ignore.
 
 It is a metal-only change of revision 5's layout (Websterite-SCH
 Specification, section 20): the cells, their places, the clock tree, the
@@ -713,7 +714,43 @@ Least port hold slack at SS      41.1 ps (engine
                                  digest inputs)
 ================================ ==================
 
-16  Known Limits
+16  Revisions 7 and 8 (Replay Order and Timer Restart)
+======================================================
+
+Revision 7 (0x5753_0007) is revision 6 and revision 8 (0x5753_0008) is
+revision 4, each with two mends of the dispatch controller (Websterite-SCH
+Specification, section 21). Replays and reruns that wait for an engine now
+leave oldest job first, and a pair's primary before its shadow, and the
+progress timer restarts at every launch that begins a debt at the ports, so
+an engine is no longer quarantined up to the digest judge's wait early. A
+driver needs no change for either. Revision 7 replaces revision 6 in the
+20-bank slot at 800 MHz, revision 8 replaces revision 4 in the 1 GHz grade,
+and the derivative carries revision 8's function (section 13).
+
+Each is laid out again in its slot. Its pins, pin order, outline, supply
+straps and feed points are those of the layout that it replaces, and its
+abstract equals that layout's apart from the header line, so the chip's
+floorplan and routing serve both. The timing models change, so the chip
+times the new ones. The constraints now time ``scan_en`` in shift with the
+3,000 ps of every port, and derate the SRAMs' setup and hold checks by 10%
+as well as their delays.
+
+========================== ============= ====================== =====================
+Configuration              ``ID``        Built by               Committed views
+========================== ============= ====================== =====================
+20-bank slice, 800 MHz     0x5753_0007   ``make rev7-backend``  ``views/rev7/``
+1 GHz grade                0x5753_0008   ``make rev8-backend``  ``views/1ghz_rev8/``
+Derivative b16             0x5753_1008   ``make b16-backend``   ``views/b16/``
+========================== ============= ====================== =====================
+
+Each target writes the whole hand-off set to the ``backend/views/`` folder of
+its build folder (``build/rev7``, ``build/1ghz/rev8`` and ``build/b16``).
+The models' libraries are named ``websterite_sch_revision_7_SS``,
+``websterite_sch_1ghz_revision_8_SS`` and ``websterite_sch_b16_SS``, and so on
+for TT and FF. The clock trees and chains are built afresh, as listed in each
+revision's chain file.
+
+17  Known Limits
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and

@@ -268,8 +268,8 @@ Bits       Field
 26:16      length L in source beats (0 to 2047)
 27         lockstep flag, the job is always sampled
 28         sampling exemption: with ``SAMPLE_RATE.EXEMPT`` 1 the job is
-           not sampled unless bit 27 is set (section 6.3; revision 6 only,
-           ignored by revisions 1 to 5); passed to the engine unchanged
+           not sampled unless bit 27 is set (section 6.3; revisions 6 and
+           7, ignored by the others); passed to the engine unchanged
 31:29      reserved, passed to the engine unchanged
 127:32     engine parameters, passed to the engine unchanged
 ========== ============================================================
@@ -534,7 +534,10 @@ Each engine has a progress timer, counted in core cycles. It runs only while
 the engine owes a credit for a beat launched to it (its credit count is below
 8) or owes a digest for a job whose frame was sent to the end. It restarts at
 0 when such a debt begins and at every credit or digest sampled from the
-engine. An engine whose timer reaches ``PROGRESS_LIMIT`` is quarantined and
+engine. A debt begins at a launch before which, at the ports, every beat
+launched to the engine was credited and every frame sent to it to the end had
+its digest taken, however short the gap since the last credit or digest. An
+engine whose timer reaches ``PROGRESS_LIMIT`` is quarantined and
 ``STATUS.PROGRESS_TIMEOUT`` is set. At the ports, ``dig_ready`` of the
 engine's port falls no earlier than ``PROGRESS_LIMIT`` and no later than
 ``PROGRESS_LIMIT + 4`` core cycles after the launch, credit or digest that
@@ -713,7 +716,7 @@ only, any write with a strobe set clears the whole register).
 ====== ===================== ====== ============= ==========================================
 Offset Name                  Access Reset         Contents
 ====== ===================== ====== ============= ==========================================
-0x000  ``ID``                RO     0x5753_0006   block identifier and version
+0x000  ``ID``                RO     0x5753_0007   block identifier and version
 0x004  ``SAMPLE_RATE``       RW     0x0000_0008   [7:0] N, 0 samples flagged jobs only;
                                                   [8] ``EXEMPT``, 1 lets bit 28 of a
                                                   descriptor exempt it from sampling
@@ -735,21 +738,34 @@ Offset Name                  Access Reset         Contents
 Unlisted bits read 0. The counters are 32 bits wide, count every event even
 when several fall in one cycle, and wrap at 2\ :sup:`32`.
 
-This document describes revisions 4, 5 and 6 of the slice. Revisions 4 and
-5 behave alike at every port and register but ``ID``; revision 5 gates its
+This document describes revisions 4 to 8 of the slice. Revisions 4 and 5
+behave alike at every port and register but ``ID``; revision 5 gates its
 memory clocks to draw less power. Revision 6 is revision 5 with the sampling
 exemption of section 6.3 (``SAMPLE_RATE.EXEMPT`` and descriptor bit 28), and
-is otherwise revision 5's, cycle for cycle at the ports. The ``ID`` of each
-revision and its difference from revision 4 are listed below.
+is otherwise revision 5's, cycle for cycle at the ports. Revision 7 is
+revision 6, and revision 8 is revision 4, each with two mends: waiting
+replays and reruns leave in the order of section 6.4, and the progress timer
+restarts at every launch that begins a debt at the ports (section 7.5). Where
+revisions 1 to 6 differ from those two rules, the table says so. The reset
+value in the register map above is revision 7's. The ``ID`` of each revision
+and its difference from revision 4 are listed below.
 
 ======== ============= =======================================================
 Revision ``ID``        Difference from revision 4
 ======== ============= =======================================================
+8        0x5753_0008   the two mends of revision 7; the 1 GHz grade
+7        0x5753_0007   as revision 6, and the two mends. In revisions 1 to
+                       6 a replay or rerun that waits for an engine holds
+                       back a copy that becomes pending after it, even of an
+                       older job or the primary of its own job, until it
+                       leaves, and a launch within a few cycles of the
+                       engine's last credit or digest does not restart its
+                       progress timer
 6        0x5753_0006   as revision 5, and ``SAMPLE_RATE.EXEMPT`` (bit 8):
                        with it 1, a descriptor with bit 28 set and bit 27
-                       clear is not sampled (section 6.3). In revisions 1
-                       to 5 bit 8 reads 0, a write to it is ignored, and
-                       bit 28 has no effect
+                       clear is not sampled (section 6.3). In the other
+                       revisions bit 8 reads 0, a write to it is ignored,
+                       and bit 28 has no effect
 5        0x5753_0005   none at the ports; the source bank and table memory
                        clocks run only in cycles that use them
 4        0x5753_0004   none
@@ -765,8 +781,9 @@ after it has read 0x5753_0002 or a later revision in ``ID``.
 
 ``ID`` is read as three fields: 0x5753 in bits [31:16], the bank count in
 bits [15:8] and the revision in bits [7:0]. A bank count of 0 stands for the
-20 banks of revisions 1 to 6. The derivative ``websterite_sch_b16`` has 16
-banks and reads 0x5753_1004, with revision 4's function. From the bank count
+20 banks of revisions 1 to 8. The derivative ``websterite_sch_b16`` has 16
+banks and reads 0x5753_1008, with revision 8's function (0x5753_1004 with
+revision 4's before it). From the bank count
 B a driver takes the chunk size G = B / 4 beats (section 4.2) and the buffer
 capacity of 256 chunks, 64B beats. The DMA's credits after reset and the
 ``OCCUPANCY`` reset value count chunks, so they are the same at both bank
@@ -775,8 +792,10 @@ counts.
 ======== ============= ======= ========== ==================
 Slice    ``ID``        Banks   Chunk (G)  Buffer
 ======== ============= ======= ========== ==================
-20-bank  0x5753_0006   20      5 beats    1,280 beats, 40 KB
-b16      0x5753_1004   16      4 beats    1,024 beats, 32 KB
+20-bank  0x5753_0007   20      5 beats    1,280 beats, 40 KB
+         (0x5753_0008
+         at 1 GHz)
+b16      0x5753_1008   16      4 beats    1,024 beats, 32 KB
 ======== ============= ======= ========== ==================
 
 10.3  STATUS bits

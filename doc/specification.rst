@@ -97,9 +97,10 @@ go on.
 2.3  Modes
 ----------
 
-Two modes are timed. In ``func`` the scan enable is 0. In ``shift``
-``scan_en`` is 1, ``clk`` runs at 100 MHz and every clock gate is open, so both
-domains shift on ``clk``. Full scan uses 10 chains balanced to within one flop,
+Two modes are timed. In ``func`` the scan enable is held at 0. In ``shift``
+``clk`` runs at 100 MHz and ``scan_en`` is timed as an input of ``clk``, like
+every port there. The test holds it at 1 while the chains shift, which opens
+every clock gate, so both domains shift on ``clk``. Full scan uses 10 chains balanced to within one flop,
 on ``scan_in[9:0]`` and ``scan_out[9:0]``. The chains are stitched by location
 after the first global placement. Every clock gate is an instance of the kit's
 integrated clock gate behind the ``clock_gate`` wrapper, with its test enable
@@ -1788,9 +1789,9 @@ range, give or take 10 ps, so the gated pins count in the insertion limit
 of 350 ps and the skew limit of 80 ps like any register. The project's clock
 check now counts every macro pin on a clock network, the table write clocks
 included, which launch nothing and were not counted before (28 pins, 24 in
-revisions 1 to 4). The constraints hold ``scan_en`` at 0 in function and at
-1 in shift, so the test enable is a constant in both modes and is not
-timed. In shift the gates pass the 100 MHz scan clock.
+revisions 1 to 4). The constraints hold ``scan_en`` at 0 in function, and
+in shift time it into the gates' test enables against the 100 MHz scan
+clock (section 21.3).
 
 19.4  Expected figures
 ----------------------
@@ -2148,3 +2149,136 @@ free, and no register input needed a copy of its register. It left the
 register block's decoders with a free buffer within 30 um in 8 cases of 30
 (Revision 6: Run Record, section 5), so the next change there would meet the
 shortage that ECO 2 met.
+
+21  Revisions 7 and 8: Replay Order and Timer Restart
+=====================================================
+
+Revisions 7 and 8 mend two faults of the dispatch controller that every
+earlier revision has, and every laid-out configuration is laid out again
+with them. Revision 7 is revision 6 with the mends, at 800 MHz in the 20-bank
+slot, and reads 0x5753_0007. Revision 8 is revision 4 with the same mends,
+and reads 0x5753_0008 in the 1 GHz grade and 0x5753_1008 in the 16-bank
+derivative. Each configuration keeps its outline, pins, floorplan, spare
+plan and flow settings. The constraints change with them (section 21.3),
+and so do the timing figures of every configuration. The mends are one patch,
+eco/rev7/mends.patch, that applies to revision 4's and revision 6's patched
+copies alike. The earlier layouts and their ECOs stay in the tree and build
+at release 1.7.
+
+21.1  Replay candidate
+----------------------
+
+The search stage finds the oldest job with a pending copy, counted from the
+completion head, and the claim stage takes its first pending copy, primary,
+shadow, then rerun, into the candidate register. In revisions 1 to 6 the
+search ran only while the register was empty, so a claimed copy that waited
+for an engine held back every copy that became pending after it, an older
+job's copy or the primary of its own job included, for as long as its
+engines stayed busy. Websterite-SCH Interface, section 6.4, sends waiting
+copies oldest job first and primary before shadow.
+
+The search now runs while a candidate is held. A held candidate that is
+neither dispatched nor given up in a cycle gives way to the copy that the
+search found when that copy's job is older, or when it is the same job and
+an earlier copy. The found copy is claimed, and the held one goes back to
+pending. Age is the slot's distance from the completion head, modulo 64. The
+swap is never made in a cycle with a dispatch, and the search's valid flag
+is cleared in the cycle after a candidate's dispatch or give-up, so a claim
+still comes at least two edges after the dispatch before it and reads the
+dispatched copy as running. A candidate that waits alone is attempted in
+every cycle as before, so the chain of Interface section 7.8 (claim at Q+2,
+dispatch at Q+3) is unchanged, and ``STATUS.DISPATCH_STOPPED`` is set in every
+cycle in which the held candidate finds no healthy engine. An older copy that
+no free engine can take still holds back younger copies, as a ready job holds
+back younger jobs.
+
+21.2  Progress timer
+--------------------
+
+The timer ran on the internal debt, the credit count below 8 or a fed entry
+whose digest was not yet granted, and restarted where that debt rose. The
+credit count drops when a word is requested, two edges before the beat is on
+the port, and counts a credit one edge after it is sampled, and a digest
+entry clears two or more edges after the handshake. The internal debt could
+therefore bridge a gap in which the ports showed no debt, and a launch soon
+after the last credit or digest restarted nothing.
+
+Each timer now also keeps the debt as the ports show it: beats launched and
+not yet credited (0 to 8), and frames sent to the end whose digest the port
+has not taken (0 to 2). Both counts clear at a release. A launch while both
+are 0 begins a debt and restarts the count at 3, which is the count that a
+restart at the internal rise, two edges earlier, would have reached by then.
+``dig_ready`` therefore falls exactly ``PROGRESS_LIMIT`` cycles after such a
+launch, whatever the gap before it, and ``PROGRESS_LIMIT + 2`` after a credit
+or digest. A credit or digest in the same cycle restarts the count at 1
+instead. The two counts cost 48 flops in the eight timers.
+
+21.3  Constraints
+-----------------
+
+Both SRAM models are derated by 10% on their delays and now also on their
+timing checks. OpenSTA applies a derate to a check from the path's side, so
+the factor is 1.10 on both sides: setup and hold of ``ce_in`` go from 50 to
+55 ps, as section 7 budgets. Hold repair after the clock tree then aims at
+55 ps on every SRAM input, which adds hold buffers at the macros' pins.
+
+``scan_en`` was held by case analysis in shift and was free in the layout
+mode, so the tree to its 12,156 SE pins and to the clock gates' test enables
+had no required time in any mode. It now takes an input delay against
+``clk``: 3,000 ps in shift, as every port does there, and 500 ps, the budget
+of the ``clk`` ports, in the layout mode. Function keeps the case analysis
+at 0, since the chip holds ``scan_en`` low there. In shift the clock gates
+are therefore timed with their test enable as data, and the registers behind
+them are timed again, which a test enable held at 1 had left untimed in
+the flow's timer. The placement check counts the SE pins like every other
+endpoint.
+
+21.4  Configurations
+--------------------
+
+Each configuration has its own patched sources, build folder, sign-off
+configuration and committed views, listed below. The slot reference is the
+layout whose ports, pins, pin order and outline the sign-off's frozen table
+holds the new layout to.
+
+============== ============= ===================== ===================== =====================
+Configuration  ``ID``        Sources               Sign-off              Slot reference
+============== ============= ===================== ===================== =====================
+20-bank,       0x5753_0007   revision 6's patches, websterite_sch_rev7   release 1.0 as make
+800 MHz                      mends, eco/rev7                             rebuilds it
+1 GHz grade    0x5753_0008   revision 4's patches, websterite_sch_1ghz   release 1.1 as make
+                             mends, eco/rev8       _rev8                 rebuilds it
+Derivative     0x5753_1008   the derivative's      websterite_sch_b16    none, own outline
+b16                          patches, mends,
+                             eco/rev8
+============== ============= ===================== ===================== =====================
+
+Revision 7 takes revision 5's spare plan, revision 8 revision 3's and the
+derivative its own. The flows repair setup after the clock tree with 150 ps
+of margin, as before.
+
+21.5  Checks and planted faults
+-------------------------------
+
+The bench patch eco/rev7/mends_bench.patch, written from the interface text,
+applies to all three configurations. The pair_quarantine run adds three
+cases of copies waiting together (a rerun behind a younger job's rerun and
+an older job's replay, two replays of different jobs, and the primary and
+shadow replays of one pair) and checks at the ports which job's frame each
+engine receives first, and the completion's digest. The progress run sweeps
+the gap between an engine's last credit or digest and its next launch over
+0 to 6 cycles, adds a backlog of held digests, and checks that ``dig_ready``
+falls within ``PROGRESS_LIMIT`` to ``PROGRESS_LIMIT + 4`` cycles of the last
+restarting event. Every new check fails on revisions 4 and 6 and on the
+derivative without the mends.
+
+The planted faults take back each mend, and each configuration's ``ID``,
+besides the configuration's earlier faults.
+
+=================================== ============================================
+Fault                               Caught by
+=================================== ============================================
+Held candidate keeps its place      the pair_quarantine run
+Timer not restarted at a launch     the progress run
+``ID`` left at the earlier value    the register run
+=================================== ============================================
