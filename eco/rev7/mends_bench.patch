@@ -18,12 +18,28 @@ diff -ruN a/tb/websterite_sch_tb.sv b/tb/websterite_sch_tb.sv
        "reset_core":      runs.run_reset_core();
        "reset_lite":      runs.run_reset_lite();
        "reset_both":      runs.run_reset_both();
+@@ -952,10 +958,14 @@
+       // block up again after it
+       "registers": begin
+         runs.run_quarantine_set();
++        runs.silent_after_set();
+         runs.run_registers();
+       end
+       "random":          runs.run_random();
+-      "quarantine_set":  runs.run_quarantine_set();
++      "quarantine_set": begin
++        runs.run_quarantine_set();
++        runs.silent_after_set();
++      end
+       "release":         runs.run_release();
+       default: begin
+         fail($sformatf("unknown test %s", test_name));
 diff -ruN a/tb/websterite_sch_tb_rev7.svh b/tb/websterite_sch_tb_rev7.svh
 --- a/tb/websterite_sch_tb_rev7.svh
 +++ b/tb/websterite_sch_tb_rev7.svh
-@@ -0,0 +1,630 @@
+@@ -0,0 +1,891 @@
 +// ============================================================================
-+// websterite_sch_tb_rev7.svh: order of waiting copies, timer restarts
++// websterite_sch_tb_rev7.svh: waiting copies, timer restarts, silent set ports
 +// ============================================================================
 +
 +    // ==========================================================================
@@ -551,26 +567,35 @@ diff -ruN a/tb/websterite_sch_tb_rev7.svh b/tb/websterite_sch_tb_rev7.svh
 +    endtask
 +
 +    // Four engines left and every copy of the pair job replayed with a digest
-+    // of its own. The shadow's engine is set first and its replay waits for
-+    // the two engines fed plain jobs; then the primary's engine is set. The
-+    // primary copy goes first, so the engine that frees first returns the
-+    // primary digest, which the unresolved completion carries.
-+    task primary_replay_first();
++    // of its own. Every engine keeps its credits, so all four frames stop
++    // early. The pair's engines are set one after the other, the engine of
++    // 'first_role' first, and both replays wait for the engines of the plain
++    // jobs. One of these drains from 'offset' edges after a fixed point past
++    // the second set, and the other once the first replay has started. The
++    // primary copy goes first whichever copy waited first, so the engine that
++    // frees first returns the primary digest, which the unresolved completion
++    // carries.
++    task pair_replays(int first_role, int offset);
 +      int unsigned uid;
 +      job_record   job;
 +      int unsigned plain [2];
 +      job_record   plain_job [2];
 +      int unsigned watched [1];
 +      int          pair [][2];
++      int          busy [2];
 +      int          order [2];
 +      longint      order_edge [2];
++      longint      drain_edge;
 +      bit [63:0]   digest_from [PORTS];
 +      bit          digest_seen [PORTS];
 +      longint      accept;
 +      int          found;
 +      int          waited;
++      string       waiting;
 +      string       what;
-+      what = "primary and shadow replays of one job";
++      waiting = (first_role == 0) ? "primary" : "shadow";
++      what = $sformatf("primary and shadow replays of one job, the %s waiting first, drain at offset %0d", waiting,
++                       offset);
 +      bring_up(1'b0);
 +      engines_drain(DRAIN_EVERY, 100);
 +      engines_delay(2, 2);
@@ -578,28 +603,53 @@ diff -ruN a/tb/websterite_sch_tb_rev7.svh b/tb/websterite_sch_tb_rev7.svh
 +      set_engines(8'hF0, accept);
 +      wait_set_acted(accept);
 +
-+      uid = submit(150, 1'b1);
-+      plain[0] = submit(60, 1'b0);
-+      plain[1] = submit(90, 1'b0);
++      // every frame stops once the port's credits are spent
++      engines_drain(DRAIN_MANUAL, 0);
++      uid = submit(16, 1'b1);
++      plain[0] = submit(16, 1'b0);
++      plain[1] = submit(16, 1'b0);
 +      watched[0] = uid;
 +      wait_pairs(watched, pair);
 +      job = model.job_of(uid);
 +      plan_fault(uid, 0, FAULT_CORRUPT, 64'h0000_0000_0002_0000);
 +      plan_fault(uid, 1, FAULT_CORRUPT, 64'h0000_0000_0004_0000);
-+      while (model.job_of(plain[1]) == null || !model.job_of(plain[1]).dispatched) begin
++      busy[0] = -1;
++      busy[1] = -1;
++      waited = 0;
++      while (busy[0] < 0 || busy[1] < 0) begin
 +        tick();
++        for (int p = 0; p < PORTS; p++) begin
++          for (int j = 0; j < 2; j++) begin
++            if (model.feeding[p] != null && model.feeding_uid(p) == plain[j]) begin
++              busy[j] = p;
++            end
++          end
++        end
++        waited++;
++        if (waited > 500) begin
++          fail("setup: the frames of the plain jobs did not start");
++          finish_run();
++        end
 +      end
 +      for (int j = 0; j < 2; j++) begin
 +        plain_job[j] = model.job_of(plain[j]);
 +      end
-+      set_engines(8'h1 << pair[0][1], accept);
++      wait_cycles(20);
++
++      // both copies wait
++      set_engines(8'h1 << pair[0][first_role], accept);
 +      wait_set_acted(accept);
-+      set_engines(8'h1 << pair[0][0], accept);
++      set_engines(8'h1 << pair[0][1 - first_role], accept);
 +      wait_set_acted(accept);
 +      if (!job.role_needed[0] || !job.role_needed[1] || plain_job[0].done || plain_job[1].done) begin
 +        fail("setup: the two replays of the pair job are not waiting");
 +        finish_run();
 +      end
++      drain_edge = accept + SET_LAG + ACT_LIMIT + 8 + offset;
++      while (cycle < drain_edge) begin
++        tick();
++      end
++      engine[busy[0]].drain_mode = DRAIN_EVERY;
 +
 +      // both replays and their digests
 +      for (int p = 0; p < PORTS; p++) begin
@@ -615,6 +665,7 @@ diff -ruN a/tb/websterite_sch_tb_rev7.svh b/tb/websterite_sch_tb_rev7.svh
 +            order[found] = p;
 +            order_edge[found] = cycle;
 +            found++;
++            engine[busy[1]].drain_mode = DRAIN_EVERY;
 +          end
 +          if (dig_valid[p] && dig_ready[p] === 1'b1 && engine[p].dig_uid == uid) begin
 +            digest_seen[p] = 1;
@@ -630,16 +681,150 @@ diff -ruN a/tb/websterite_sch_tb_rev7.svh b/tb/websterite_sch_tb_rev7.svh
 +      if (found != 2 || !digest_seen[order[0]] || !digest_seen[order[1]]) begin
 +        fail($sformatf("%s: %0d replay frames seen, not 2 with a digest each", what, found));
 +      end else begin
++        if (order[0] != busy[0]) begin
++          fail($sformatf("%s: first replay on engine %0d, while engine %0d was the only one with room", what,
++                         order[0], busy[0]));
++        end
 +        if (job.record[63:0] != digest_from[order[0]] || job.record[80 + CPL_UNRESOLVED] !== 1'b1) begin
 +          fail($sformatf("%s: completed with digest %016h, unresolved %0d; the first replay went to engine %0d (digest %016h) at edge %0d and the second to engine %0d (digest %016h) at edge %0d, so the primary digest is engine %0d's",
 +                         what, job.record[63:0], job.record[80 + CPL_UNRESOLVED], order[0], digest_from[order[0]],
 +                         order_edge[0], order[1], digest_from[order[1]], order_edge[1], order[0]));
 +        end
-+        $display("NOTE %s: first replay on engine %0d at edge %0d, second on engine %0d at edge %0d, completion digest %016h",
-+                 what, order[0], order_edge[0], order[1], order_edge[1], job.record[63:0]);
++        $display("NOTE %s: drain from edge %0d, first replay on engine %0d at edge %0d, second on engine %0d at edge %0d, completion digest %016h",
++                 what, drain_edge, order[0], order_edge[0], order[1], order_edge[1], job.record[63:0]);
 +      end
++      engines_drain(DRAIN_EVERY, 100);
 +      wait_idle(20000);
 +      expect_status(EVENT_UNRESOLVED, 1'b1, "after a mismatch with two healthy engines");
++      check_registers();
++      release_all();
++      clear_status();
++    endtask
++
++    // Six engines left out of service, and two plain jobs run on the other
++    // two, which hold their digests. Both engines are set in one write and
++    // released in another, and the digest that each held is taken at H+4 of
++    // the release, so both are quarantined again. The older job's replay
++    // goes to one of them at the release, the younger job's copy is claimed
++    // while it runs, and the replay returns to waiting when its engine's
++    // quarantine acts. At the next release the older job's replay must still
++    // go first.
++    task replay_after_release();
++      int unsigned    uid [2];
++      job_record      job [2];
++      int             first [2];
++      int             port [];
++      longint         launch [];
++      longint         accept;
++      longint         planned;
++      longint         returned [2];
++      bit [PORTS-1:0] engines;
++      lite_request    request;
++      int             waited;
++      string          what;
++      what = "older job's replay after a stale digest at each release";
++      bring_up(1'b0);
++      engines_drain(DRAIN_EVERY, 100);
++      engines_delay(2, 2);
++      write_register(REG_SAMPLE_RATE, 0);
++      set_engines(8'hFC, accept);
++      wait_set_acted(accept);
++
++      // both frames sent to the end, digests held
++      engines_delay(1000000, 1000000);
++      uid[0] = submit(4, 1'b0);
++      uid[1] = submit(4, 1'b0);
++      for (int j = 0; j < 2; j++) begin
++        wait_frame(uid[j], 0, first[j]);
++        job[j] = model.job_of(uid[j]);
++      end
++      engines = (8'h1 << first[0]) | (8'h1 << first[1]);
++      waited = 0;
++      while (!feeding_fed(first[0]) || !feeding_fed(first[1])) begin
++        tick();
++        waited++;
++        if (waited > 500) begin
++          fail("setup: the frames of the two jobs did not end");
++          finish_run();
++        end
++      end
++      wait_cycles(10);
++      set_engines(engines, accept);
++      wait_set_acted(accept);
++      expect_quarantine(8'hFF);
++      for (int j = 0; j < 2; j++) begin
++        if (engine[first[j]].queue_uid.size() != 1 || engine[first[j]].queue_uid[0] != uid[j]) begin
++          fail($sformatf("setup: engine %0d does not hold the digest of %s", first[j], job[j].name()));
++          finish_run();
++        end
++        returned[j] = engine[first[j]].digests_returned;
++      end
++
++      // release, with each held digest taken at H+4
++      while (lite.busy()) begin
++        tick();
++      end
++      planned = lite_edge_from(cycle + 30);
++      request = null;
++      while (request == null || request.accept_edge == 0 || cycle < planned + RELEASE_LAG + 1) begin
++        if (request == null && lite_edge_from(cycle + 2) >= planned) begin
++          request = queue_write(REG_RELEASE, {24'h0, engines}, 4'hF, ORDER_TOGETHER);
++        end
++        if (cycle == planned + RELEASE_LAG - 1) begin
++          for (int j = 0; j < 2; j++) begin
++            engine[first[j]].queue_due[0] = cycle + 1;
++          end
++        end
++        tick();
++        if (cycle > planned + 40) begin
++          fail("setup: RELEASE not accepted");
++          finish_run();
++        end
++      end
++      wait_lite(request);
++      if (request.accept_edge != planned) begin
++        fail($sformatf("setup: RELEASE accepted at edge %0d, planned for %0d", request.accept_edge, planned));
++      end
++      for (int j = 0; j < 2; j++) begin
++        if (engine[first[j]].digests_returned != returned[j] + 1) begin
++          fail($sformatf("setup: the held digest on port %0d was not taken", first[j]));
++        end
++      end
++      wait_cycles(SET_LAG + ACT_LIMIT + 4);
++      expect_quarantine(8'hFF);
++      if (job[0].done || job[1].done) begin
++        fail("setup: a job completed before the second release");
++        finish_run();
++      end
++
++      // the second release: the older job's replay goes first
++      for (int j = 0; j < 2; j++) begin
++        engine[first[j]].reset();
++        gag_uid[first[j]] = 0;
++      end
++      engines_delay(2, 2);
++      request = queue_write(REG_RELEASE, {24'h0, engines}, 4'hF, ORDER_TOGETHER);
++      wait_copies(uid, 400, port, launch);
++      accept = request.accept_edge;
++      if (port[0] < 0 || launch[0] < accept + RELEASE_LAG + FRAME_LAG || launch[0] > accept + REPLAY_LIMIT_WAITING) begin
++        fail($sformatf("%s: no frame of the older job from edge %0d to %0d after a RELEASE accepted at edge %0d (frame on engine %0d at edge %0d)",
++                       what, accept + RELEASE_LAG + FRAME_LAG, accept + REPLAY_LIMIT_WAITING, accept, port[0], launch[0]));
++      end
++      if (port[1] >= 0 && (port[0] < 0 || launch[1] <= launch[0])) begin
++        fail($sformatf("%s: copy of the younger job started at edge %0d on engine %0d, before the older job's replay (edge %0d)",
++                       what, launch[1], port[1], launch[0]));
++      end
++      $display("NOTE %s: RELEASE at edge %0d, older job's replay on engine %0d at edge %0d, younger job's copy on engine %0d at edge %0d",
++               what, accept, port[0], launch[0], port[1], launch[1]);
++
++      // both complete in order with their true digests
++      wait_idle(5000);
++      check_record(job[0], 1'b0, 1'b1, what);
++      check_record(job[1], 1'b0, 1'b1, what);
++      if (job[1].completed_edge <= job[0].completed_edge) begin
++        fail($sformatf("%s: %s completed at edge %0d, not after %s at edge %0d", what, job[1].name(),
++                       job[1].completed_edge, job[0].name(), job[0].completed_edge));
++      end
 +      check_registers();
 +      release_all();
 +      clear_status();
@@ -650,7 +835,99 @@ diff -ruN a/tb/websterite_sch_tb_rev7.svh b/tb/websterite_sch_tb_rev7.svh
 +    task replay_order();
 +      replay_before_rerun();
 +      replay_before_replay();
-+      primary_replay_first();
++      pair_replays(1, 0);
++
++      // the drain edge swept over both parities
++      for (int offset = 0; offset < 4; offset++) begin
++        pair_replays(0, offset);
++      end
++      replay_after_release();
++    endtask
++
++    // ==========================================================================
++    // Silent port after a set in mid-frame
++    // ==========================================================================
++
++    // Engine 'port' is set while its frame is sent, with no digest of it in
++    // the block, so the quarantine acts at H+6. The port's dig_ready is low
++    // at H+5 and H+6 and high again at H+7, and feed_valid stays low from
++    // H+7 until the job has completed elsewhere. The replay bound of the
++    // set cases allows the act until H+24, which would let beats already in
++    // the read pipeline through.
++    task hold_silent(int port, int unsigned uid, longint accept, string what);
++      longint acted;
++      bit     streaming;
++      acted = accept + SET_LAG + 2;
++      streaming = 0;
++      while (model.uid_in_block(uid)) begin
++        tick();
++        if (feed_seen[port] && cycle > acted - 3 && cycle <= acted) begin
++          streaming = 1;
++        end
++        if ((cycle == acted - 1 || cycle == acted) && dig_ready[port] !== 1'b0) begin
++          fail($sformatf("%s: dig_ready of port %0d high at edge %0d, between the cause at %0d and the act at %0d", what,
++                         port, cycle, accept + SET_LAG, acted));
++        end
++        if (cycle == acted + 1 && dig_ready[port] !== 1'b1) begin
++          fail($sformatf("%s: dig_ready of port %0d still low at edge %0d, after the act at %0d", what, port, cycle,
++                         acted));
++        end
++        if (feed_seen[port] && cycle > acted) begin
++          fail($sformatf("%s: port %0d launched a beat at edge %0d, after its quarantine acted at %0d (H+6)", what, port,
++                         cycle, acted));
++        end
++      end
++      if (!streaming) begin
++        fail($sformatf("setup: %s: no beat on port %0d from edge %0d to %0d", what, port, acted - 2, acted));
++      end
++    endtask
++
++    // registers run: a set in mid-frame on every engine in turn. A one-beat
++    // job after each case moves the round robin on by one more engine, so
++    // the frames visit every port.
++    task silent_after_set();
++      bit [PORTS-1:0] covered;
++      int unsigned    uid;
++      job_record      job;
++      int             port;
++      int             target;
++      int             cases;
++      longint         accept;
++      string          what;
++      bring_up(1'b0);
++      engines_drain(DRAIN_EVERY, 100);
++      engines_delay(2, 2);
++      write_register(REG_SAMPLE_RATE, 0);
++      covered = '0;
++      cases = 0;
++      while (covered != '1) begin
++        uid = submit(32, 1'b0);
++        wait_frame(uid, 0, port);
++        job = model.job_of(uid);
++        if (!covered[port]) begin
++          while (feeding_beats(port) < 16) begin
++            tick();
++          end
++          what = $sformatf("engine %0d set in mid-frame", port);
++          set_engines(8'h1 << port, accept);
++          fork
++            wait_replay(uid, 0, port, accept, REPLAY_LIMIT, what, target);
++            hold_silent(port, uid, accept, what);
++          join
++          check_record(job, 1'b0, 1'b1, what);
++          release_set_engine(port);
++          covered[port] = 1'b1;
++        end
++        void'(submit(1, 1'b0));
++        wait_idle(5000);
++        cases++;
++        if (cases > 2 * PORTS) begin
++          fail($sformatf("setup: frames reached engines %02h only", covered));
++          break;
++        end
++      end
++      check_registers();
++      clear_status();
 +    endtask
 diff -ruN a/tb/websterite_sch_tb_tests.svh b/tb/websterite_sch_tb_tests.svh
 --- a/tb/websterite_sch_tb_tests.svh
