@@ -148,8 +148,9 @@ A     check of each held digest against its engine's entries and epoch, round
 J     judge: the copy's state is read, the digest written to its table, the
       other table read for a compare, or the job marked done
 C     compare of the digest with the table read data, rerun or result
-S     search for the oldest slot with a PEND copy
-K     claim of that copy into the candidate register
+S     search for the oldest slot with a PEND copy, valid in every second cycle
+K     claim of that copy into the candidate register, also in place of a
+      waiting candidate that it goes before
 D     dispatch decision, engine entries allocated, job table read
 I     copies entered in the slot table, ``assign_*`` registered
 R     completion issue: head slot done, result table read
@@ -202,11 +203,26 @@ sampled job runs as a plain job and ``event_sampling_suspended`` is raised.
 With no healthy engine nothing is dispatched and ``event_dispatch_stopped``
 is raised in every cycle in which a job or a replay waits.
 
-The search stage finds the oldest PEND copy, counted from the completion head,
-with two priority encoders, one over the slots at or after the head and one
-over all slots. The claim stage picks P, S or T in that order, moves the copy
-to WAIT and records the engines that hold the job's other live copies. A
-candidate goes to a healthy engine with room that holds no other copy. If
+The search stage finds the oldest slot with a PEND copy, counted from the
+completion head, with two priority encoders, one over the slots at or after
+the head and one over all slots. While any copy is PEND the search is valid in
+every second cycle, whether or not a candidate is held. It is held off for one
+cycle after a candidate is dispatched or given up, so a claim comes at least
+two edges after the dispatch before it, once the dispatched copy is in the
+slot table. The claim stage takes the slot's first PEND copy, P, S or T in
+that order, moves it to WAIT and records the engines that hold the job's other
+live copies.
+
+A claim is made when no candidate is held, or when the held candidate waits in
+that cycle and the found copy goes before it. A copy goes before another when
+its job is nearer the completion head, or when it is an earlier copy of the
+same job. The held candidate's copy then returns to PEND and is found again by
+a later search. A candidate that is dispatched or given up in a cycle is not
+replaced in that cycle. A waiting candidate is therefore never dispatched once
+a copy that goes before it has been PEND for 3 edges, and replays and reruns
+leave in the order of Websterite-SCH Interface, section 6.4.
+
+A candidate goes to a healthy engine with room that holds no other copy. If
 every healthy engine holds another copy, and one engine at least is healthy,
 the copy is given up: a token takes the place of a digest in stage J and
 marks the copy LOST. A lost pair copy turns the job into a plain job, which
@@ -427,6 +443,10 @@ Both models check the properties below.
 * ``pipeline.m``: a digest taken one edge after the core took the release of
   a quarantined engine is not judged as from a quarantined engine
   (Websterite-SCH Interface, section 7.6).
+* ``pipeline.m``: a candidate is not dispatched while a copy that goes before
+  it (section 5) has been PEND for 3 edges, the most that the search and
+  claim take (Websterite-SCH Interface, section 6.4). ``messages.m`` replays
+  PEND copies in any order, so its properties hold for every order.
 * Deadlock: in ``messages.m`` every job can still complete from every reached
   state (a liveness property). In ``pipeline.m`` no reached state with jobs in
   the block is stuck, where every clock edge leads back to itself.
@@ -446,32 +466,31 @@ engine, and at two engines without a fault and with two sets on any engine,
 so that a working engine is set and released, the survivor of a pair is the
 last healthy engine, and both engines can be out of service.
 ``make model`` runs the six cases with the verifier's C code built with
-``-O2 -mcx16``, each limited to five minutes. The runs of revision 4 below
-were made on four threads (``make model THREADS=4``), and each figure is one
-run. The default of eight threads was not run for revision 4. The message
-model did not change for revision 4. Its run with two sets passed in 261 s
-once and ran past the limit twice, its search taking 300 s before the
-liveness pass, which uses fewer threads. With the limit raised to 900 s it
-passed. On four threads it is at the limit, and its earlier figure on eight
-threads was 231 s. The pipeline run at
-three engines took 332 s on four threads before revision 4 with the repeated
-digest fault, so it now leaves that fault to the two-engine runs.
+``-O2 -mcx16``, each limited to five minutes. The runs below were made on
+four threads (``make model THREADS=4``), with the search and claim of section
+5 in the pipeline model, and each time is one run. The default of eight
+threads was not run. The message model's run with two sets is at the limit on
+four threads. It has passed in 261 s and 288 s and has run past the limit
+twice, its search taking 300 s before the liveness pass, which uses fewer
+threads. With the limit raised to 900 s it passed, and on eight threads it
+took 231 s. The pipeline run at three engines took 332 s on four threads with
+the repeated digest fault, so it leaves that fault to the two-engine runs.
 
 ============================= ============ =====================
 Run                           States       Time (s)
 ============================= ============ =====================
-messages, 3 engines           4,556,616    173, 203, 198
-messages, 2 engines           805,016      19, 20, 20
-messages, 2 engines, 2 sets   9,799,864    261, 300 and liveness
-pipeline, 3 engines           2,812,453    222, 215
-pipeline, 2 engines           560,437      15, 14
-pipeline, 2 engines, 2 sets   620,307      17, 14
+messages, 3 engines           4,556,616    193
+messages, 2 engines           805,016      20
+messages, 2 engines, 2 sets   9,799,864    288
+pipeline, 3 engines           2,823,781    198
+pipeline, 2 engines           560,437      13
+pipeline, 2 engines, 2 sets   622,355      14
 ============================= ============ =====================
 
 With ``RELEASE_DELAY`` at 1 the two-engine pipeline model stops at the edge
 check after 3,663 states (counterexample 11). With that check removed it
 finds no error at two engines, with a fault in 533,729 states and with two
-sets in 295,243 states, so the later edge of revisions 1 to 3 breaks no other
+sets in 300,859 states, so the later edge of revisions 1 to 3 breaks no other
 property. The three-engine run was not repeated with the later edge.
 
 The models leave out the following.
@@ -494,6 +513,10 @@ The models leave out the following.
   credit per port and a frame of one beat. Rejected jobs are left out.
 * Two slots never fill the completion path beyond two records, so the skid's
   sizing is checked by an assertion in the RTL and by the testbench.
+* The order check covers two jobs and the copies of one job. Its bound of 3
+  edges is the latency of the search and claim. A bound of 2 also passes at
+  this size, because the case that takes 3 edges, in which the search has just
+  found a PEND copy behind the candidate, is not reached with two slots.
 * The pipeline model dispatches as soon as an engine has room, while the RTL
   sees freed room one cycle late. The register interface's three edges
   before the core takes a write are left out, because they only delay it.
@@ -573,6 +596,16 @@ No. Trace                               Outcome                         Testbenc
     the core took the release and                                       H+4: it is discarded, counted
     judged as from a quarantined engine                                 and quarantines p again, which
                                                                         ``QUARANTINE`` shows from H+8
+12  with the search and claim stages    the search runs while a         pair_quarantine: with six
+    idle while a candidate is held, two candidate waits, and a copy     engines set, two plain jobs on
+    plain jobs run on two engines, both that goes before it takes its   the other two, both set and
+    engines are set and released, and   place (section 5)               released with the digest that
+    the digest that each offered before                                 each held taken at H+4: after
+    its release quarantines it again.                                   the next release the older
+    Job 1's copy is claimed while job                                   job's replay frame leaves
+    0's replay runs, that replay                                        first, and both jobs complete
+    returns to PEND, and after the next                                 in order with their true
+    release job 1's copy is sent first                                  digests
 === =================================== =============================== ===============================
 
 Cases 1 to 3 were found by the message model as the rules were first written.
@@ -588,6 +621,9 @@ pipeline model with ``RELEASE_DELAY`` at 1, the release edge of revisions 1
 to 3, in 3,663 states. The released testbench runs do not repeat it, because
 none of them takes a digest at H+4 of a release, so revisions 3 and 4 both
 pass them.
+Case 12 was found by the two-engine pipeline model with two sets, with the
+search and claim stages idle while a candidate is held, in 181,087 states. The
+pair_quarantine run of the testbench repeats it.
 Each check was thereby seen to fail, and ``make model`` fails when a verifier
 reports an error, reports no result, or runs past its limit.
 

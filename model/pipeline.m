@@ -26,6 +26,10 @@ const
   -- run within five minutes on four threads, and is checked at two
   REPEAT_FAULT : false;
 
+  -- A pending copy is claimed within this many edges in place of a waiting
+  -- candidate that it goes before
+  CLAIM_EDGES : 3;
+
 type
   engine_t     : 0..ENGINES-1;
   slot_t       : 0..SLOTS-1;
@@ -47,6 +51,8 @@ type
     state  : role_state_t;
     engine : engine_t;
     epoch  : boolean;
+    -- edges spent in PEND, kept for the order check only
+    waited : 0..CLAIM_EDGES;
   end;
 
   -- slot table (flops)
@@ -273,6 +279,29 @@ end;
 function pending_any() : boolean;
 begin
   return exists s : slot_t do exists r : role_t do jobs[s].copies[r].state = COPY_PEND endexists endexists;
+end;
+
+function role_rank(r : role_t) : 0..2;
+begin
+  switch r
+  case ROLE_P:
+    return 0;
+  case ROLE_S:
+    return 1;
+  else
+    return 2;
+  endswitch;
+end;
+
+-- whether copy (s, r) is sent ahead of copy (t, q), by the age of its job
+-- from the completion head, then by role
+function goes_before(s : slot_t; r : role_t; t : slot_t; q : role_t) : boolean;
+var age_s : slot_t;
+    age_t : slot_t;
+begin
+  age_s := (s + SLOTS - head) % SLOTS;
+  age_t := (t + SLOTS - head) % SLOTS;
+  return age_s < age_t | (s = t & role_rank(r) < role_rank(q));
 end;
 
 function live_copy(s : slot_t; r : role_t) : boolean;
@@ -542,6 +571,8 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
     occupancy    : 0..3;
     issue        : boolean;
     dispatched   : boolean;
+    given_up     : boolean;
+    waits        : boolean;
     launch       : boolean;
     cs           : slot_t;
     cr           : role_t;
@@ -776,51 +807,11 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
       end;
     end;
 
-    -- search for the oldest slot with a pending copy (stage S)
-    undefine n_search;
-    n_search.valid := false;
-    if !search.valid & !candidate.valid & pending_any() then
-      found := false;
-      for age : slot_t do
-        cs := (head + age) % SLOTS;
-        if !found & exists r : role_t do jobs[cs].copies[r].state = COPY_PEND endexists then
-          found := true;
-          n_search.valid := true;
-          n_search.slot  := cs;
-        end;
-      end;
-    end;
-
-    -- claim of its first pending copy (stage K), one edge after the search
-    if search.valid & !candidate.valid then
-      found := false;
-      alias s : search.slot do
-        for r : role_t do
-          if !found & jobs[s].copies[r].state = COPY_PEND then
-            found := true;
-            n_candidate.valid := true;
-            n_candidate.slot  := s;
-            n_candidate.role  := r;
-            n_candidate.other_copy := false;
-            for e : engine_t do
-              n_candidate.exclude[e] := false;
-            end;
-            for q : role_t do
-              if q != r & live_copy(s, q) then
-                n_candidate.other_copy := true;
-                n_candidate.exclude[jobs[s].copies[q].engine] := true;
-              end;
-            end;
-            n_jobs[s].copies[r].state := COPY_WAIT;
-          end;
-        end;
-      end;
-    end;
-
     -- dispatch (stage X0)
     undefine n_assign;
     n_assign.valid := false;
     dispatched := false;
+    given_up := false;
     if candidate.valid then
       cs := candidate.slot;
       cr := candidate.role;
@@ -848,6 +839,7 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         n_candidate.valid := false;
       elsif !exists e : engine_t do healthy(e) & !candidate.exclude[e] endexists
             & healthy_count() > 0 & candidate.other_copy then
+        given_up := true;
         n_token.valid := true;
         n_token.slot  := cs;
         n_token.role  := cr;
@@ -883,6 +875,68 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
       if dispatched then
         next_job    := (next_job + 1) % SLOTS;
         ready_count := ready_count - 1;
+      end;
+    end;
+    waits := candidate.valid & !dispatched & !given_up;
+
+    -- replay order of Websterite-SCH Interface, section 6.4, less the
+    -- search and claim latency
+    if candidate.valid & dispatched then
+      for s : slot_t do
+        for r : role_t do
+          if jobs[s].copies[r].state = COPY_PEND then
+            assert !(jobs[s].copies[r].waited = CLAIM_EDGES & goes_before(s, r, candidate.slot, candidate.role))
+              "replay sent ahead of a pending copy that goes before it";
+          end;
+        end;
+      end;
+    end;
+
+    -- search for the oldest slot with a pending copy (stage S), also while a
+    -- candidate waits, and off for one edge after the candidate leaves
+    undefine n_search;
+    n_search.valid := false;
+    if !search.valid & !(candidate.valid & !waits) & pending_any() then
+      found := false;
+      for age : slot_t do
+        cs := (head + age) % SLOTS;
+        if !found & exists r : role_t do jobs[cs].copies[r].state = COPY_PEND endexists then
+          found := true;
+          n_search.valid := true;
+          n_search.slot  := cs;
+        end;
+      end;
+    end;
+
+    -- claim of its first pending copy (stage K), one edge after the search;
+    -- a waiting candidate that the copy goes before is put back to PEND
+    if search.valid & (!candidate.valid | waits) then
+      found := false;
+      alias s : search.slot do
+        for r : role_t do
+          if !found & jobs[s].copies[r].state = COPY_PEND then
+            found := true;
+            if !candidate.valid | goes_before(s, r, candidate.slot, candidate.role) then
+              if candidate.valid then
+                n_jobs[candidate.slot].copies[candidate.role].state := COPY_PEND;
+              end;
+              n_candidate.valid := true;
+              n_candidate.slot  := s;
+              n_candidate.role  := r;
+              n_candidate.other_copy := false;
+              for e : engine_t do
+                n_candidate.exclude[e] := false;
+              end;
+              for q : role_t do
+                if q != r & live_copy(s, q) then
+                  n_candidate.other_copy := true;
+                  n_candidate.exclude[jobs[s].copies[q].engine] := true;
+                end;
+              end;
+              n_jobs[s].copies[r].state := COPY_WAIT;
+            end;
+          end;
+        end;
       end;
     end;
 
@@ -1203,6 +1257,21 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         undefine n_jobs[s].unresolved;
         undefine n_jobs[s].result_shadow;
         n_jobs[s].done := false;
+      end;
+    end;
+
+    -- edges in PEND for the order check
+    for s : slot_t do
+      for r : role_t do
+        if n_jobs[s].copies[r].state = COPY_PEND then
+          if jobs[s].copies[r].state != COPY_PEND then
+            n_jobs[s].copies[r].waited := 0;
+          elsif jobs[s].copies[r].waited < CLAIM_EDGES then
+            n_jobs[s].copies[r].waited := jobs[s].copies[r].waited + 1;
+          end;
+        else
+          undefine n_jobs[s].copies[r].waited;
+        end;
       end;
     end;
 
