@@ -2270,7 +2270,12 @@ the gap between an engine's last credit or digest and its next launch over
 0 to 6 cycles, adds a backlog of held digests, and checks that ``dig_ready``
 falls within ``PROGRESS_LIMIT`` to ``PROGRESS_LIMIT + 4`` cycles of the last
 restarting event. Every new check fails on revisions 4 and 6 and on the
-derivative without the mends.
+derivative without the mends. The pair_quarantine run also repeats the
+pipeline model's counterexample 12 (Dispatch Controller, section 11), and
+frees an engine at four consecutive edges while a pair's primary and shadow
+replays wait, so that the order cannot pass by the cycle's parity. The
+registers run sets each engine in turn in mid-frame and requires the port to
+launch nothing from the edge after the quarantine acts.
 
 The planted faults take back each mend, and each configuration's ``ID``,
 besides the configuration's earlier faults.

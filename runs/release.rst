@@ -637,3 +637,222 @@ once in the work tree at commit 3c63ec5, not in a clean clone, with its
 build folder already holding the released layouts: 15 steps passed in
 1,591 s.
 
+13  Figures of Releases 1.0 to 1.7
+==================================
+
+The table below, which the README held until release 1.7, lists the
+specification's targets against the figures of run release-1.0 for release
+1.0, of run 1ghz-signoff-2 for the 1 GHz grade, and of runs eco1-signoff-1 and
+1ghz-eco1-signoff-1 for revision 2 of each, which run release-1.2 repeated, of
+run b16-signoff-2 for the 16-bank derivative, of run rev5-signoff-2 for
+revision 5 and of run release-1.7-rev6 for revision 6 (the project's own
+checks on the same layouts give the clock, scan, SLVT and port figures).
+Revisions 3 and 4 are listed in sections 8 and 9 above. Where the grade's
+limit differs, it is given after a slash. Every figure that rests on the
+SRAMs' typical-only timing views or power figures is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - 1 GHz grade
+     - Revision 2 on release 1.0
+     - Revision 2 on the grade
+     - Derivative b16 (run b16-signoff-2)
+     - Revision 5 (run rev5-signoff-2)
+     - Revision 6 (run release-1.7-rev6)
+   * - Core clock ``clk``
+     - 1.25 ns / 1.0 ns
+     - 1.25 ns
+     - 1.0 ns
+     - 1.25 ns
+     - 1.0 ns
+     - 1.25 ns
+     - 1.25 ns
+     - 1.25 ns
+   * - Register clock ``lite_clk``
+     - 2.5 ns / 2.0 ns, divided from ``clk``
+     - 2.5 ns, generated at the lite clock gate
+     - 2.0 ns, generated at the lite clock gate
+     - 2.5 ns
+     - 2.0 ns
+     - 2.5 ns, generated at the lite clock gate
+     - 2.5 ns, generated at the lite clock gate
+     - 2.5 ns, generated at the lite clock gate
+   * - Setup slack, func, SS, 5% OCV, 40 ps uncertainty
+     - at least 0
+     - +199.7 ps (shift mode +1,142 ps)
+     - +79.5 ps (shift mode +907.2 ps)
+     - +90.3 ps
+     - +68.7 ps
+     - +147.5 ps (shift mode +1,148 ps)
+     - +200.3 ps (shift mode +1,139 ps)
+     - +100.6 ps (shift mode +1,138 ps)
+   * - Hold slack, FF and SS, 10 ps uncertainty
+     - at least 0
+     - +5.9 ps at FF
+     - +10.8 ps at FF
+     - +5.8 ps at FF
+     - +10.8 ps at FF
+     - +12.5 ps at FF
+     - +5.9 ps at FF
+     - +5.9 ps at FF
+   * - Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite
+       1,100)
+     - met against the mean clock arrival
+     - met, port skew 12.1 ps
+     - met, port skew 17.0 ps
+     - met, port skew 12.1 ps
+     - met, port skew 13.1 ps
+     - met, least setup 234.7 ps (completion inputs), port skew 15.2 ps
+     - met, least setup 283.0 ps (engine feed outputs), port skew 14.5 ps
+     - met, least setup 283.0 ps (engine feed outputs), port skew 14.7 ps
+   * - Clock insertion delay, ``clk``
+     - at most 350 ps
+     - 272.1 to 302.4 ps at SS
+     - 289.4 to 329.1 ps at SS
+     - 272.5 to 302.4 ps at SS
+     - 289.5 to 330.2 ps at SS
+     - 272.6 to 303.9 ps at SS
+     - 281.0 to 313.2 ps at SS, the 28 gated macro clock pins included
+     - 281.0 to 313.2 ps at SS, revision 5's tree
+   * - Clock insertion delay, ``lite_clk``
+     - at most 420 ps
+     - 279.0 to 281.8 ps at SS
+     - 296.9 to 307.4 ps at SS
+     - 279.5 to 286.9 ps at SS
+     - 298.7 to 307.9 ps at SS
+     - 264.3 to 270.5 ps at SS
+     - 285.2 to 298.5 ps at SS
+     - 285.7 to 299.4 ps at SS
+   * - Clock skew, both clocks
+     - at most 80 ps
+     - 30.2 ps at SS, 30.6 ps at FF
+     - 39.7 ps at SS, 28.1 ps at FF
+     - 29.9 ps at SS, 30.4 ps at FF
+     - 40.7 ps at SS, 27.7 ps at FF
+     - 39.6 ps at SS, 45.0 ps at FF
+     - 32.2 ps at SS, 28.5 ps at FF
+     - 32.2 ps at SS, 28.2 ps at FF
+   * - Outline, fixed at RTL freeze
+     - die area 47,974 to 47,975 um\ :sup:`2`, 3:2, 48% at the floorplan
+     - die 267.192 x 179.550 um (47,974.3 um\ :sup:`2`), core 262.872 x
+       175.230 um, 48.02% (48.57% with tap cells)
+     - the same outline, 48.07% (48.61% with tap cells)
+     - unchanged
+     - unchanged
+     - its own: die 248.346 x 166.860 um (41,439.0 um\ :sup:`2`, the locked
+       goal), core 244.026 x 162.540 um, 48.03% (48.56% with tap cells)
+     - revision 4's slot, with ports, pins, pin order and outline held to its
+       layout; 48.07%
+     - revision 5's layout, with ports, pins, pin order, outline, placement,
+       base layers and clock tree held to it
+   * - Macro halo
+     - 1.5 um
+     - 24 macros, no cell within 1.5 um
+     - the same
+     - unchanged
+     - unchanged
+     - 20 macros, no cell within 1.5 um
+     - 24 macros, no cell within 1.5 um
+     - 24 macros, no cell within 1.5 um
+   * - Routing and pin layers
+     - signals on M1 to M7, pins on M4 and M5
+     - nothing above M7, all pins on their edge and layer
+     - the same, with an abstract equal to release 1.0's
+     - unchanged, abstract equal to release 1.0's
+     - unchanged, abstract equal to the grade's
+     - nothing above M7, all pins on their edge and layer
+     - nothing above M7, abstract equal to revision 4's apart from its header
+     - nothing above M7, V5 to M9 as in revision 5, abstract equal to
+       revision 5's apart from its header
+   * - Scan
+     - 10 chains, balanced within one flop
+     - 10 chains of 1,204 to 1,205 flops, each shifted through
+     - the same
+     - 10 chains of 1,206 to 1,207 flops, each shifted through
+     - the same
+     - 10 chains of 1,195 flops, each shifted through
+     - 10 chains of 1,208 to 1,209 flops, each shifted through with every
+       macro clock running
+     - revision 5's 10 chains of 1,208 to 1,209 flops, the new registers'
+       spare flops among them, each shifted through
+   * - SLVT share of cells
+     - at most 25%
+     - 2.9% (1,798 of 61,802), mostly RVT
+     - 1.7% (1,153 of 69,299), no RVT
+     - 2.9% (1,802 of 61,968)
+     - 1.7% (1,176 of 69,515)
+     - 1.8% (1,166 of 63,096)
+     - 2.7% (1,764 of 66,180)
+     - 2.7% (1,764 of 66,180)
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.60% (18.2 mV) on VDD, 2.48% (17.3 mV) on VSS
+     - 2.68% (18.7 mV) on VDD, 2.62% (18.3 mV) on VSS
+     - 2.60% on VDD, 2.48% on VSS
+     - 2.68% on VDD, 2.62% on VSS
+     - 1.44% (10.1 mV) on VDD, 1.35% (9.4 mV) on VSS
+     - 0.89% (6.2 mV) on VDD, 0.85% (6.0 mV) on VSS
+     - 0.89% (6.3 mV) on VDD, 0.85% (6.0 mV) on VSS
+   * - DRC, LVS, router markers
+     - none beyond a stock block's
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Source throughput
+     - at least 32 bytes per cycle
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+   * - Read latency, every bank to every port
+     - at most 5 cycles
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - Standard cells
+     - about 50,000 / at most 100,000
+     - 47,648 after synthesis, 61,802 placed
+     - 47,718 after synthesis, 69,299 placed
+     - 47,482 after synthesis, 61,968 placed (229 added, 63 removed, none
+       moved)
+     - 48,138 after synthesis, 69,515 placed (266 added, 50 removed, none
+       moved)
+     - 45,934 after synthesis, 63,096 placed (2,765 spare cells); at most
+       92,000
+     - 47,865 after synthesis, 66,180 placed (2,945 spare cells and 28 memory
+       clock gates)
+     - 47,811 after synthesis, 66,180 placed (none added, removed, moved or
+       resized; 182 spare cells taken into use)
+   * - Power on the workload run
+     - not bounded; at most 100 mW for revision 5
+     - 126.7 mW, 108.2 mW of it the macros
+     - 158.5 mW, 134.4 mW of it the macros
+     - 126.7 mW
+     - 158.5 mW
+     - 108.6 mW, 91.1 mW of it the macros
+     - 83.2 mW, 64.8 mW of it the macros (126.8 mW for revision 4)
+     - 83.2 mW, 64.8 mW of it the macros
+
+Both grades run the same testbench. Coverage is 99.8% of lines and 98.8% of
+branches, and the mutant draws catch 28 of 30 and 20 of 20. Seven planted
+faults special to this design are each caught in both configurations
+(sign-off's faults check). The derivative's bench is revision 4's with its own
+checks of credits, ``OCCUPANCY`` and a full buffer at 4 beats a chunk
+(eco/b16/bench.patch): 100% of lines and 99.0% of branches, mutants 28 of 30
+and 20 of 20, and 12 of 12 planted faults caught, its ``ID`` and chunk size
+among them.

@@ -1,0 +1,82 @@
+..
+   ============================================================================
+   rev7.rst: revisions 7 and 8, the mended layouts
+   ============================================================================
+
+====================================
+Revisions 7 and 8: Run Record
+====================================
+
+Revision 7 (the 20-bank slice at 800 MHz), revision 8 (the 1 GHz grade) and
+the derivative at revision 8's function were laid out again with the mends of
+the replay candidate and the progress timer and with the mended constraints
+(Websterite-SCH Specification, section 21). The figures marked "layout tool"
+come from the flow's own extraction. Rows of runs/runs.csv carry the same
+names.
+
+1  Mends at the ports
+=====================
+
+The bench checks of eco/rev7/mends_bench.patch were run on revisions 4 and 6
+and on the derivative without the mends, and each failed, for example:
+
+::
+
+   pair_quarantine: no replay of the older job within 32 edges of the set at
+     edge 25277 (frame on engine 2 at edge 26069)
+   pair_quarantine: copy of the younger job started at edge 26066 on engine 0,
+     before the older job's replay
+   pair_quarantine: completed with digest ...cfb26142, first replay went to
+     engine 2 (digest ...cfb46142)
+   progress: digest 3 edges before the launch ... 75 edges after the launch
+   progress: last credit 3 ... 75
+   progress: dig_ready of port 1 fell ... 256 edges after the launch, outside
+     262 to 266
+
+With the mends every run passes on all three. The replay of the first case
+now leaves at H+14 of the set, and the sweep gives exactly 76 cycles for
+gaps of 1 to 6 cycles and 78 for a credit or digest at the launch's own edge.
+The pair_quarantine run grew from 24,980 to 30,142 cycles and the progress
+run from 4,148 to 8,468. A first draft of the candidate mend let the search
+run on through a dispatch, so a pair's second copy could be claimed one
+edge after the first copy's dispatch, before that copy was in the slot table.
+The registers run caught it on its first build: a replay went to the engine
+that held the other copy. The search now starts again after a dispatch or
+give-up, as the claim spacing requires.
+
+2  Constraints
+==============
+
+The derates and ``scan_en`` were tried at placement of release 1.0's RTL
+before any layout of the new revisions. The check derate took the setup and
+hold of ``ce_in`` (fakeram_256x64) and ``ren_in`` (fakeregfile_64x64) from
+50/50 ps to 55/55 ps. A first try with the early factor at 0.90 gave 55/45 ps,
+since OpenSTA derates a hold check by the early factor, so both factors are
+1.10. With ``scan_en`` timed, the unconstrained endpoints at placement fell
+from 12,158 to the 2 synchronizer first stages, and the placement check
+stopped on an SDC without the budget: ``place: 12156 unconstrained endpoints,
+such as core_reset_q$_DFF_P_/SE``. ``scan_en`` kept +125.4 ps in the layout
+mode at 800 MHz, +26.9 ps at 1 GHz, and +6,375 ps in shift.
+
+3  First layouts
+================
+
+Each configuration was built once at eight threads with the mends and the
+new constraints (runs rev7-trial-1, rev8-trial-1 and b16-trial-7). Each
+routed with no router marker and met setup and hold in the layout tool.
+
+=========================== ============= ============= =============
+Figure (layout tool)        Revision 7    Revision 8    Derivative
+=========================== ============= ============= =============
+Cells after synthesis       49,107        48,603        46,679
+Spare sets                  193           125           175
+Cells routed                68,214        73,379        64,186
+Setup at SS after the tree  +170.5 ps     -5.0 ps       +149.3 ps
+Setup at SS, routed         +185.9 ps     +51.3 ps      +183.5 ps
+Hold at FF, routed          +11.6 ps      +10.7 ps      +11.7 ps
+=========================== ============= ============= =============
+
+Sign-off's timing checks on these layouts (slack, clocks, electrical, sdc,
+constrained, exceptions) passed on all three: setup +198.6 ps and hold
++13.0 ps on revision 7, +79.9 ps and +10.5 ps on revision 8. The exceptions
+check took 26 minutes, against 7 for slack.
