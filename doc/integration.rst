@@ -636,7 +636,7 @@ which takes the power on the workload run from 126.8 mW to 83.2 mW
 4's slot: the die, pins, pin order, layers, supply straps and feed points
 are those of section 7 and the abstract equals revision 4's apart from its
 header line, so the chip's floorplan and routing serve both. The grade and
-the derivative stay at revision 4.
+the derivative take revision 8 (section 16), without the gated clocks.
 
 ======================= ============= ============= =================
 Slice                   ``ID``        Power,        Run
@@ -754,7 +754,8 @@ revision's chain file.
 ================
 
 - The SRAM views are typical only. Every figure that rests on them, at SS and
-  FF, is an estimate, and the constraints derate them by 10% instead of 5%.
+  FF, is an estimate, and the constraints derate their delays and their setup
+  and hold checks by 10% instead of 5%.
 - The DRC deck runs on 98 of the die's 486 windows of the layout, as sign-off samples it,
   and not on the whole layout.
 - The epoch of each engine port is one bit, so it tells apart the jobs of one

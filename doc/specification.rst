@@ -1668,7 +1668,7 @@ memory clocks gated, so that the slice draws less on the chip's budget. Its
 ports behave as revision 4's cycle for cycle, apart from ``ID``, which reads
 0x5753_0005. The layout is made afresh in revision 4's slot, with the same
 outline, pins, pin order and abstract. The 1 GHz grade and the 16-bank
-derivative stay at revision 4. The sources are patched copies in the
+derivative keep revision 4's clocks (section 21). The sources are patched copies in the
 revision's own build folder (revision 4's patches, then eco/rev5), and the
 released flow runs there with the derivative's spare plan fitted to the
 slot (flow/spare_settings_rev5.tcl). This section was written from

@@ -80,3 +80,51 @@ Sign-off's timing checks on these layouts (slack, clocks, electrical, sdc,
 constrained, exceptions) passed on all three: setup +198.6 ps and hold
 +13.0 ps on revision 7, +79.9 ps and +10.5 ps on revision 8. The exceptions
 check took 26 minutes, against 7 for slack.
+
+4  Sign-off in the work tree
+============================
+
+The remaining checks but coverage, mutants and faults ran on the same layouts
+of revisions 7 and 8 (runs rev7-rest-1 and rev8-rest-1). Every one passed
+but the crossing check, which failed on both:
+
+::
+
+   FAIL  crossings    5 of 6 items passed
+     fail unlisted/shift: 2 crossings with no [[crossing]] entry: lite_rst_n
+     (asynchronous) to u_lite_reset_sync.first_q (clk), rst_n (asynchronous)
+     to u_core_reset_sync.first_q (clk).
+
+With ``scan_en`` held at 1 in shift, the scan multiplexers hid the resets'
+paths into the synchronizers' first stages in that mode. Timed as an input,
+``scan_en`` leaves them live, and the two entries named func alone. They now
+name both modes, since the same two-flop synchronizers serve both. The runs
+gave 83.3 mW on the workload run and 0.98% of IR drop on revision 7, 159.5
+mW and 2.68% on revision 8, no DRC or LVS error, and the frozen table of
+each held to its slot. Coverage and mutants of revision 7 passed on their
+own: coverage as before, and the draw caught enough, but left two survivors
+that change the ports (section 5).
+
+5  Mutants
+==========
+
+The draw of revision 7 differs from revision 6's, because the mends added
+expressions. It left four survivors. Two are the known ones, the clock of
+slot 62's job information inverted and bit 1 of a copy's state stuck at 0
+where the exclusions are formed, both equivalent at the ports. The other two
+change the ports, so the bench got a check for each:
+
+* The same-job role term of the candidate's order stuck at 1. A pair's
+  shadow replay can then take the primary's place while both wait, and the
+  two alternate, so the order depends on the parity of the cycle in which an
+  engine frees. The pair_quarantine run now sends the primary into the wait
+  first and frees an engine at four consecutive edges. Two of the four fail
+  on the mutant: ``completed with digest 9a7d71eec0d3e234, unresolved 1; the
+  first replay went to engine 2 (digest 9a7d71eec0d5e234)``.
+* Port 2's quarantine term in the feed register stuck at 0, which lets the
+  beat already in the read pipeline leave after the quarantine acts. The
+  earlier checks allowed beats for 24 edges after a set, to cover digests
+  that might be waiting. The registers run now sets each engine in mid-frame
+  and requires no ``feed_valid`` from H+7: ``engine 2 set in mid-frame: port
+  2 launched a beat at edge 32494, after its quarantine acted at 32493
+  (H+6)``.

@@ -92,3 +92,11 @@ rev6-signoff-1,2026-12-25,e989178,signoff,100.6,0.0,5.9,,0,9683.4,66180,trial 4'
 rev6-signoff-2,2026-12-25,d010343,signoff,100.6,0.0,5.9,,0,9683.4,66180,SIGNOFF PASS with --record: 31 checks; frozen 15 of 15 against revision 5 (0 cells changed; 421 nets rerouted; V5 to M9 kept); power 83.19 mW; IR 0.89%; worst slew 279.1 ps; mutants 28/30 and 19/20 (survivors proved equivalent); faults 19 of 19; own steps 9 of 9; an equivalence step rebuilt the layout under the run at 09:29 and was dropped, so checks that started after it may have read that layout; rev6.rst 4.4
 release-1.7-rev6,2026-12-25,62ad761,signoff,100.6,0.0,5.9,,0,9683.4,66180,release 1.7: clean clone beside the locked limits; make signoff-rev6 --release SIGNOFF PASS 32 checks and 9 own steps in 59 minutes; revision 5 rebuilt first to release 1.6's database; revision 6's final.def equal to rev6-trial-4's; run of record of revision 6; release.rst 12
 release-1.7-rebuild,2026-12-25,62ad761,finish,,,,,,,,release 1.7: the ten released layouts (releases 1.0 and 1.1, revisions 2 to 4 of both grades, the derivative, revision 5) rebuilt from an empty build folder to release 1.6's final.odb and final.def (SHA-256) and GDS (apart from dates); 44 committed views equal to those built; not signed off again; release.rst 12
+rev7-trial-1,2026-12-25,7ba8af4,finish,185.9,0.0,11.6,,0,9884.6,68214,first layout of revision 7 with the mends and the new constraints at eight threads; layout tool's figures; 0 router markers; 193 spare sets; rev7.rst 3
+rev8-trial-1,2026-12-25,7ba8af4,finish,51.3,0.0,10.7,,0,10336.8,73379,first layout of revision 8 (1 GHz grade) at eight threads; -5.0 ps after the tree and +51.3 ps routed in the layout tool; 0 router markers; 125 spare sets; rev7.rst 3
+b16-trial-7,2026-12-25,7ba8af4,finish,183.5,0.0,11.7,,0,9468.3,64186,the derivative at revision 8's function at eight threads; layout tool's figures; 0 router markers; 175 spare sets; rev7.rst 3
+rev7-timing-1,2026-12-25,7ba8af4,signoff,198.6,,13.0,,,9884.6,68214,rev7-trial-1's layout with --only slack clocks electrical sdc constrained exceptions: all passed; shift setup +1138 ps; exceptions check 26 minutes; rev7.rst 3
+rev8-timing-1,2026-12-25,7ba8af4,signoff,79.9,,10.5,,,10336.8,73379,rev8-trial-1's layout with the same checks: all passed; shift setup +912 ps; rev7.rst 3
+b16-timing-1,2026-12-25,7ba8af4,signoff,193.8,,12.0,,,9468.3,64186,b16-trial-7's layout with the same checks: all passed; shift setup +1132 ps; rev7.rst 3
+rev7-rest-1,2026-12-25,7ba8af4,signoff,,,,,0,9884.6,68214,the other checks but coverage mutants and faults: crossings failed (rst_n and lite_rst_n into the synchronizers unlisted in shift); the rest passed; power 83.3 mW; IR 0.98%; rev7.rst 4
+rev8-rest-1,2026-12-25,7ba8af4,signoff,,,,,0,10336.8,73379,the same on revision 8: crossings failed as on revision 7; the rest passed; power 159.5 mW; IR 2.68%; rev7.rst 4
