@@ -175,3 +175,19 @@ websterite_sch_rev5,setup_slack_ns,0.200291
 websterite_sch_rev5,synth_cells,47865
 websterite_sch_rev5,timed_endpoints,53364
 websterite_sch_rev5,wire_length_um,937168
+websterite_sch_rev7,bench_read_latency_cycles,4
+websterite_sch_rev7,bench_residency_cycles,558
+websterite_sch_rev7,bench_source_bytes_per_cycle,32
+websterite_sch_rev7,cell_area_um2,9884.64
+websterite_sch_rev7,core_area_um2,46063.1
+websterite_sch_rev7,die_area_um2,47974.3
+websterite_sch_rev7,excepted_endpoints,28
+websterite_sch_rev7,exceptions,5
+websterite_sch_rev7,hold_slack_ns,0.013
+websterite_sch_rev7,max_delays_ns,1.25
+websterite_sch_rev7,period_ns,1.25
+websterite_sch_rev7,power_mw,83.2994
+websterite_sch_rev7,setup_slack_ns,0.198621
+websterite_sch_rev7,synth_cells,49083
+websterite_sch_rev7,timed_endpoints,65839
+websterite_sch_rev7,wire_length_um,961449
