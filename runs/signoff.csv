@@ -79,6 +79,22 @@ websterite_sch_1ghz_rev3,setup_slack_ns,0.105559
 websterite_sch_1ghz_rev3,synth_cells,47807
 websterite_sch_1ghz_rev3,timed_endpoints,53308
 websterite_sch_1ghz_rev3,wire_length_um,952616
+websterite_sch_1ghz_rev8,bench_read_latency_cycles,4
+websterite_sch_1ghz_rev8,bench_residency_cycles,558
+websterite_sch_1ghz_rev8,bench_source_bytes_per_cycle,32
+websterite_sch_1ghz_rev8,cell_area_um2,10336.8
+websterite_sch_1ghz_rev8,core_area_um2,46063.1
+websterite_sch_1ghz_rev8,die_area_um2,47974.3
+websterite_sch_1ghz_rev8,excepted_endpoints,28
+websterite_sch_1ghz_rev8,exceptions,5
+websterite_sch_1ghz_rev8,hold_slack_ns,0.010516
+websterite_sch_1ghz_rev8,max_delays_ns,1
+websterite_sch_1ghz_rev8,period_ns,1
+websterite_sch_1ghz_rev8,power_mw,159.501
+websterite_sch_1ghz_rev8,setup_slack_ns,0.079864
+websterite_sch_1ghz_rev8,synth_cells,48579
+websterite_sch_1ghz_rev8,timed_endpoints,65740
+websterite_sch_1ghz_rev8,wire_length_um,931183
 websterite_sch_b16,bench_read_latency_cycles,4
 websterite_sch_b16,bench_residency_cycles,591
 websterite_sch_b16,bench_source_bytes_per_cycle,32
