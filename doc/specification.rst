@@ -2287,3 +2287,32 @@ Held candidate keeps its place      the pair_quarantine run
 Timer not restarted at a launch     the progress run
 ``ID`` left at the earlier value    the register run
 =================================== ============================================
+
+21.6  Results
+-------------
+
+Each configuration signed off with ``--release`` in a clean clone (runs
+release-1.8-rev7, release-1.8-rev8 and release-1.8-b16), on the layouts that
+the work tree's record runs had signed off. Their main figures are below.
+
+============================ ================= ================= =================
+Figure                       Revision 7        Revision 8, 1 GHz Derivative
+============================ ================= ================= =================
+Cells after synthesis        49,083            48,579            46,659
+Cells placed                 68,214            73,379            64,186
+Setup slack, SS              +198.6 ps         +79.9 ps          +193.8 ps
+Hold slack, FF               +13.0 ps          +10.5 ps          +12.0 ps
+Worst slew, SS               249.1 ps          252.3 ps          239.0 ps
+Power, workload run          83.3 mW           159.5 mW          108.9 mW
+IR drop, VDD                 0.98%             2.68%             1.44%
+Coverage, lines and branches 100%, 99.1%       100%, 99.0%       100%, 99.0%
+Mutants caught               28/30, 20/20      28/30, 20/20      28/30, 20/20
+============================ ================= ================= =================
+
+Against the layouts that they replace, setup moved from +100.6 ps (revision
+6, metal-only) to +198.6 ps, from +94.2 ps (revision 4 of the grade) to
++79.9 ps, and from +147.5 ps to +193.8 ps in the derivative. Revision 7 has
+1,272 more cells after synthesis than revision 6 (47,811), from the mends and
+from the constraints, which synthesis reads too, and 7,387 hold buffers in
+its routed layout against revision 5's 7,194. Power stayed within 0.3 mW of
+the earlier layouts, and IR drop within 0.1 point.

@@ -100,3 +100,8 @@ rev8-timing-1,2026-12-25,7ba8af4,signoff,79.9,,10.5,,,10336.8,73379,rev8-trial-1
 b16-timing-1,2026-12-25,7ba8af4,signoff,193.8,,12.0,,,9468.3,64186,b16-trial-7's layout with the same checks: all passed; shift setup +1132 ps; rev7.rst 3
 rev7-rest-1,2026-12-25,7ba8af4,signoff,,,,,0,9884.6,68214,the other checks but coverage mutants and faults: crossings failed (rst_n and lite_rst_n into the synchronizers unlisted in shift); the rest passed; power 83.3 mW; IR 0.98%; rev7.rst 4
 rev8-rest-1,2026-12-25,7ba8af4,signoff,,,,,0,10336.8,73379,the same on revision 8: crossings failed as on revision 7; the rest passed; power 159.5 mW; IR 2.68%; rev7.rst 4
+rev7-record-1,2026-12-25,0b4aa81,signoff,198.6,0.0,13.0,,0,9884.6,68214,SIGNOFF PASS with --record in the work tree: 31 checks (record written); power 83.3 mW; IR 0.98%; coverage 100% and 99.1%; mutants 28/30 and 20/20 (survivors 8 and 26 equivalent); faults 20 of 20; rev7.rst 6
+rev8-record-1,2026-12-25,0b4aa81,signoff,,,,,,10336.8,73379,whole run with --record beside two others and CI; its main process was killed by the memory limit after 17 checks had passed; not counted; release.rst 14
+b16-record-1,2026-12-25,0b4aa81,signoff,193.8,0.0,12.0,,0,9468.3,64186,SIGNOFF PASS with --record in the work tree: 30 checks; power 108.9 mW; IR 1.44%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (survivors 8 and 25 equivalent); faults 14 of 14; rev7.rst 6
+rev8-record-2,2026-12-25,7099ffc,signoff,79.9,0.0,10.5,,0,10336.8,73379,SIGNOFF PASS with --record in the work tree: 31 checks; power 159.5 mW; IR 2.68%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (survivors 8 and 26 equivalent); faults 13 of 13; rev7.rst 6
+release-1.8-rev7,2026-12-25,7099ffc,signoff,198.6,0.0,13.0,,0,9884.6,68214,release 1.8: clean clone beside the locked limits; layouts built from the RTL at 13e9f0c equal the work tree's by SHA-256; make signoff-rev7 --release SIGNOFF PASS 32 checks and 9 own steps in 49 minutes; run of record of revision 7; release.rst 14
