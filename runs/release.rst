@@ -856,3 +856,65 @@ checks of credits, ``OCCUPANCY`` and a full buffer at 4 beats a chunk
 (eco/b16/bench.patch): 100% of lines and 99.0% of branches, mutants 28 of 30
 and 20 of 20, and 12 of 12 planted faults caught, its ``ID`` and chunk size
 among them.
+
+14  Release 1.8
+===============
+
+Release 1.8 replaces the three laid-out configurations with revisions 7 and
+8, which mend the order of waiting replays and reruns and the progress
+timer's restart, and lays each out again with the mended constraints
+(Websterite-SCH Specification, section 21, and Revisions 7 and 8: Run
+Record). The constraints changed for every configuration, so the layouts of
+releases 1.0 to 1.7 no longer rebuild to their released databases at this
+release. They build at tag v1.7, and none was rebuilt here.
+
+Each configuration's figures were first recorded in the work tree by a whole
+sign-off run with ``--record``, which wrote runs/signoff.csv (runs
+rev7-record-1, rev8-record-2 and b16-record-1). A release run compares its
+figures with that file and refuses to write it, so the release runs came
+after. A first record run of revision 8, run beside two others and a CI
+run, was killed by the machine's memory limit and is not counted.
+
+One clean clone beside the locked limits, with its build folder a link to an
+empty folder, built the three layouts from the RTL at commit 13e9f0c, whose
+sources, scripts and constraints the later commits do not change. Its
+``final.def`` of each equals the work tree's by SHA-256. The clone then took
+the commits that add the records, and ran the commands below, two at a time.
+
+* ``make signoff-rev7 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release`` at
+  commit 7099ffc: SIGNOFF PASS with 32 checks, and the eight own steps
+  passed, in 49 minutes (the sign-off run 43 minutes). Release 1.0's layout,
+  the slot reference, was built first.
+* ``make signoff-rev8 THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release`` at
+  commit 9d445b2: SIGNOFF PASS with 32 checks, and the seven own steps
+  passed, in 44 minutes. Release 1.1's layout of the grade, the slot
+  reference, was built first.
+* ``make signoff-b16 THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release`` at
+  commit 7099ffc: SIGNOFF PASS with 31 checks, frozen not applicable since
+  the derivative has its own outline, and the seven own steps passed, in 47
+  minutes.
+
+Revision 7's release run ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 292 s
+   PASS  crossings    6 of 6 items passed, 551 s
+   PASS  slack        36 of 36 items passed, 782 s
+   PASS  gatesim      24 of 24 items passed, 1608 s
+   PASS  drc          3 of 3 items passed, 1945 s
+   PASS  mutants      2 of 2 items passed, 2049 s
+   PASS  faults       20 of 20 items passed, 526 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_rev7: 32 passed; not applicable: antenna, levels
+
+The three runs' figures are those of the record runs, within the record
+check's 2%: setup +198.6, +79.9 and +193.8 ps, hold +13.0, +10.5 and +12.0
+ps, power 83.3, 159.5 and 108.9 mW, IR drop 0.98%, 2.68% and 1.44%, and no
+DRC, LVS or router error. The own steps (IR feed points, scan flush, four-state
+reset check, clock targets, SLVT share, routed floorplan check, port budgets
+against the committed views, and for revision 7 the gate check) passed in
+the same clone, as they had in the work tree. CI ran ``.ci/run`` on a clean
+clone of commit 0b4aa81 with an empty home folder and passed its 8 steps in
+1,431 s, while three sign-off runs shared the machine.

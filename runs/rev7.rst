@@ -68,7 +68,7 @@ routed with no router marker and met setup and hold in the layout tool.
 =========================== ============= ============= =============
 Figure (layout tool)        Revision 7    Revision 8    Derivative
 =========================== ============= ============= =============
-Cells after synthesis       49,107        48,603        46,679
+Synthesis cells and macros  49,107        48,603        46,679
 Spare sets                  193           125           175
 Cells routed                68,214        73,379        64,186
 Setup at SS after the tree  +170.5 ps     -5.0 ps       +149.3 ps
@@ -128,3 +128,34 @@ change the ports, so the bench got a check for each:
   and requires no ``feed_valid`` from H+7: ``engine 2 set in mid-frame: port
   2 launched a beat at edge 32494, after its quarantine acted at 32493
   (H+6)``.
+
+6  Record and release runs
+==========================
+
+Each configuration's figures were recorded by a whole sign-off run with
+``--record`` in the work tree, and then signed off with ``--release`` in a
+clean clone, whose layouts equal the work tree's by SHA-256 (runs/release.rst,
+section 14). The runs' main figures are those of Websterite-SCH
+Specification, section 21.6.
+
+============== ================== ============================================
+Configuration  Record run         Release run
+============== ================== ============================================
+Revision 7     rev7-record-1,     release-1.8-rev7, SIGNOFF PASS with 32
+               SIGNOFF PASS with  checks, 8 own steps passed
+               31 checks
+Revision 8     rev8-record-2,     release-1.8-rev8, SIGNOFF PASS with 32
+               SIGNOFF PASS with  checks, 7 own steps passed
+               31 checks
+Derivative     b16-record-1,      release-1.8-b16, SIGNOFF PASS with 31
+               SIGNOFF PASS with  checks, 7 own steps passed
+               30 checks
+============== ================== ============================================
+
+The first record run of revision 8 (rev8-record-1) ran beside the other two
+and a CI run, and the machine's memory limit killed its main process after
+17 checks had passed. It was run again with the other record runs done.
+The mutant draws of the three configurations each caught 28 of 30 and 20 of
+20, with the known equivalent pair as the survivors, and each configuration
+caught every planted fault: 20 on revision 7, 13 on revision 8 and 14 on the
+derivative.

@@ -105,3 +105,6 @@ rev8-record-1,2026-12-25,0b4aa81,signoff,,,,,,10336.8,73379,whole run with --rec
 b16-record-1,2026-12-25,0b4aa81,signoff,193.8,0.0,12.0,,0,9468.3,64186,SIGNOFF PASS with --record in the work tree: 30 checks; power 108.9 mW; IR 1.44%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (survivors 8 and 25 equivalent); faults 14 of 14; rev7.rst 6
 rev8-record-2,2026-12-25,7099ffc,signoff,79.9,0.0,10.5,,0,10336.8,73379,SIGNOFF PASS with --record in the work tree: 31 checks; power 159.5 mW; IR 2.68%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (survivors 8 and 26 equivalent); faults 13 of 13; rev7.rst 6
 release-1.8-rev7,2026-12-25,7099ffc,signoff,198.6,0.0,13.0,,0,9884.6,68214,release 1.8: clean clone beside the locked limits; layouts built from the RTL at 13e9f0c equal the work tree's by SHA-256; make signoff-rev7 --release SIGNOFF PASS 32 checks and 9 own steps in 49 minutes; run of record of revision 7; release.rst 14
+release-1.8-rev8,2026-12-25,9d445b2,signoff,79.9,0.0,10.5,,0,10336.8,73379,release 1.8: same clone; make signoff-rev8 --release SIGNOFF PASS 32 checks and 8 steps (7 own) in 44 minutes; run of record of revision 8; release.rst 14
+release-1.8-b16,2026-12-25,7099ffc,signoff,193.8,0.0,12.0,,0,9468.3,64186,release 1.8: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 8 steps (7 own) in 47 minutes; run of record of the derivative; release.rst 14
+ci-release-1.8,2026-12-25,0b4aa81,ci,,,,,,,,.ci/run on a clean clone with an empty home folder: 8 steps passed in 1431 s beside three sign-off runs; release.rst 14

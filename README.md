@@ -28,7 +28,7 @@ Release 1.6 adds revision 5 of the 20-bank slice at 800 MHz (Specification, sect
 
 Release 1.7 adds revision 6 (Specification, section 20): metal-only ECO 3 on revision 5's routed layout, drawn from its spare cells, with `SAMPLE_RATE.EXEMPT` and `ID` 0x5753_0006. On one clean clone of commit 62ad761 beside the locked limits, with an empty build folder, `make signoff-rev6 SIGNOFF_ARGS=--release` built revision 5 from the RTL and revision 6 on it and ended in SIGNOFF PASS with 32 checks and all nine own steps passing: no cell added, removed, moved or resized, 421 nets rerouted, V5 to M9 kept, setup +100.6 ps, hold +5.9 ps, 83.19 mW. In the same clone every released layout (releases 1.0 and 1.1, revisions 2 to 4 of both grades, the derivative and revision 5) was rebuilt to the same `final.odb` and `final.def` as release 1.6's by checksum, and to the same GDS apart from its dates; those were not signed off again. Release 1.7 has the annotated tag v1.7, and the runs are recorded as release-1.7 in runs/release.rst and runs/runs.csv.
 
-Release 1.8 replaces the three laid-out configurations with revisions that mend the order of waiting replays and reruns and the progress timer's restart (Specification, section 21): revision 7 of the 20-bank slice at 800 MHz (`ID` 0x5753_0007), revision 8 of the 1 GHz grade (`ID` 0x5753_0008) and the derivative at revision 8's function (`ID` 0x5753_1008), each laid out again in its slot with the same pins and abstract. The constraints now derate the SRAMs' setup and hold checks by 10% and time `scan_en` in shift and in the layout mode. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-1, rev8-record-1 and b16-record-1) on layouts that equal the clean clone's by checksum, and then signed off with `--release` in a clean clone beside the locked limits (runs release-1.8-rev7, release-1.8-rev8 and release-1.8-b16). The layouts of releases 1.0 to 1.7 no longer rebuild to their databases at this commit, because the constraints changed. They build at tag v1.7. Release 1.8 has the annotated tag v1.8, and the runs are recorded in runs/release.rst, section 14, and runs/runs.csv.
+Release 1.8 replaces the three laid-out configurations with revisions that mend the order of waiting replays and reruns and the progress timer's restart (Specification, section 21): revision 7 of the 20-bank slice at 800 MHz (`ID` 0x5753_0007), revision 8 of the 1 GHz grade (`ID` 0x5753_0008) and the derivative at revision 8's function (`ID` 0x5753_1008), each laid out again in its slot with the same pins and abstract. The constraints now derate the SRAMs' setup and hold checks by 10% and time `scan_en` in shift and in the layout mode. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-1, rev8-record-1 and b16-record-1) on layouts that equal the clean clone's by checksum, and then signed off with `--release` in a clean clone beside the locked limits: `make signoff-rev7`, `signoff-rev8` and `signoff-b16` with `SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32, 32 and 31 checks, and every own step passed (runs release-1.8-rev7, release-1.8-rev8 and release-1.8-b16, 44 to 49 minutes each). The layouts of releases 1.0 to 1.7 no longer rebuild to their databases at this commit, because the constraints changed. They build at tag v1.7. Release 1.8 has the annotated tag v1.8, and the runs are recorded in runs/release.rst, section 14, and runs/runs.csv.
 
 ## 2 Targets and Results
 
