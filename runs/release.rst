@@ -918,3 +918,29 @@ against the committed views, and for revision 7 the gate check) passed in
 the same clone, as they had in the work tree. CI ran ``.ci/run`` on a clean
 clone of commit 0b4aa81 with an empty home folder and passed its 8 steps in
 1,431 s, while three sign-off runs shared the machine.
+
+Revision 8's and the derivative's release runs ended as follows:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 211 s
+   PASS  crossings    6 of 6 items passed, 325 s
+   PASS  slack        36 of 36 items passed, 486 s
+   PASS  gatesim      24 of 24 items passed, 1537 s
+   PASS  drc          3 of 3 items passed, 1797 s
+   PASS  mutants      2 of 2 items passed, 1910 s
+   PASS  faults       13 of 13 items passed, 356 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_1ghz_rev8: 32 passed; not applicable: antenna, levels
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  crossings    6 of 6 items passed, 243 s
+   PASS  slack        36 of 36 items passed, 626 s
+   PASS  gatesim      24 of 24 items passed, 1677 s
+   PASS  drc          3 of 3 items passed, 2017 s
+   PASS  mutants      2 of 2 items passed, 2094 s
+   PASS  faults       14 of 14 items passed, 426 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS websterite_sch_b16: 31 passed; not applicable: frozen, antenna, levels
