@@ -233,7 +233,7 @@ The block returns credits on ``dma_credit_valid`` and ``dma_credit_chunks``.
 Each cycle with ``dma_credit_valid`` high returns ``dma_credit_chunks``
 credits, which is never 0. Credits become due as follows:
 
-* at the completion handshake of a job, ``ceil(L / G)`` credits;
+* at H+1 of a job's completion handshake at H, ``ceil(L / G)`` credits;
 * for a rejected job (section 6.2), one credit for every G beats discarded and
   one for a final partial group, as the beats are discarded.
 
@@ -1039,8 +1039,9 @@ resource in one cycle, or states that the order is free.
        the block and rises at H+1 of the handshake at H.
    * - A completion handshake and a source beat that needs a chunk when none
        is free
-     - The beat waits. A chunk freed at the handshake can be taken from the
-       next cycle on, and ``dma_src_ready`` rises no earlier than that.
+     - The beat waits. The chunks are freed at H+1 of the handshake at H,
+       ``dma_src_ready`` rises at H+1, and the beat can take a freed chunk
+       from H+2.
    * - A completion and a rejected job's discard that both return credits
      - The credits are added into one ``dma_credit`` pulse.
    * - A register write and a counter event

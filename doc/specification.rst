@@ -217,9 +217,9 @@ the case. Reruns, quarantine, replay, the progress timer and release are
 specified in Websterite-SCH Interface, section 7, and their implementation in
 Dispatch Controller.
 
-The oldest job leaves on the completion port when it is done. At the
-handshake its slot and chunks are freed and the DMA's credits for the chunks
-are returned.
+The oldest job leaves on the completion port when it is done. At H+1 of
+the handshake its slot and chunks are freed and the DMA's credits for the
+chunks fall due.
 
 6  Pipelines
 ============

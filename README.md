@@ -98,7 +98,6 @@ The base RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
 - The one-bit epoch tells apart the jobs of one release only, so the host must reset an engine before releasing its quarantine.
 - 1 GHz grade: the engine digest outputs keep 79.8 ps of their 625 ps budget against the grade's views at SS, the least of any interface, hold at FF keeps +10.5 ps, and the IR drop is 2.68% against the limit of 3%.
-- An older replay or rerun that no free engine can take holds back every younger copy, as a ready job holds back younger jobs. Interface section 6.4 orders the copies but does not say whether a younger copy may pass a blocked older one, and the design does not let it.
 - The bench's order checks are directed cases: a rerun behind an older replay, two replays, a pair's two replays in both orders with the freeing edge swept over four cycles, and the pipeline model's counterexample 12. They allow the replay up to H+32 of the set, where Interface section 7.8's H+14 does not strictly apply, so the order itself catches the fault. The model checks the order at two jobs.
 - The timer sweep runs on engine 0 only. `dig_ready` also falls for a cycle or more after every digest that a port takes, which the interface does not describe, so the bench counts a fall only after four high cycles, and a timer quarantine within about five edges of a digest would show as a fall that never came rather than as a window error.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
