@@ -161,6 +161,12 @@ build = "make rev8-sources THREADS=4"
 fails = "bench:run/test=progress"
 
 [[fault]]
+name  = "rev7_timer_on_internal_debt"
+patch = "tests/faults/rev7_timer_on_internal_debt.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=progress"
+
+[[fault]]
 name  = "rev8_id_left_at_revision_4"
 patch = "tests/faults/rev8_id_left_at_revision_4.patch"
 build = "make rev8-sources THREADS=4"

@@ -195,7 +195,7 @@ build = "make rev7-sources THREADS=4"
 fails = "bench:run/test=registers"
 
 # Revision 7's own: the candidate's order, the timer's restart at a
-# launch, and ID
+# launch and its debt at the ports, and ID
 [[fault]]
 name  = "rev7_waiting_copy_kept_ahead"
 patch = "tests/faults/rev7_waiting_copy_kept_ahead.patch"
@@ -205,6 +205,12 @@ fails = "bench:run/test=pair_quarantine"
 [[fault]]
 name  = "rev7_timer_without_launch_restart"
 patch = "tests/faults/rev7_timer_without_launch_restart.patch"
+build = "make rev7-sources THREADS=4"
+fails = "bench:run/test=progress"
+
+[[fault]]
+name  = "rev7_timer_on_internal_debt"
+patch = "tests/faults/rev7_timer_on_internal_debt.patch"
 build = "make rev7-sources THREADS=4"
 fails = "bench:run/test=progress"
 

@@ -1,15 +1,54 @@
+diff -ruN a/rtl/address_generator.sv b/rtl/address_generator.sv
+--- a/rtl/address_generator.sv
++++ b/rtl/address_generator.sv
+@@ -46,8 +46,7 @@
+   output logic [63:0]          feed_data,
+   output logic                 feed_busy,
+   output logic                 feed_done,
+-  output logic                 credit_pulse,
+-  output logic                 credits_owed
++  output logic                 credit_pulse
+ );
+ 
+   localparam int          GROUPS     = NUM_BANKS / 4;
+@@ -186,7 +185,6 @@
+   end
+ 
+   assign credit_pulse = credit_in_q & ((credit_count_q != 4'd8) | issue);
+-  assign credits_owed = credit_count_q != 4'd8;
+ 
+   // lockstep partner
+   assign partner_quarantined = |(quarantine & partner_q);
 diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
 --- a/rtl/dispatch_control.sv
 +++ b/rtl/dispatch_control.sv
-@@ -53,6 +53,7 @@
+@@ -53,8 +53,8 @@
    output logic [7:0]    release_port,
    input  logic [7:0]    feed_busy,
    input  logic [7:0]    feed_done,
 +  input  logic [7:0]    feed_valid,
    input  logic [7:0]    credit_pulse,
-   input  logic [7:0]    credits_owed,
+-  input  logic [7:0]    credits_owed,
  
-@@ -585,7 +586,6 @@
+   input  logic [7:0]    dig_valid,
+   output logic [7:0]    dig_ready,
+@@ -309,7 +309,6 @@
+   logic [3:0] healthy_count;
+   logic       two_healthy_q;
+   logic       three_healthy_q;
+-  logic [7:0] owes_digest;
+ 
+   always_comb begin
+     for (int e = 0; e < 8; e++) begin
+@@ -318,7 +317,6 @@
+               & ~(entry_valid_q[e][1] & ~entry_fed_q[e][1])
+               & ~(entry_valid_q[e][0] & entry_valid_q[e][1])
+               & ~feed_busy[e];
+-      owes_digest[e] = |(entry_valid_q[e] & entry_fed_q[e]);
+     end
+     available = healthy & room;
+     healthy_count = count_8(healthy);
+@@ -585,7 +583,6 @@
      if (claim_state[ROLE_P] != COPY_PEND) begin
        claim_role = (claim_state[ROLE_S] == COPY_PEND) ? ROLE_S : ROLE_T;
      end
@@ -17,7 +56,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
  
      // engines that hold another live copy of the job
      claim_exclude = 8'd0;
-@@ -702,6 +702,30 @@
+@@ -702,6 +699,30 @@
    end
  
    assign job_table_read_enable  = dispatch_valid;
@@ -48,10 +87,11 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
    assign job_table_read_address = dispatch_slot;
  
    // ==========================================================================
-@@ -740,7 +764,11 @@
+@@ -739,8 +760,11 @@
+       .core_reset (core_reset),
        .limit      (progress_limit),
        .running    (healthy[e]),
-       .owes       (credits_owed[e] | owes_digest[e]),
+-      .owes       (credits_owed[e] | owes_digest[e]),
 -      .progress   (credit_pulse[e] | port_arrival[e]),
 +      .credit     (credit_pulse[e]),
 +      .digest     (port_arrival[e]),
@@ -61,7 +101,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        .expired    (timer_expired[e])
      );
    end
-@@ -900,7 +928,9 @@
+@@ -900,7 +924,9 @@
        token_valid_q     <= 1'b0;
        search_slot_q     <= 6'd0;
      end else begin
@@ -72,7 +112,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        search_slot_q  <= search_next;
  
        if (claim_valid) begin
-@@ -1100,6 +1130,7 @@
+@@ -1100,6 +1126,7 @@
    logic        primary_gone;
    logic        shadow_gone;
    logic [63:0] hit_claim;
@@ -80,7 +120,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
    logic [63:0] hit_judge;
    logic [63:0] hit_compare;
    logic [63:0] hit_issue;
-@@ -1117,6 +1148,7 @@
+@@ -1117,6 +1144,7 @@
        hit_written[s]  = job_written_valid & (job_written_slot == 6'(s));
        hit_assigned[s] = issue_valid_q & (issue_slot_q == 6'(s));
        hit_claim[s]    = claim_valid & (search_slot_q == 6'(s));
@@ -88,7 +128,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        hit_judge[s]    = judge_active & (judge_slot_q == 6'(s));
        hit_compare[s]  = compare_valid_q & (compare_slot_q == 6'(s));
        hit_issue[s]    = completion_issue & (head_q == 6'(s));
-@@ -1229,6 +1261,8 @@
+@@ -1229,6 +1257,8 @@
              copy_state_q[r][s] <= shadow_gone ? COPY_PEND : COPY_RUN;
            end else if (hit_claim[s] && claim_role == 2'(r)) begin
              copy_state_q[r][s] <= COPY_WAIT;
@@ -100,10 +140,11 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
 diff -ruN a/rtl/progress_timer.sv b/rtl/progress_timer.sv
 --- a/rtl/progress_timer.sv
 +++ b/rtl/progress_timer.sv
-@@ -8,19 +8,47 @@
+@@ -7,39 +7,59 @@
+   input  logic        core_reset,
    input  logic [19:0] limit,
    input  logic        running,
-   input  logic        owes,
+-  input  logic        owes,
 -  input  logic        progress,
 +  input  logic        credit,
 +  input  logic        digest,
@@ -114,66 +155,94 @@ diff -ruN a/rtl/progress_timer.sv b/rtl/progress_timer.sv
  );
  
    logic [19:0] count_q;
-   logic        owes_q;
-+  logic        progress;
-   logic        restart;
-   logic        reached;
+-  logic        owes_q;
+-  logic        restart;
 +  logic [3:0]  beats_owed_q;
 +  logic [1:0]  digests_owed_q;
++  logic        owes;
 +  logic        debt_begins;
-+
++  logic        progress;
+   logic        reached;
+ 
+-  // The count starts at 1 so that an expiry is decided one cycle ahead and
+-  // the quarantine still acts within the specification's four-cycle window.
+-  assign restart = progress | (owes & ~owes_q);
+-  assign reached = count_q >= limit;
+-
 +  // Debt as the ports show it: beats launched and not yet credited, and
-+  // frames sent to the end whose digest the port has not taken. The internal
-+  // credit count and digest entries run ahead of the ports at a launch and
-+  // behind them at a credit or digest, so they can bridge a gap in which the
-+  // engine owes nothing.
-+  always_ff @(posedge clk) begin
++  // frames sent to the end whose digest the port has not taken. The block's
++  // own credit count and digest entries run ahead of the ports at a launch
++  // and behind them at a credit or digest, so the timer keeps its own.
+   always_ff @(posedge clk) begin
+-    if (core_reset) begin
+-      owes_q <= 1'b0;
 +    if (core_reset || clear) begin
 +      beats_owed_q   <= 4'd0;
 +      digests_owed_q <= 2'd0;
-+    end else begin
+     end else begin
+-      owes_q <= owes & running;
 +      beats_owed_q   <= beats_owed_q + 4'(launch) - 4'(credit & (beats_owed_q != 4'd0));
 +      digests_owed_q <= digests_owed_q + 2'(frame_end) - 2'(digest & (digests_owed_q != 2'd0));
-+    end
-+  end
+     end
+   end
+ 
++  assign owes        = (beats_owed_q != 4'd0) | (digests_owed_q != 2'd0);
++  assign debt_begins = launch & ~owes;
++  assign progress    = credit | digest;
++  assign reached     = count_q >= limit;
 +
-+  assign debt_begins = launch & (beats_owed_q == 4'd0) & (digests_owed_q == 2'd0);
- 
-   // The count starts at 1 so that an expiry is decided one cycle ahead and
-   // the quarantine still acts within the specification's four-cycle window.
--  assign restart = progress | (owes & ~owes_q);
--  assign reached = count_q >= limit;
-+  // The internal debt begins two edges before the launch reaches the port,
-+  // so a restart at the port's launch takes up the count at 3.
-+  assign progress = credit | digest;
-+  assign restart  = progress | (owes & ~owes_q);
-+  assign reached  = count_q >= limit;
- 
++  // A credit or digest restarts the count at 1, so that an expiry is decided
++  // one cycle ahead and dig_ready still falls within the four-cycle window.
++  // A launch that begins a debt takes it up at 3, so that dig_ready falls
++  // PROGRESS_LIMIT cycles after the launch for a limit of 3 or more.
    always_ff @(posedge clk) begin
-     if (core_reset) begin
-@@ -35,11 +63,13 @@
+-    if (core_reset || !running || !owes) begin
++    if (core_reset || !running) begin
        count_q <= 20'd0;
-     end else if (restart) begin
+-    end else if (restart) begin
++    end else if (progress) begin
        count_q <= 20'd1;
 +    end else if (debt_begins) begin
 +      count_q <= 20'd3;
++    end else if (!owes) begin
++      count_q <= 20'd0;
      end else if (count_q != 20'hFFFFF) begin
        count_q <= count_q + 20'd1;
      end
    end
  
 -  assign expired = running & owes & owes_q & ~restart & (limit != 20'd0) & reached;
-+  assign expired = running & owes & owes_q & ~restart & ~debt_begins & (limit != 20'd0) & reached;
++  assign expired = running & owes & ~progress & (limit != 20'd0) & reached;
  
  endmodule
 diff -ruN a/rtl/websterite_sch.sv b/rtl/websterite_sch.sv
 --- a/rtl/websterite_sch.sv
 +++ b/rtl/websterite_sch.sv
-@@ -524,6 +524,7 @@
+@@ -183,7 +183,6 @@
+   logic [7:0]   feed_busy;
+   logic [7:0]   feed_done;
+   logic [7:0]   credit_pulse;
+-  logic [7:0]   credits_owed;
+ 
+   logic         event_mismatch;
+   logic         event_quarantine;
+@@ -420,8 +419,7 @@
+       .feed_data          (feed_data[64 * port +: 64]),
+       .feed_busy          (feed_busy[port]),
+       .feed_done          (feed_done[port]),
+-      .credit_pulse       (credit_pulse[port]),
+-      .credits_owed       (credits_owed[port])
++      .credit_pulse       (credit_pulse[port])
+     );
+ 
+   end
+@@ -524,8 +522,8 @@
      .release_port             (release_port),
      .feed_busy                (feed_busy),
      .feed_done                (feed_done),
 +    .feed_valid               (feed_valid),
      .credit_pulse             (credit_pulse),
-     .credits_owed             (credits_owed),
+-    .credits_owed             (credits_owed),
      .dig_valid                (dig_valid),
+     .dig_ready                (dig_ready),
+     .dig_data                 (dig_data),
