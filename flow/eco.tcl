@@ -82,78 +82,97 @@ puts "eco: repairing [join $before {, }]"
 # Repair
 # ============================================================================
 
-# Cells, places and pins before the repair, to find what it changed
+# Cells, places and pins before a round, to find what it changed
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_pins $net]
+
+# One round: repair on the parasitics in hand, legalize the new and resized
+# cells, and route again every net whose pins, cells or places changed
+proc repair_round {round} {
+    global block build setup_target hold_target
+
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [cell_state $inst]
     }
-}
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_target
-repair_timing -hold -hold_margin $hold_target
-
-# Only new and resized cells move in legalization
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets_before [$net getName] [net_pins $net]
+        }
     }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Every net whose pins changed, or whose cells moved or changed, loses its
-# wires and is routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_target
+    repair_timing -hold -hold_margin $hold_target
+
+    # only new and resized cells move in legalization
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
             }
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
     }
-}
-set rerouted 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+    set rerouted 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
-}
-puts "eco: [dict size $touched] nets changed, $rerouted of them lose their wires"
+    puts "eco: round $round, [dict size $touched] nets changed, $rerouted of them lose their wires"
 
-global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+
+# A round estimates the nets that it changes from global routes, so a hold
+# path that it leaves within a picosecond or two of the target can fall short
+# once routed. Up to three rounds run, each timed on this session's own
+# extraction, because the repaired nets are new to any earlier one.
+set after $before
+for {set round 1} {$round <= 3 && [llength $after] > 0} {incr round} {
+    repair_round $round
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    set after [misses]
+    if {[llength $after]} {
+        puts "eco: round $round leaves [join $after {, }]"
+    }
+}
 
 set antenna_violations [check_antennas -report_file $build/eco_antenna.rpt]
 puts "eco: $antenna_violations antenna violations"
@@ -164,10 +183,6 @@ write_db $build/eco.odb
 # Result
 # ============================================================================
 
-# The repaired nets are new to any earlier extraction, so the result is
-# always timed on this session's own
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-set after [misses]
 foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 10 \
         -format full_clock_expanded > $build/eco_setup_$corner.rpt
