@@ -306,14 +306,21 @@ register's output, so every one of these edges was one later. ``release_q``
 now drives nothing. It is kept, because revision 4 is a metal-only change of
 revision 3's layout, whose cells stay in place.
 
-A progress timer runs while its engine is healthy and owes a credit
-(``credits_owed``) or a digest for a fed entry. It restarts at 1 when such a
-debt begins and whenever ``credit_pulse`` or a digest handshake of the engine
-is seen, and it expires when it reaches ``progress_limit``. An expiry in a
-cycle that also restarts the timer is dropped. Counted from the pin edge of
-the last restart, the quarantine acts after ``progress_limit + 3`` edges,
-within the specification's window of ``progress_limit`` to
-``progress_limit + 4``.
+A progress timer runs while its engine is healthy and owes a credit or a
+digest as the ports show it. It keeps its own counts of beats launched on
+``feed_valid`` and not yet credited, and of frames ended on ``feed_done``
+whose digest the port has not taken, and clears both at a release. The
+controller's credit count and fed entries are not used, because they run
+ahead of the ports at a launch and behind them at a credit or digest, and a
+fed entry stays until stage A grants its digest. A launch while both counts
+are 0 begins a debt and sets the timer to 3, and ``credit_pulse`` or a digest
+handshake of the engine sets it to 1. The timer is 0 while the engine owes
+nothing, and it expires when it reaches ``progress_limit`` in a cycle
+without a credit or digest. ``dig_ready`` then falls ``progress_limit`` + 2
+edges after the pin edge of the last credit or digest, and
+``progress_limit`` edges after a launch that began the debt, or 3 for a
+limit of 1 or 2, within the window of ``progress_limit`` to
+``progress_limit + 4`` that the specification gives.
 
 8  Completion
 =============

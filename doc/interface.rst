@@ -745,10 +745,11 @@ exemption of section 6.3 (``SAMPLE_RATE.EXEMPT`` and descriptor bit 28), and
 is otherwise revision 5's, cycle for cycle at the ports. Revision 7 is
 revision 6, and revision 8 is revision 4, each with two mends: waiting
 replays and reruns leave in the order of section 6.4, and the progress timer
-restarts at every launch that begins a debt at the ports (section 7.5). Where
-revisions 1 to 6 differ from those two rules, the table says so. The reset
-value in the register map above is revision 7's. The ``ID`` of each revision
-and its difference from revision 4 are listed below.
+runs only on the debt that the ports show and restarts at every launch that
+begins one (section 7.5). Where revisions 1 to 6 differ from those two rules,
+the table says so. The reset value in the register map above is revision 7's.
+The ``ID`` of each revision and its difference from revision 4 are listed
+below.
 
 ======== ============= =======================================================
 Revision ``ID``        Difference from revision 4
@@ -758,9 +759,11 @@ Revision ``ID``        Difference from revision 4
                        6 a replay or rerun that waits for an engine holds
                        back a copy that becomes pending after it, even of an
                        older job or the primary of its own job, until it
-                       leaves, and a launch within a few cycles of the
-                       engine's last credit or digest does not restart its
-                       progress timer
+                       leaves. Their progress timer runs on while the
+                       engine's last credit or digest waits to be counted
+                       or judged, so a launch within a few cycles of it
+                       does not restart the timer, and an engine that owes
+                       nothing at the ports can time out
 6        0x5753_0006   as revision 5, and ``SAMPLE_RATE.EXEMPT`` (bit 8):
                        with it 1, a descriptor with bit 28 set and bit 27
                        clear is not sampled (section 6.3). In the other

@@ -2195,23 +2195,26 @@ back younger jobs.
 21.2  Progress timer
 --------------------
 
-The timer ran on the internal debt, the credit count below 8 or a fed entry
-whose digest was not yet granted, and restarted where that debt rose. The
-credit count drops when a word is requested, two edges before the beat is on
-the port, and counts a credit one edge after it is sampled, and a digest
-entry clears two or more edges after the handshake. The internal debt could
-therefore bridge a gap in which the ports showed no debt, and a launch soon
-after the last credit or digest restarted nothing.
+Each timer runs on the debt as the ports show it, which it keeps in two
+counts of its own: beats launched and not yet credited (0 to 8), and frames
+sent to the end whose digest the port has not taken (0 to 2). Both counts
+clear at a release. The controller's credit count and fed entries do not
+drive the timer. The credit count drops when a word is requested, two edges
+before the beat is on the port, and counts a credit one edge after it is
+sampled, and a fed entry stays until the judge grants its digest, which
+takes one port per cycle. Either could keep a timer running while the ports
+show no debt, up to the judge's wait after the engine's last digest.
 
-Each timer now also keeps the debt as the ports show it: beats launched and
-not yet credited (0 to 8), and frames sent to the end whose digest the port
-has not taken (0 to 2). Both counts clear at a release. A launch while both
-are 0 begins a debt and restarts the count at 3, which is the count that a
-restart at the internal rise, two edges earlier, would have reached by then.
-``dig_ready`` therefore falls exactly ``PROGRESS_LIMIT`` cycles after such a
-launch, whatever the gap before it, and ``PROGRESS_LIMIT + 2`` after a credit
-or digest. A credit or digest in the same cycle restarts the count at 1
-instead. The two counts cost 48 flops in the eight timers.
+The timer is 0 while the engine owes nothing at the ports. A launch that
+begins a debt sets it to 3, and a credit or digest sets it to 1, also in
+the cycle of such a launch. It expires on reaching ``PROGRESS_LIMIT`` in a
+cycle in which the engine owes and no credit or digest is seen.
+``dig_ready`` therefore falls exactly ``PROGRESS_LIMIT`` cycles after a
+launch that begins a debt, whatever the gap before it, for a limit of 3 or
+more, and 3 cycles after it for a limit of 1 or 2. It falls
+``PROGRESS_LIMIT + 2`` cycles after a credit or digest. An engine that owes
+nothing at the ports is never quarantined by its timer. The two counts take
+48 flops in the eight timers.
 
 21.3  Constraints
 -----------------
