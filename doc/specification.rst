@@ -2272,8 +2272,12 @@ engine receives first, and the completion's digest. The progress run sweeps
 the gap between an engine's last credit or digest and its next launch over
 0 to 6 cycles, adds a backlog of held digests, and checks that ``dig_ready``
 falls within ``PROGRESS_LIMIT`` to ``PROGRESS_LIMIT + 4`` cycles of the last
-restarting event. Every new check fails on revisions 4 and 6 and on the
-derivative without the mends. The pair_quarantine run also repeats the
+restarting event. It also takes every engine's digest at one edge just after
+``PROGRESS_LIMIT`` is written at 1 to 10, when no engine owes anything and
+none may be quarantined, and launches a frame 4, 6 or 8 cycles after a
+digest that waits behind 3 or 7 others to be judged, at limits 1 to 6. Every
+new check fails on revisions 4 and 6 and on the derivative without the
+mends. The pair_quarantine run also repeats the
 pipeline model's counterexample 12 (Dispatch Controller, section 11), and
 frees an engine at four consecutive edges while a pair's primary and shadow
 replays wait, so that the order cannot pass by the cycle's parity. The
@@ -2288,6 +2292,7 @@ Fault                               Caught by
 =================================== ============================================
 Held candidate keeps its place      the pair_quarantine run
 Timer not restarted at a launch     the progress run
+Timer run on the controller's debt  the progress run
 ``ID`` left at the earlier value    the register run
 =================================== ============================================
 
@@ -2295,27 +2300,24 @@ Timer not restarted at a launch     the progress run
 -------------
 
 Each configuration signed off with ``--release`` in a clean clone (runs
-release-1.8-rev7, release-1.8-rev8 and release-1.8-b16), on the layouts that
+release-1.9-rev7, release-1.9-rev8 and release-1.9-b16), on the layouts that
 the work tree's record runs had signed off. Their main figures are below.
 
 ============================ ================= ================= =================
 Figure                       Revision 7        Revision 8, 1 GHz Derivative
 ============================ ================= ================= =================
-Cells after synthesis        49,083            48,579            46,659
-Cells placed                 68,214            73,379            64,186
-Setup slack, SS              +198.6 ps         +79.9 ps          +193.8 ps
-Hold slack, FF               +13.0 ps          +10.5 ps          +12.0 ps
-Worst slew, SS               249.1 ps          252.3 ps          239.0 ps
-Power, workload run          83.3 mW           159.5 mW          108.9 mW
-IR drop, VDD                 0.98%             2.68%             1.44%
+Cells after synthesis        48,408            48,473            46,771
+Cells placed                 66,826            74,461            63,440
+Setup slack, SS              +191.3 ps         +58.0 ps          +151.6 ps
+Hold slack, FF               +12.2 ps          +7.7 ps           +12.8 ps
+Worst slew, SS               217.8 ps          293.4 ps          240.2 ps
+Power, workload run          83.3 mW           159.1 mW          108.7 mW
+IR drop, VDD                 0.92%             2.69%             1.44%
 Coverage, lines and branches 100%, 99.1%       100%, 99.0%       100%, 99.0%
-Mutants caught               28/30, 20/20      28/30, 20/20      28/30, 20/20
+Mutants caught               28/30, 19/20      28/30, 20/20      28/30, 20/20
 ============================ ================= ================= =================
 
-Against the layouts that they replace, setup moved from +100.6 ps (revision
-6, metal-only) to +198.6 ps, from +94.2 ps (revision 4 of the grade) to
-+79.9 ps, and from +147.5 ps to +193.8 ps in the derivative. Revision 7 has
-1,272 more cells after synthesis than revision 6 (47,811), from the mends and
-from the constraints, which synthesis reads too, and 7,387 hold buffers in
-its routed layout against revision 5's 7,194. Power stayed within 0.3 mW of
-the earlier layouts, and IR drop within 0.1 point.
+Against release 1.8's layouts of the same revisions, setup moved from
++198.6 to +191.3 ps, from +79.9 to +58.0 ps and from +193.8 to +151.6 ps,
+and hold at FF from +13.0 to +12.2 ps, from +10.5 to +7.7 ps and from +12.0
+to +12.8 ps. Power and IR drop moved by less than 0.5 mW and 0.1 point.

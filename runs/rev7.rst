@@ -159,3 +159,67 @@ The mutant draws of the three configurations each caught 28 of 30 and 20 of
 20, with the known equivalent pair as the survivors, and each configuration
 caught every planted fault: 20 on revision 7, 13 on revision 8 and 14 on the
 derivative.
+
+7  Timer on the port debt
+=========================
+
+Release 1.8's timer kept the port-side debt only to restart at a launch that
+begins a debt, and still ran and expired on the controller's own debt. A fed
+entry stays until stage A grants its digest, one port per cycle, so with
+eight digests taken at one edge the last port waited about ten edges. With
+``PROGRESS_LIMIT`` at 4 the bench's new sweep saw engines that owed nothing
+quarantined:
+
+::
+
+   PROGRESS_LIMIT 4, every digest taken at one edge and nothing else owed
+     (edge 9016): dig_ready held low on ports 3 from edge 9022 (digest + 6),
+     4 from edge 9021 (digest + 5), ... 7 from edge 9021 (digest + 5);
+     QUARANTINE reads f8, STATUS 82
+   PROGRESS_LIMIT 3, digest of port 0 taken at edge 11828 and judged after
+     7 others: launch at edge 11832, dig_ready of port 0 fell after edge
+     11833 or 11834 (launch + 1), allowed from + 3 to + 7
+
+The first sweep failed at every limit from 1 to 8 and passed at 9 and 10.
+The timer now counts and expires only while its port counts show a debt
+(Websterite-SCH Specification, section 21.2), and the controller's credit
+count and fed entries no longer reach it. With the mend all 12 runs pass in
+each configuration, the launch sweep gives exactly ``PROGRESS_LIMIT`` after
+the launch for limits 3 to 6 and 3 cycles for 1 and 2, and the progress run
+grew from 8,468 to 23,352 cycles (1.5 s). The planted fault
+rev7_timer_on_internal_debt puts release 1.8's timer back.
+
+The mutant draw moved with the RTL's lines (run rev7-mutants-2). Its
+survivors are the known equivalent pair (8 and 27) and mutant 97 of the
+control draw, port 7's partner credit term stuck at 1, which revision 2's and
+revision 6's draws also drew. Sign-off did not prove it equivalent in this
+draw. It is equivalent at the ports, because port 7 never leads a pair
+(Functional ECO 1, section 4), and the lockstep run checks that premise. In
+revision 8's draw sign-off set it aside by rule and drew another, which was
+caught.
+
+Revision 7's first layout (rev7-trial-2) left hold at +1.7 ps at FF in the
+layout tool after the ECO stage's single round, and sign-off's extraction
+read it below zero (rev7-slack-2):
+
+::
+
+   fail hold/func/FF: -0.000856 ns (at least 0), scan_in[2] to
+     u_dispatch_control.g_slot[44].tag_q[3]$_DFF_P_/SI; 1 of 26075 endpoints miss
+
+The round's repair had met +5 ps on global-route estimates of the nets that
+it changed, and the routed wires took the rest. The ECO stage now runs up to
+three rounds, each on the routed and extracted result of the one before. A
+second round changed 118 nets and the same slack check passed with hold at
++12.2 ps (rev7-trial-3, rev7-slack-3). Revision 8, the derivative and the
+slot references met every target in their first round, so no second round
+ran there. The layout tool's figures of the three new layouts are below.
+
+=============== ================ ================ ================
+Layout tool     Revision 7       Revision 8       Derivative
+=============== ================ ================ ================
+Setup, SS       +178.2 ps        +47.4 ps         +139.4 ps
+Hold, FF        +12.6 ps         +12.4 ps         +11.6 ps
+Cells placed    66,826           74,461           63,440
+Router markers  0                0                0
+=============== ================ ================ ================

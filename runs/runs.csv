@@ -108,3 +108,13 @@ release-1.8-rev7,2026-12-25,7099ffc,signoff,198.6,0.0,13.0,,0,9884.6,68214,relea
 release-1.8-rev8,2026-12-25,9d445b2,signoff,79.9,0.0,10.5,,0,10336.8,73379,release 1.8: same clone; make signoff-rev8 --release SIGNOFF PASS 32 checks and 8 steps (7 own) in 44 minutes; run of record of revision 8; release.rst 14
 release-1.8-b16,2026-12-25,7099ffc,signoff,193.8,0.0,12.0,,0,9468.3,64186,release 1.8: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 8 steps (7 own) in 47 minutes; run of record of the derivative; release.rst 14
 ci-release-1.8,2026-12-25,0b4aa81,ci,,,,,,,,.ci/run on a clean clone with an empty home folder: 8 steps passed in 1431 s beside three sign-off runs; release.rst 14
+rev7-trial-2,2026-12-26,9ffd664,finish,178.2,0.0,1.7,,0,9757.8,66794,revision 7 laid out again with the timer on the port debt at eight threads; one ECO round left hold +1.7 ps at FF (scan_in[2] to g_slot[44].tag_q[3]/SI); layout tool's figures; 0 router markers; rev7.rst 7
+rev7-slack-2,2026-12-26,9ffd664,signoff,191.3,,-0.9,,,9757.8,66794,rev7-trial-2's layout with --only slack: failed hold/func/FF and hold/shift/FF by 0.86 ps on that path; setup passed; rev7.rst 7
+rev7-mutants-2,2026-12-26,9ffd664,signoff,,,,,,,,--only mutants on the RTL of this commit with release 1.8's bench: passed; survivors 8 and 27 (the known equivalent pair) and 97 (port 7's partner credit term; proved equivalent); rev7.rst 7
+rev7-trial-3,2026-12-26,8bcd38c,finish,178.2,0.0,12.6,,0,9760.8,66826,ECO in up to three rounds; the second round changed 118 nets and met every target; layout tool's figures; 0 router markers; rev7.rst 7
+rev7-slack-3,2026-12-26,8bcd38c,signoff,191.3,,12.2,,,9760.8,66826,rev7-trial-3's layout with --only slack: 36 of 36 passed; rev7.rst 7
+rev8-trial-2,2026-12-26,8bcd38c,finish,47.4,0.0,12.4,,0,10394.0,74461,revision 8 laid out again with the timer on the port debt; one ECO round met every target; layout tool's figures; 0 router markers; rev7.rst 7
+b16-trial-8,2026-12-26,8bcd38c,finish,139.4,0.0,11.6,,0,9388.0,63440,the derivative laid out again with the timer on the port debt; one ECO round met every target; layout tool's figures; 0 router markers; rev7.rst 7
+rev8-record-3,2026-12-26,0994fb5,signoff,58.0,0.0,7.7,,0,10394.0,74461,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 8 own steps passed in 50 minutes; power 159.1 mW; IR 2.69%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (control mutant 97 set aside and redrawn); faults 14 of 14; rev7.rst 7
+rev7-record-2,2026-12-26,99060e7,signoff,191.3,0.0,12.2,,0,9760.8,66826,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 9 own steps passed in 51 minutes; power 83.3 mW; IR 0.96%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (survivors 8 and 27 the equivalent pair; 97 equivalent at the ports; not proved by sign-off); faults 21 of 21; rev7.rst 7
+b16-record-2,2026-12-26,99060e7,signoff,151.6,0.0,12.8,,0,9388.0,63440,SIGNOFF PASS with --record in the work tree: 30 checks (record written); 8 own steps passed in 52 minutes; power 108.7 mW; IR 1.44%; coverage 100% and 99.0%; mutants 28/30 and 20/20; faults 15 of 15; rev7.rst 7

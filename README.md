@@ -2,7 +2,7 @@
 
 Websterite-SCH is one slice of a compression accelerator's job scheduler and retained-source buffer. It takes job descriptors and source data from the host DMA, holds the source in twenty SRAM banks (40 KB), and streams each job through a 20-to-8 read crossbar to one of eight compression engines. One job in N, and every flagged job, runs on two engines whose digests are compared. A mismatch is settled by a third engine, the disagreeing engine is quarantined, and its jobs are replayed. The block is taken flat from SystemVerilog RTL to GDS on ASAP7, with about 49,000 cells after synthesis and 24 SRAM macros.
 
-Three configurations are laid out at the current revisions. Revision 7 (`ID` 0x5753_0007) is the 20-bank slice at 800 MHz, with each memory's clock gated by its enable and the host's sampling exemption (`SAMPLE_RATE.EXEMPT`). Revision 8 (`ID` 0x5753_0008) is the 1 GHz grade of the same slot, with revision 4's function. The derivative `websterite_sch_b16` (`ID` 0x5753_1008) is revision 8's function with sixteen banks (32 KB) and 20 macros in its own smaller outline at 800 MHz. Revisions 7 and 8 mend two faults that every earlier revision has: replays and reruns that wait for an engine now leave oldest job first, and the progress timer restarts at every launch that begins a debt at the ports. The releases and the revisions that each added are listed in section 1.
+Three configurations are laid out at the current revisions. Revision 7 (`ID` 0x5753_0007) is the 20-bank slice at 800 MHz, with each memory's clock gated by its enable and the host's sampling exemption (`SAMPLE_RATE.EXEMPT`). Revision 8 (`ID` 0x5753_0008) is the 1 GHz grade of the same slot, with revision 4's function. The derivative `websterite_sch_b16` (`ID` 0x5753_1008) is revision 8's function with sixteen banks (32 KB) and 20 macros in its own smaller outline at 800 MHz. Revisions 7 and 8 mend two faults that every earlier revision has: replays and reruns that wait for an engine now leave oldest job first, and the progress timer runs only on the debt that the ports show and restarts at every launch that begins one. The releases and the revisions that each added are listed in section 1.
 
 ![Routed layout of revision 7](doc/images/rev7_routed.png)
 
@@ -30,32 +30,34 @@ Release 1.7 adds revision 6 (Specification, section 20): metal-only ECO 3 on rev
 
 Release 1.8 replaces the three laid-out configurations with revisions that mend the order of waiting replays and reruns and the progress timer's restart (Specification, section 21): revision 7 of the 20-bank slice at 800 MHz (`ID` 0x5753_0007), revision 8 of the 1 GHz grade (`ID` 0x5753_0008) and the derivative at revision 8's function (`ID` 0x5753_1008), each laid out again in its slot with the same pins and abstract. The constraints now derate the SRAMs' setup and hold checks by 10% and time `scan_en` in shift and in the layout mode. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-1, rev8-record-1 and b16-record-1) on layouts that equal the clean clone's by checksum, and then signed off with `--release` in a clean clone beside the locked limits: `make signoff-rev7`, `signoff-rev8` and `signoff-b16` with `SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32, 32 and 31 checks, and every own step passed (runs release-1.8-rev7, release-1.8-rev8 and release-1.8-b16, 44 to 49 minutes each). The layouts of releases 1.0 to 1.7 no longer rebuild to their databases at this commit, because the constraints changed. They build at tag v1.7. Release 1.8 has the annotated tag v1.8, and the runs are recorded in runs/release.rst, section 14, and runs/runs.csv.
 
+Release 1.9 mends the progress timer of the three laid-out configurations: it now runs and expires only while the engine owes a credit or a digest as the ports show it, so an engine whose last digest waits to be judged is no longer quarantined although it owes nothing (Specification, section 21.2). Each configuration keeps its revision and `ID` and was laid out again in its slot with the same pins and abstract, and the layout flow's ECO stage now repairs in up to three rounds, each on its own extraction. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-2, rev8-record-3 and b16-record-2), and then signed off with `--release` in a clean clone beside the locked limits, on layouts equal to the work tree's by SHA-256 (runs release-1.9-rev7, release-1.9-rev8 and release-1.9-b16). Release 1.9 has the annotated tag v1.9, and the runs are recorded in runs/release.rst, section 15, and Revisions 7 and 8: Run Record, section 7.
+
 ## 2 Targets and Results
 
-The table below lists the specification's targets against the figures of the current configurations, from their release runs release-1.8-rev7, release-1.8-rev8 and release-1.8-b16 and the project's own checks on the same layouts, which give the clock, scan, SLVT and port figures. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate. The figures of releases 1.0 to 1.7 are kept in runs/release.rst, section 13.
+The table below lists the specification's targets against the figures of the current configurations, from their release runs release-1.9-rev7, release-1.9-rev8 and release-1.9-b16 and the project's own checks on the same layouts, which give the clock, scan, SLVT and port figures. Where the grade's limit differs, it is given after a slash. Every figure that rests on the SRAMs' typical-only timing views or power figures is an estimate. The figures of releases 1.0 to 1.8 are kept in runs/release.rst, sections 13 and 14.
 
 | Target | Limit | Revision 7, 800 MHz | Revision 8, 1 GHz grade | Derivative b16 |
 |---|---|---|---|---|
 | Core clock `clk` | 1.25 ns / 1.0 ns | 1.25 ns | 1.0 ns | 1.25 ns |
 | Register clock `lite_clk` | 2.5 ns / 2.0 ns, divided from `clk` | 2.5 ns, generated at the lite clock gate | 2.0 ns | 2.5 ns |
-| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +198.6 ps (shift mode +1,138 ps) | +79.9 ps (shift mode +912.2 ps) | +193.8 ps (shift mode +1,132 ps) |
-| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +13.0 ps at FF | +10.5 ps at FF | +12.0 ps at FF |
-| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, least setup 262.6 ps (engine digest outputs), port skew 19.0 ps | met, least setup 79.8 ps (engine digest outputs), port skew 17.9 ps | met, least setup 250.3 ps (engine digest outputs), port skew 10.6 ps |
-| Clock insertion delay, `clk` | at most 350 ps | 260.3 to 295.6 ps at SS, the 28 gated macro clock pins included | 299.0 to 331.7 ps at SS | 269.9 to 293.5 ps at SS |
-| Clock insertion delay, `lite_clk` | at most 420 ps | 269.7 to 279.4 ps at SS | 302.5 to 314.1 ps at SS | 273.7 to 277.9 ps at SS |
-| Clock skew, both clocks | at most 80 ps | 35.3 ps at SS, 23.9 ps at FF | 32.8 ps at SS, 24.1 ps at FF | 23.7 ps at SS, 31.3 ps at FF |
+| Setup slack, func, SS, 5% OCV, 40 ps uncertainty | at least 0 | +191.3 ps (shift mode +1,164 ps) | +58.0 ps (shift mode +903.1 ps) | +151.6 ps (shift mode +1,130 ps) |
+| Hold slack, FF and SS, 10 ps uncertainty | at least 0 | +12.2 ps at FF | +7.7 ps at FF | +12.8 ps at FF |
+| Port budgets (DMA 500 ps, completion 440, engines 625, AXI4-Lite 1,100) | met against the mean clock arrival | met, least setup 271.6 ps (engine feed outputs), port skew 14.3 ps | met, least setup 97.4 ps (engine feed outputs), port skew 17.4 ps | met, least setup 243.6 ps (engine digest outputs), port skew 15.1 ps |
+| Clock insertion delay, `clk` | at most 350 ps | 270.2 to 299.6 ps at SS, the 28 gated macro clock pins included | 275.8 to 306.1 ps at SS | 265.2 to 298.0 ps at SS |
+| Clock insertion delay, `lite_clk` | at most 420 ps | 274.2 to 280.6 ps at SS | 274.7 to 292.3 ps at SS | 275.9 to 280.5 ps at SS |
+| Clock skew, both clocks | at most 80 ps | 29.4 ps at SS, 30.2 ps at FF | 31.4 ps at SS, 31.6 ps at FF | 32.8 ps at SS, 26.5 ps at FF |
 | Outline, fixed at RTL freeze | die area 47,974 to 47,975 um², 3:2, 48% at the floorplan | the 20-bank slot: die 267.192 x 179.550 um (47,974.3 um²), core 262.872 x 175.230 um, with ports, pins, pin order and outline held to release 1.0's layout; 48.85% | the same slot, held to release 1.1's layout; 48.80% | its own: die 248.346 x 166.860 um (41,439.0 um², the locked goal), core 244.026 x 162.540 um; 48.81% |
 | Macro halo | 1.5 um | 24 macros, no cell within 1.5 um | 24 macros, no cell within 1.5 um | 20 macros, no cell within 1.5 um |
-| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, abstract equal to revision 6's apart from its header | nothing above M7, abstract equal to the grade's revision 4 apart from its header | nothing above M7, abstract equal to the derivative's earlier one apart from its header |
-| Scan | 10 chains, balanced within one flop | 10 chains of 1,213 to 1,214 flops, each shifted through with every macro clock running | 10 chains of 1,213 flops, each shifted through | 10 chains of 1,199 to 1,200 flops, each shifted through |
-| SLVT share of cells | at most 25% | 2.5% (1,729 of 68,214) | 3.2% (2,367 of 73,379) | 3.2% (2,082 of 64,186) |
-| Static IR drop | at most 3% per rail | 0.98% (6.9 mV) on VDD, 0.95% (6.6 mV) on VSS | 2.68% (18.8 mV) on VDD, 2.62% (18.3 mV) on VSS | 1.44% (10.1 mV) on VDD, 1.34% (9.4 mV) on VSS |
+| Routing and pin layers | signals on M1 to M7, pins on M4 and M5 | nothing above M7, abstract equal to release 1.8's | nothing above M7, abstract equal to release 1.8's | nothing above M7, abstract equal to release 1.8's |
+| Scan | 10 chains, balanced within one flop | 10 chains of 1,212 to 1,213 flops, each shifted through with every macro clock running | 10 chains of 1,212 to 1,213 flops, each shifted through | 10 chains of 1,199 flops, each shifted through |
+| SLVT share of cells | at most 25% | 2.5% (1,683 of 66,826) | 2.5% (1,883 of 74,461) | 2.0% (1,276 of 63,440) |
+| Static IR drop | at most 3% per rail | 0.92% (6.4 mV) on VDD, 0.96% (6.7 mV) on VSS | 2.69% (18.8 mV) on VDD, 2.62% (18.4 mV) on VSS | 1.44% (10.1 mV) on VDD, 1.34% (9.4 mV) on VSS |
 | DRC, LVS, router markers | none beyond a stock block's | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Worst slew, SS | at most 320 ps | 249.1 ps | 252.3 ps | 239.0 ps |
+| Worst slew, SS | at most 320 ps | 217.8 ps | 293.4 ps | 240.2 ps |
 | Source throughput | at least 32 bytes per cycle | 32.0 | 32.0 | 32.0 |
 | Read latency, every bank to every port | at most 5 cycles | 4 | 4 | 4 |
-| Standard cells | about 50,000 / at most 100,000 (92,000 for b16) | 49,083 after synthesis, 68,214 placed (2,895 spare cells) | 48,579 after synthesis, 73,379 placed (1,750 spare cells) | 46,659 after synthesis, 64,186 placed (2,625 spare cells) |
-| Power on the workload run | at most 100 mW for the 20-bank slice at 800 MHz | 83.3 mW, 64.9 mW of it the macros | 159.5 mW, 134.4 mW of it the macros (not bounded) | 108.9 mW, 91.1 mW of it the macros (not bounded) |
+| Standard cells | about 50,000 / at most 100,000 (92,000 for b16) | 48,408 after synthesis, 66,826 placed (2,945 spare cells) | 48,473 after synthesis, 74,461 placed (1,840 spare cells) | 46,771 after synthesis, 63,440 placed (2,690 spare cells) |
+| Power on the workload run | at most 100 mW for the 20-bank slice at 800 MHz | 83.3 mW, 64.9 mW of it the macros | 159.1 mW, 134.4 mW of it the macros (not bounded) | 108.7 mW, 91.2 mW of it the macros (not bounded) |
 
 ## 3 Hand-off Views
 
@@ -71,7 +73,7 @@ The test command runs, for revision 7, the sign-off checks of the lock, design d
 
     make ci
 
-On a clean clone of commit 0b4aa81 with an empty home folder, `.ci/run` passed its 8 steps in 1,431 s while three sign-off runs shared the machine: revision 7's checks 397 s, its flow with the early run 312 s, floorplan check 16 s, equivalence check 24 s, revision 8's checks 53 s, its flow with the early run 286 s, floorplan check 17 s, and the derivative's steps 326 s.
+On a clean clone of commit a19d3ab with an empty home folder, `.ci/run` passed its 8 steps in 1,345 s (22.5 minutes) while two sign-off runs shared the machine: revision 7's checks 371 s, its flow with the early run 244 s, floorplan check 17 s, equivalence check 20 s, revision 8's checks 47 s, its flow with the early run 280 s, floorplan check 16 s, and the derivative's steps 350 s.
 
 Each configuration is rebuilt from a clean checkout to GDS and hand-off views, signed off against its configuration in signoff/, and held to the project's own checks (IR feed points, scan flush through every chain, four-state reset check, clock targets, SLVT share, routed floorplan check with the spare items, port budgets against the committed views, and for revision 7 the gate check of the memory clock gates) by one command each:
 
@@ -91,17 +93,18 @@ The specification, interface, controller, floorplan note, integration notes and 
 
 ## 7 Status
 
-The base RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Every revision changes it only through the patches in eco/, applied to copies in its build folder, and the testbench in tb/ likewise. Revisions 7 and 8 and the derivative are signed off with `--release` in runs release-1.8-rev7, release-1.8-rev8 and release-1.8-b16 (runs/release.rst, section 14, and Revisions 7 and 8: Run Record), and tb/pending, the one list of open items, lists none. The following stay open, estimated or weak:
+The base RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 13), and the outline with it. Every revision changes it only through the patches in eco/, applied to copies in its build folder, and the testbench in tb/ likewise. Revisions 7 and 8 and the derivative are signed off with `--release` in runs release-1.9-rev7, release-1.9-rev8 and release-1.9-b16 (runs/release.rst, section 15, and Revisions 7 and 8: Run Record), and tb/pending, the one list of open items, lists none. The following stay open, estimated or weak:
 
 - The SRAM views are typical only, so slack on SRAM paths, macro power and IR drop are estimates.
 - The DRC deck runs on a sample of 98 of the die's 486 windows of each layout, as sign-off draws it.
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
 - The one-bit epoch tells apart the jobs of one release only, so the host must reset an engine before releasing its quarantine.
-- 1 GHz grade: the engine digest outputs keep 79.8 ps of their 625 ps budget against the grade's views at SS, the least of any interface, hold at FF keeps +10.5 ps, and the IR drop is 2.68% against the limit of 3%.
+- 1 GHz grade: the engine feed outputs keep 97.4 ps of their 625 ps budget against the grade's views at SS, the least of any interface, setup keeps +58.0 ps, hold at FF +7.7 ps, the worst slew is 293.4 ps against 320 ps, and the IR drop is 2.69% against the limit of 3%.
 - The bench's order checks are directed cases: a rerun behind an older replay, two replays, a pair's two replays in both orders with the freeing edge swept over four cycles, and the pipeline model's counterexample 12. They allow the replay up to H+32 of the set, where Interface section 7.8's H+14 does not strictly apply, so the order itself catches the fault. The model checks the order at two jobs.
 - The timer sweep runs on engine 0 only. `dig_ready` also falls for a cycle or more after every digest that a port takes, which the interface does not describe, so the bench counts a fall only after four high cycles, and a timer quarantine within about five edges of a digest would show as a fall that never came rather than as a window error.
+- The timer checks after a judge wait are directed sweeps: every engine's digest at one edge at limits 1 to 10, judged from port 0 on after a core reset, and engine 0's launch 4, 6 or 8 cycles after its digest waits behind 3 or 7 others, at limits 1 to 6. Debts there come from plain jobs only, with no lockstep pair, no debt of credits alone after the wait and no second held job. While a digest waits to be judged its port drops `dig_ready` for single edges, so these sweeps take the first fall of two or more edges as the timer's, and a port that held `dig_ready` low longer while a digest waits would read as a quarantine.
 - The read-pipeline fault adds two stages, because one added stage gives a latency of 5 cycles, which the limit allows. Sign-off's faults check cannot take the latency goal as its catcher, so the latency run's own bound catches it.
 - The derivative's bench checks of credits, `OCCUPANCY` and a full buffer run at 16 banks only, in its patched copy.
-- Mutants: each configuration's draw catches 28 of 30 and 20 of 20. Its two survivors are the known equivalent pair, the clock of slot 62's job information inverted at its clock gate (the tag, start and chunk count load half a cycle early with the same values, read two cycles later at the earliest) and bit 1 of the rerun copy's state stuck at 0 where the candidate's exclusions are formed (it only makes a pending rerun copy count as running, and a rerun copy is pending only after both pair copies are done, when no pair copy can be claimed). Revision 7's first draw also left a same-job order term and port 2's feed quarantine term alive, and the bench got a check for each (Revisions 7 and 8: Run Record, section 5).
+- Mutants: each configuration's draw catches 28 of 30, and its control draw catches 19 of 20 in revision 7 and 20 of 20 in revision 8 and the derivative. The two survivors of each first draw are the known equivalent pair, the clock of slot 62's job information inverted at its clock gate (the tag, start and chunk count load half a cycle early with the same values, read two cycles later at the earliest) and bit 1 of the rerun copy's state stuck at 0 where the candidate's exclusions are formed (it only makes a pending rerun copy count as running, and a rerun copy is pending only after both pair copies are done, when no pair copy can be claimed). Revision 7's control survivor is port 7's partner credit term stuck at 1 in its address generator, which sign-off did not prove this time. It is equivalent at the ports, because port 7's partner is always a lower port, so port 7 never leads a pair and its advance request does not depend on the term (Functional ECO 1, section 4), and the lockstep run checks that premise. Revision 7's first draw of release 1.8 also left a same-job order term and port 2's feed quarantine term alive, and the bench got a check for each (Revisions 7 and 8: Run Record, section 5).
 
 The status of the earlier revisions, with their own open items, is in the README of release 1.7 and in runs/.
