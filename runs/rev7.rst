@@ -223,3 +223,23 @@ Hold, FF        +12.6 ps         +12.4 ps         +11.6 ps
 Cells placed    66,826           74,461           63,440
 Router markers  0                0                0
 =============== ================ ================ ================
+
+Each configuration was then recorded by a whole sign-off run with
+``--record`` in the work tree and signed off with ``--release`` in a clean
+clone whose layouts equal the work tree's by SHA-256 (runs/release.rst,
+section 15). The runs are listed below, and their main figures are those of
+Websterite-SCH Specification, section 21.6.
+
+============== ================== ============================================
+Configuration  Record run         Release run
+============== ================== ============================================
+Revision 7     rev7-record-2,     release-1.9-rev7, SIGNOFF PASS with 32
+               SIGNOFF PASS with  checks, 8 own steps passed
+               31 checks
+Revision 8     rev8-record-3,     release-1.9-rev8, SIGNOFF PASS with 32
+               SIGNOFF PASS with  checks, 7 own steps passed
+               31 checks
+Derivative     b16-record-2,      release-1.9-b16, SIGNOFF PASS with 31
+               SIGNOFF PASS with  checks, 7 own steps passed
+               30 checks
+============== ================== ============================================

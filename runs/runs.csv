@@ -115,6 +115,9 @@ rev7-trial-3,2026-12-26,8bcd38c,finish,178.2,0.0,12.6,,0,9760.8,66826,ECO in up 
 rev7-slack-3,2026-12-26,8bcd38c,signoff,191.3,,12.2,,,9760.8,66826,rev7-trial-3's layout with --only slack: 36 of 36 passed; rev7.rst 7
 rev8-trial-2,2026-12-26,8bcd38c,finish,47.4,0.0,12.4,,0,10394.0,74461,revision 8 laid out again with the timer on the port debt; one ECO round met every target; layout tool's figures; 0 router markers; rev7.rst 7
 b16-trial-8,2026-12-26,8bcd38c,finish,139.4,0.0,11.6,,0,9388.0,63440,the derivative laid out again with the timer on the port debt; one ECO round met every target; layout tool's figures; 0 router markers; rev7.rst 7
-rev8-record-3,2026-12-26,0994fb5,signoff,58.0,0.0,7.7,,0,10394.0,74461,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 8 own steps passed in 50 minutes; power 159.1 mW; IR 2.69%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (control mutant 97 set aside and redrawn); faults 14 of 14; rev7.rst 7
-rev7-record-2,2026-12-26,99060e7,signoff,191.3,0.0,12.2,,0,9760.8,66826,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 9 own steps passed in 51 minutes; power 83.3 mW; IR 0.96%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (survivors 8 and 27 the equivalent pair; 97 equivalent at the ports; not proved by sign-off); faults 21 of 21; rev7.rst 7
-b16-record-2,2026-12-26,99060e7,signoff,151.6,0.0,12.8,,0,9388.0,63440,SIGNOFF PASS with --record in the work tree: 30 checks (record written); 8 own steps passed in 52 minutes; power 108.7 mW; IR 1.44%; coverage 100% and 99.0%; mutants 28/30 and 20/20; faults 15 of 15; rev7.rst 7
+rev8-record-3,2026-12-26,0994fb5,signoff,58.0,0.0,7.7,,0,10394.0,74461,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 7 own steps passed in 50 minutes; power 159.1 mW; IR 2.69%; coverage 100% and 99.0%; mutants 28/30 and 20/20 (control mutant 97 set aside and redrawn); faults 14 of 14; rev7.rst 7
+rev7-record-2,2026-12-26,99060e7,signoff,191.3,0.0,12.2,,0,9760.8,66826,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 8 own steps passed in 51 minutes; power 83.3 mW; IR 0.96%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (survivors 8 and 27 the equivalent pair; 97 equivalent at the ports; not proved by sign-off); faults 21 of 21; rev7.rst 7
+b16-record-2,2026-12-26,99060e7,signoff,151.6,0.0,12.8,,0,9388.0,63440,SIGNOFF PASS with --record in the work tree: 30 checks (record written); 7 own steps passed in 52 minutes; power 108.7 mW; IR 1.44%; coverage 100% and 99.0%; mutants 28/30 and 20/20; faults 15 of 15; rev7.rst 7
+release-1.9-rev7,2026-12-26,a19d3ab,signoff,191.3,0.0,12.2,,0,9760.8,66826,release 1.9: clean clone beside the locked limits; layouts built from the RTL at 99060e7 equal the work tree's by SHA-256; make signoff-rev7 --release SIGNOFF PASS 32 checks and 8 own steps in 56 minutes; every figure equal to rev7-record-2; release.rst 15
+release-1.9-rev8,2026-12-26,57a87a6,signoff,58.0,0.0,7.7,,0,10394.0,74461,release 1.9: same clone; make signoff-rev8 --release SIGNOFF PASS 32 checks and 7 own steps in 54 minutes; every figure equal to rev8-record-3; release.rst 15
+release-1.9-b16,2026-12-26,57a87a6,signoff,151.6,0.0,12.8,,0,9388.0,63440,release 1.9: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 7 own steps in 54 minutes; every figure equal to b16-record-2; release.rst 15
