@@ -30,7 +30,7 @@ Release 1.7 adds revision 6 (Specification, section 20): metal-only ECO 3 on rev
 
 Release 1.8 replaces the three laid-out configurations with revisions that mend the order of waiting replays and reruns and the progress timer's restart (Specification, section 21): revision 7 of the 20-bank slice at 800 MHz (`ID` 0x5753_0007), revision 8 of the 1 GHz grade (`ID` 0x5753_0008) and the derivative at revision 8's function (`ID` 0x5753_1008), each laid out again in its slot with the same pins and abstract. The constraints now derate the SRAMs' setup and hold checks by 10% and time `scan_en` in shift and in the layout mode. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-1, rev8-record-1 and b16-record-1) on layouts that equal the clean clone's by checksum, and then signed off with `--release` in a clean clone beside the locked limits: `make signoff-rev7`, `signoff-rev8` and `signoff-b16` with `SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32, 32 and 31 checks, and every own step passed (runs release-1.8-rev7, release-1.8-rev8 and release-1.8-b16, 44 to 49 minutes each). The layouts of releases 1.0 to 1.7 no longer rebuild to their databases at this commit, because the constraints changed. They build at tag v1.7. Release 1.8 has the annotated tag v1.8, and the runs are recorded in runs/release.rst, section 14, and runs/runs.csv.
 
-Release 1.9 mends the progress timer of the three laid-out configurations: it now runs and expires only while the engine owes a credit or a digest as the ports show it, so an engine whose last digest waits to be judged is no longer quarantined although it owes nothing (Specification, section 21.2). Each configuration keeps its revision and `ID` and was laid out again in its slot with the same pins and abstract, and the layout flow's ECO stage now repairs in up to three rounds, each on its own extraction. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-2, rev8-record-3 and b16-record-2), and then signed off with `--release` in a clean clone beside the locked limits, on layouts equal to the work tree's by SHA-256 (runs release-1.9-rev7, release-1.9-rev8 and release-1.9-b16). Release 1.9 has the annotated tag v1.9, and the runs are recorded in runs/release.rst, section 15, and Revisions 7 and 8: Run Record, section 7.
+Release 1.9 mends the progress timer of the three laid-out configurations: it now runs and expires only while the engine owes a credit or a digest as the ports show it, so an engine whose last digest waits to be judged is no longer quarantined although it owes nothing (Specification, section 21.2). Each configuration keeps its revision and `ID` and was laid out again in its slot with the same pins and abstract, and the layout flow's ECO stage now repairs in up to three rounds, each on its own extraction. Each configuration's figures were recorded by a whole sign-off run with `--record` in the work tree (runs rev7-record-2, rev8-record-3 and b16-record-2), and then signed off with `--release` in a clean clone beside the locked limits, on layouts equal to the work tree's by SHA-256: `make signoff-rev7`, `signoff-rev8` and `signoff-b16` with `SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with 32, 32 and 31 checks, and every own step passed (runs release-1.9-rev7, release-1.9-rev8 and release-1.9-b16, 54 to 56 minutes each). Release 1.9 has the annotated tag v1.9, and the runs are recorded in runs/release.rst, section 15, and Revisions 7 and 8: Run Record, section 7.
 
 ## 2 Targets and Results
 
@@ -83,7 +83,7 @@ Each configuration is rebuilt from a clean checkout to GDS and hand-off views, s
 
 Revision 7 is built in build/rev7 from revision 6's patches (eco/, eco/rev3, eco/eco2, eco/rev5, eco/rev6), the mends (eco/rev7/mends.patch and the bench's eco/rev7/mends_bench.patch) and its `ID` (eco/rev7), with revision 5's spare plan (flow/spare_settings_rev5.tcl); `signoff-rev7` first builds release 1.0's layout, whose ports, pins, pin order and outline the configuration holds revision 7 to. Revision 8 is built in build/1ghz/rev8 from revision 4's patches, the same mends and its `ID` (eco/rev8), with the grade's settings (flow/grade_1ghz.tcl) and revision 3's spare plan, and is held to release 1.1's layout. The derivative is built in build/b16 from revision 4's patches, its own (eco/b16), the mends and its `ID` (eco/rev8/b16_*.patch), with its settings in flow/grade_b16.tcl and its spare plan in flow/spare_settings_b16.tcl. The make files are flow/rev7.mk, flow/rev8.mk and flow/b16.mk, and Specification section 21 gives the plan.
 
-The layouts of releases 1.0 to 1.7 (release 1.0 and the 1 GHz grade, revisions 2 to 6 and the derivative at revision 4) and their ECO scripts and patches stay in the tree, but at this commit they are outside CI and no configuration above builds their ECOs: the constraints changed (Specification, section 21.3), so they no longer rebuild to their released databases. They build and sign off at release 1.7, tag v1.7 (commit b2ce164), with the targets that its README names, `make signoff`, `signoff-rev3`, `signoff-eco2`, `signoff-rev5`, `signoff-rev6` and `ci-released` among them.
+The layouts of releases 1.0 to 1.7 (release 1.0 and the 1 GHz grade, revisions 2 to 6 and the derivative at revision 4) and their ECO scripts and patches stay in the tree, but at this commit they are outside CI and no configuration above builds their ECOs: the constraints changed (Specification, section 21.3), so they no longer rebuild to their released databases. They build and sign off at release 1.7, tag v1.7 (commit b2ce164), with the targets that its README names, `make signoff`, `signoff-rev3`, `signoff-eco2`, `signoff-rev5`, `signoff-rev6` and `ci-released` among them. Release 1.8's layouts of the three current configurations, with release 1.8's timer and an ECO stage of one round, build and sign off at tag v1.8 (commit f76371e) with the same targets as above.
 
 Results repeat exactly only at the same thread count. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about twelve minutes on four threads, outside CI).
 
