@@ -167,6 +167,12 @@ build = "make rev8-sources THREADS=4"
 fails = "bench:run/test=progress"
 
 [[fault]]
+name  = "rev7_exclusion_kept_from_claim"
+patch = "tests/faults/rev7_exclusion_kept_from_claim.patch"
+build = "make rev8-sources THREADS=4"
+fails = "bench:run/test=pair_quarantine"
+
+[[fault]]
 name  = "rev8_id_left_at_revision_4"
 patch = "tests/faults/rev8_id_left_at_revision_4.patch"
 build = "make rev8-sources THREADS=4"

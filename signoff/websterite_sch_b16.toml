@@ -161,6 +161,12 @@ patch = "tests/faults/rev7_timer_on_internal_debt.patch"
 build = "make b16-sources THREADS=4"
 fails = "bench:run/test=progress"
 
+[[fault]]
+name  = "rev7_exclusion_kept_from_claim"
+patch = "tests/faults/rev7_exclusion_kept_from_claim.patch"
+build = "make b16-sources THREADS=4"
+fails = "bench:run/test=pair_quarantine"
+
 # The derivative's own: ID at the 20-bank slice's value, so that a driver
 # takes the slice for the 20-bank one, which the register run tests
 [[fault]]

@@ -215,6 +215,12 @@ build = "make rev7-sources THREADS=4"
 fails = "bench:run/test=progress"
 
 [[fault]]
+name  = "rev7_exclusion_kept_from_claim"
+patch = "tests/faults/rev7_exclusion_kept_from_claim.patch"
+build = "make rev7-sources THREADS=4"
+fails = "bench:run/test=pair_quarantine"
+
+[[fault]]
 name  = "rev7_id_left_at_revision_6"
 patch = "tests/faults/rev7_id_left_at_revision_6.patch"
 build = "make rev7-sources THREADS=4"

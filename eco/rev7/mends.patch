@@ -56,7 +56,39 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
  
      // engines that hold another live copy of the job
      claim_exclude = 8'd0;
-@@ -702,6 +699,30 @@
+@@ -598,6 +595,31 @@
+     end
+   end
+ 
++  // A copy of the job can lose its engine to a quarantine while the
++  // candidate waits, so the engines it excludes are read from the copy table
++  // again at every edge. They lag the table by a cycle, in which the
++  // quarantined engine is not healthy.
++  logic [2:0]  held_state  [3];
++  logic [2:0]  held_engine [3];
++  logic [7:0]  held_exclude;
++  logic        held_other;
++
++  always_comb begin
++    for (int r = 0; r < 3; r++) begin
++      held_state[r]  = copy_state_q[r][candidate_slot_q];
++      held_engine[r] = copy_engine_q[r][candidate_slot_q];
++    end
++
++    held_exclude = 8'd0;
++    held_other   = 1'b0;
++    for (int r = 0; r < 3; r++) begin
++      if (2'(r) != candidate_role_q && (held_state[r] == COPY_RUN || held_state[r] == COPY_DONE)) begin
++        held_exclude[held_engine[r]] = 1'b1;
++        held_other = 1'b1;
++      end
++    end
++  end
++
+   // ==========================================================================
+   // Stage D: dispatch
+   // ==========================================================================
+@@ -702,6 +724,30 @@
    end
  
    assign job_table_read_enable  = dispatch_valid;
@@ -87,7 +119,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
    assign job_table_read_address = dispatch_slot;
  
    // ==========================================================================
-@@ -739,8 +760,11 @@
+@@ -739,8 +785,11 @@
        .core_reset (core_reset),
        .limit      (progress_limit),
        .running    (healthy[e]),
@@ -101,7 +133,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        .expired    (timer_expired[e])
      );
    end
-@@ -900,7 +924,9 @@
+@@ -900,7 +949,9 @@
        token_valid_q     <= 1'b0;
        search_slot_q     <= 6'd0;
      end else begin
@@ -112,7 +144,17 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        search_slot_q  <= search_next;
  
        if (claim_valid) begin
-@@ -1100,6 +1126,7 @@
+@@ -920,6 +971,9 @@
+       candidate_exclude_q <= claim_exclude;
+       candidate_other_q   <= claim_other;
+       candidate_replay_q  <= (claim_role != ROLE_T) | slot_rerun_q[search_slot_q];
++    end else if (candidate_valid_q) begin
++      candidate_exclude_q <= held_exclude;
++      candidate_other_q   <= held_other;
+     end
+     if (give_up) begin
+       token_slot_q <= candidate_slot_q;
+@@ -1100,6 +1154,7 @@
    logic        primary_gone;
    logic        shadow_gone;
    logic [63:0] hit_claim;
@@ -120,7 +162,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
    logic [63:0] hit_judge;
    logic [63:0] hit_compare;
    logic [63:0] hit_issue;
-@@ -1117,6 +1144,7 @@
+@@ -1117,6 +1172,7 @@
        hit_written[s]  = job_written_valid & (job_written_slot == 6'(s));
        hit_assigned[s] = issue_valid_q & (issue_slot_q == 6'(s));
        hit_claim[s]    = claim_valid & (search_slot_q == 6'(s));
@@ -128,7 +170,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        hit_judge[s]    = judge_active & (judge_slot_q == 6'(s));
        hit_compare[s]  = compare_valid_q & (compare_slot_q == 6'(s));
        hit_issue[s]    = completion_issue & (head_q == 6'(s));
-@@ -1229,6 +1257,8 @@
+@@ -1229,6 +1285,8 @@
              copy_state_q[r][s] <= shadow_gone ? COPY_PEND : COPY_RUN;
            end else if (hit_claim[s] && claim_role == 2'(r)) begin
              copy_state_q[r][s] <= COPY_WAIT;
@@ -137,6 +179,17 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
            end else if (hit_judge[s] && judge_role_q == 2'(r)) begin
              copy_state_q[r][s] <= judge_new_state;
            end else if (hit_compare[s] && compare_rerun && r == 2) begin
+@@ -1341,6 +1399,10 @@
+         else $error("dispatch_control: give-up of a copy that is not waiting");
+       assert (!(|(dispatch_engines & ~available)))
+         else $error("dispatch_control: dispatch to an engine without room");
++      assert (!(candidate_valid_q && ((candidate_exclude_q ^ held_exclude) & healthy) != 8'd0))
++        else $error("dispatch_control: held candidate excludes other engines than its job's copies");
++      assert (!(give_up && !held_other))
++        else $error("dispatch_control: copy given up with no other copy of its job");
+     end
+   end
+ 
 diff -ruN a/rtl/progress_timer.sv b/rtl/progress_timer.sv
 --- a/rtl/progress_timer.sv
 +++ b/rtl/progress_timer.sv
