@@ -596,6 +596,21 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
     read_primary := false;
     read_shadow  := false;
 
+    -- A copy of the job can lose its engine to a quarantine while the
+    -- candidate waits, so its exclusion is read again from this state.
+    if candidate.valid then
+      n_candidate.other_copy := false;
+      for e : engine_t do
+        n_candidate.exclude[e] := false;
+      end;
+      for q : role_t do
+        if q != candidate.role & live_copy(candidate.slot, q) then
+          n_candidate.other_copy := true;
+          n_candidate.exclude[jobs[candidate.slot].copies[q].engine] := true;
+        end;
+      end;
+    end;
+
     -- digest grant (stage A)
     undefine n_stage1;
     n_stage1.valid := false;
@@ -839,6 +854,9 @@ ruleset cpl_ready : boolean; new_job : boolean; sampled : boolean; stall : 0..EN
         n_candidate.valid := false;
       elsif !exists e : engine_t do healthy(e) & !candidate.exclude[e] endexists
             & healthy_count() > 0 & candidate.other_copy then
+        assert forall e : engine_t do
+                 !healthy(e) | exists q : role_t do q != cr & live_copy(cs, q) & jobs[cs].copies[q].engine = e endexists
+               endforall "copy given up while a healthy engine holds no other copy of its job";
         given_up := true;
         n_token.valid := true;
         n_token.slot  := cs;
