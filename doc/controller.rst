@@ -210,8 +210,11 @@ every second cycle, whether or not a candidate is held. It is held off for one
 cycle after a candidate is dispatched or given up, so a claim comes at least
 two edges after the dispatch before it, once the dispatched copy is in the
 slot table. The claim stage takes the slot's first PEND copy, P, S or T in
-that order, moves it to WAIT and records the engines that hold the job's other
-live copies.
+that order, moves it to WAIT and records the engines of the job's other RUN
+or DONE copies. While the candidate is held, that record is read again from
+the slot table at every edge, because a RUN copy returns to PEND when its
+engine is quarantined. The record lags the table by one edge, in which that
+engine is quarantined and therefore not healthy.
 
 A claim is made when no candidate is held, or when the held candidate waits in
 that cycle and the found copy goes before it. A copy goes before another when
@@ -222,12 +225,13 @@ replaced in that cycle. A waiting candidate is therefore never dispatched once
 a copy that goes before it has been PEND for 3 edges, and replays and reruns
 leave in the order of Websterite-SCH Interface, section 6.4.
 
-A candidate goes to a healthy engine with room that holds no other copy. If
-every healthy engine holds another copy, and one engine at least is healthy,
-the copy is given up: a token takes the place of a digest in stage J and
-marks the copy LOST. A lost pair copy turns the job into a plain job, which
-completes with the surviving digest, without the sampled bit, and raises
-``event_sampling_suspended``. A lost rerun completes the job unresolved.
+A candidate goes to a healthy engine with room that holds no other copy and
+has not returned an accepted digest of the job. If every healthy engine is
+excluded so, and one engine at least is healthy, the copy is given up: a token
+takes the place of a digest in stage J and marks the copy LOST. A lost pair
+copy turns the job into a plain job, which completes with the surviving
+digest, without the sampled bit, and raises ``event_sampling_suspended``. A
+lost rerun completes the job unresolved.
 
 6  Digests, Compare and Rerun
 =============================
@@ -454,6 +458,8 @@ Both models check the properties below.
   it (section 5) has been PEND for 3 edges, the most that the search and
   claim take (Websterite-SCH Interface, section 6.4). ``messages.m`` replays
   PEND copies in any order, so its properties hold for every order.
+* ``pipeline.m``: a copy is given up only while every healthy engine holds
+  another RUN or DONE copy of its job (Websterite-SCH Interface, section 7.3).
 * Deadlock: in ``messages.m`` every job can still complete from every reached
   state (a liveness property). In ``pipeline.m`` no reached state with jobs in
   the block is stuck, where every clock edge leads back to itself.
@@ -489,9 +495,9 @@ Run                           States       Time (s)
 messages, 3 engines           4,556,616    193
 messages, 2 engines           805,016      20
 messages, 2 engines, 2 sets   9,799,864    288
-pipeline, 3 engines           2,823,781    198
-pipeline, 2 engines           560,437      13
-pipeline, 2 engines, 2 sets   622,355      14
+pipeline, 3 engines           2,823,781    215
+pipeline, 2 engines           560,437      14
+pipeline, 2 engines, 2 sets   618,939      14
 ============================= ============ =====================
 
 With ``RELEASE_DELAY`` at 1 the two-engine pipeline model stops at the edge
@@ -613,6 +619,14 @@ No. Trace                               Outcome                         Testbenc
     0's replay runs, that replay                                        first, and both jobs complete
     returns to PEND, and after the next                                 in order with their true
     release job 1's copy is sent first                                  digests
+13  a pair's copies are lost to         the candidate's record is read  pair_quarantine: a pair on
+    quarantines of their engines in     again from the slot table at    engines 0 and 1 with engine 2
+    turn, and one of the engines is     every edge (section 5)          full, both set in turn and the
+    released: a copy claimed while the                                  one set last released: the
+    other copy still ran there keeps                                    primary replay starts on it at
+    that engine in its record, and is                                   H+5; with engine 2 set too, the
+    given up although the released                                      job completes plain from the
+    engine holds no copy of the job                                     released engine
 === =================================== =============================== ===============================
 
 Cases 1 to 3 were found by the message model as the rules were first written.
@@ -631,6 +645,9 @@ pass them.
 Case 12 was found by the two-engine pipeline model with two sets, with the
 search and claim stages idle while a candidate is held, in 181,087 states. The
 pair_quarantine run of the testbench repeats it.
+With the candidate's record kept from its claim, the two-engine pipeline
+model with two sets stops at case 13 after 170,343 states, on the give-up
+property of section 10. The pair_quarantine run of the testbench repeats it.
 Each check was thereby seen to fail, and ``make model`` fails when a verifier
 reports an error, reports no result, or runs past its limit.
 

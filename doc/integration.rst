@@ -718,16 +718,17 @@ Least port hold slack at SS      41.1 ps (engine
 ======================================================
 
 Revision 7 (0x5753_0007) is revision 6 and revision 8 (0x5753_0008) is
-revision 4, each with two mends of the dispatch controller (Websterite-SCH
+revision 4, each with the mends of the dispatch controller (Websterite-SCH
 Specification, section 21). Replays and reruns that wait for an engine now
-leave oldest job first, and a pair's primary before its shadow, and the
-progress timer runs only while the engine owes a credit or digest at the
-ports and restarts at every launch that begins such a debt, so an engine is
-no longer quarantined up to the digest judge's wait early, or while it owes
-nothing. A
-driver needs no change for either. Revision 7 replaces revision 6 in the
-20-bank slot at 800 MHz, revision 8 replaces revision 4 in the 1 GHz grade,
-and the derivative carries revision 8's function (section 13).
+leave oldest job first, and a pair's primary before its shadow, a waiting copy
+can take a released engine whose copy of the job was lost to its quarantine,
+and the progress timer runs only while the engine owes a credit or digest at
+the ports and restarts at every launch that begins such a debt, so an engine
+is no longer quarantined up to the digest judge's wait early, or while it owes
+nothing. A driver needs no change for any of them. Revision 7 replaces
+revision 6 in the 20-bank slot at 800 MHz, revision 8 replaces revision 4 in
+the 1 GHz grade, and the derivative carries revision 8's function (section
+13).
 
 Each is laid out again in its slot. Its pins, pin order, outline, supply
 straps and feed points are those of the layout that it replaces, and its

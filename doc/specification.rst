@@ -2153,8 +2153,9 @@ shortage that ECO 2 met.
 21  Revisions 7 and 8: Replay Order and Timer Restart
 =====================================================
 
-Revisions 7 and 8 mend two faults of the dispatch controller that every
-earlier revision has, and every laid-out configuration is laid out again
+Revisions 7 and 8 mend faults of the dispatch controller that every earlier
+revision has, in the order and the exclusions of waiting replay copies and
+in the progress timer, and every laid-out configuration is laid out again
 with them. Revision 7 is revision 6 with the mends, at 800 MHz in the 20-bank
 slot, and reads 0x5753_0007. Revision 8 is revision 4 with the same mends,
 and reads 0x5753_0008 in the 1 GHz grade and 0x5753_1008 in the 16-bank
@@ -2191,6 +2192,20 @@ dispatch at Q+3) is unchanged, and ``STATUS.DISPATCH_STOPPED`` is set in every
 cycle in which the held candidate finds no healthy engine. An older copy that
 no free engine can take still holds back younger copies, as a ready job holds
 back younger jobs.
+
+The claim records the engines of the job's other running copies and of its
+accepted digests, which the candidate must avoid (Websterite-SCH Interface,
+section 7.3). That record was kept until the candidate left. A running copy
+returns to pending when its engine is quarantined, so after that engine's
+release the record still excluded an engine that held no copy of the job.
+The candidate then waited for another engine with room, holding back every
+younger job, or was given up while the released engine was free. The record
+is now read again from the slot table at every edge while the candidate is
+held, with a 64-to-1 selection of the three copies' states and engines. It
+lags the table by one edge, in which the engine that lost its copy is
+quarantined and not healthy, so every dispatch and give-up sees exactly the
+engines of section 7.3. An engine that returned an accepted digest of the
+job stays excluded after its release.
 
 21.2  Progress timer
 --------------------
@@ -2284,6 +2299,14 @@ replays wait, so that the order cannot pass by the cycle's parity. The
 registers run sets each engine in turn in mid-frame and requires the port to
 launch nothing from the edge after the quarantine acts.
 
+The pair_quarantine run also loses both copies of a pair to quarantines in
+turn and then releases one or both engines. The primary replay must start on
+a released engine at H+5 of the release, the first in round-robin order when
+two are free, and the shadow must avoid that engine. With a third healthy
+engine full, a released engine must take the copy rather than see it given
+up, and an engine whose digest of the job was accepted must stay excluded
+after its release.
+
 The planted faults take back each mend, and each configuration's ``ID``,
 besides the configuration's earlier faults.
 
@@ -2291,6 +2314,7 @@ besides the configuration's earlier faults.
 Fault                               Caught by
 =================================== ============================================
 Held candidate keeps its place      the pair_quarantine run
+Exclusion kept from the claim       the pair_quarantine run
 Timer not restarted at a launch     the progress run
 Timer run on the controller's debt  the progress run
 ``ID`` left at the earlier value    the register run
