@@ -32,7 +32,15 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
  
    input  logic [7:0]    dig_valid,
    output logic [7:0]    dig_ready,
-@@ -309,7 +309,6 @@
+@@ -247,6 +247,7 @@
+   logic [5:0]  candidate_slot_q;
+   logic [1:0]  candidate_role_q;
+   logic [7:0]  candidate_exclude_q;
++  logic [2:0]  candidate_engine_q [3];
+   logic        candidate_other_q;
+   logic        candidate_replay_q;
+   logic        token_valid_q;
+@@ -309,7 +310,6 @@
    logic [3:0] healthy_count;
    logic       two_healthy_q;
    logic       three_healthy_q;
@@ -40,7 +48,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
  
    always_comb begin
      for (int e = 0; e < 8; e++) begin
-@@ -318,7 +317,6 @@
+@@ -318,7 +318,6 @@
                & ~(entry_valid_q[e][1] & ~entry_fed_q[e][1])
                & ~(entry_valid_q[e][0] & entry_valid_q[e][1])
                & ~feed_busy[e];
@@ -48,7 +56,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
      end
      available = healthy & room;
      healthy_count = count_8(healthy);
-@@ -585,7 +583,6 @@
+@@ -585,7 +584,6 @@
      if (claim_state[ROLE_P] != COPY_PEND) begin
        claim_role = (claim_state[ROLE_S] == COPY_PEND) ? ROLE_S : ROLE_T;
      end
@@ -56,30 +64,29 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
  
      // engines that hold another live copy of the job
      claim_exclude = 8'd0;
-@@ -598,6 +595,31 @@
+@@ -598,6 +596,30 @@
      end
    end
  
 +  // A copy of the job can lose its engine to a quarantine while the
-+  // candidate waits, so the engines it excludes are read from the copy table
-+  // again at every edge. They lag the table by a cycle, in which the
-+  // quarantined engine is not healthy.
-+  logic [2:0]  held_state  [3];
-+  logic [2:0]  held_engine [3];
++  // candidate waits, so the states of the job's copies are read from the
++  // table again at every edge. Their engines are kept from the claim, since
++  // no copy of the job is dispatched while it is held. The exclusions lag
++  // the table by a cycle, in which the quarantined engine is not healthy.
++  logic [2:0]  held_state [3];
 +  logic [7:0]  held_exclude;
 +  logic        held_other;
 +
 +  always_comb begin
 +    for (int r = 0; r < 3; r++) begin
-+      held_state[r]  = copy_state_q[r][candidate_slot_q];
-+      held_engine[r] = copy_engine_q[r][candidate_slot_q];
++      held_state[r] = copy_state_q[r][candidate_slot_q];
 +    end
 +
 +    held_exclude = 8'd0;
 +    held_other   = 1'b0;
 +    for (int r = 0; r < 3; r++) begin
 +      if (2'(r) != candidate_role_q && (held_state[r] == COPY_RUN || held_state[r] == COPY_DONE)) begin
-+        held_exclude[held_engine[r]] = 1'b1;
++        held_exclude[candidate_engine_q[r]] = 1'b1;
 +        held_other = 1'b1;
 +      end
 +    end
@@ -144,9 +151,11 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        search_slot_q  <= search_next;
  
        if (claim_valid) begin
-@@ -920,6 +971,9 @@
+@@ -919,7 +970,11 @@
+       candidate_role_q    <= claim_role;
        candidate_exclude_q <= claim_exclude;
        candidate_other_q   <= claim_other;
++      candidate_engine_q  <= claim_engine;
        candidate_replay_q  <= (claim_role != ROLE_T) | slot_rerun_q[search_slot_q];
 +    end else if (candidate_valid_q) begin
 +      candidate_exclude_q <= held_exclude;
@@ -154,7 +163,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
      end
      if (give_up) begin
        token_slot_q <= candidate_slot_q;
-@@ -1100,6 +1154,7 @@
+@@ -1100,6 +1155,7 @@
    logic        primary_gone;
    logic        shadow_gone;
    logic [63:0] hit_claim;
@@ -162,7 +171,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
    logic [63:0] hit_judge;
    logic [63:0] hit_compare;
    logic [63:0] hit_issue;
-@@ -1117,6 +1172,7 @@
+@@ -1117,6 +1173,7 @@
        hit_written[s]  = job_written_valid & (job_written_slot == 6'(s));
        hit_assigned[s] = issue_valid_q & (issue_slot_q == 6'(s));
        hit_claim[s]    = claim_valid & (search_slot_q == 6'(s));
@@ -170,7 +179,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
        hit_judge[s]    = judge_active & (judge_slot_q == 6'(s));
        hit_compare[s]  = compare_valid_q & (compare_slot_q == 6'(s));
        hit_issue[s]    = completion_issue & (head_q == 6'(s));
-@@ -1229,6 +1285,8 @@
+@@ -1229,6 +1286,8 @@
              copy_state_q[r][s] <= shadow_gone ? COPY_PEND : COPY_RUN;
            end else if (hit_claim[s] && claim_role == 2'(r)) begin
              copy_state_q[r][s] <= COPY_WAIT;
@@ -179,7 +188,7 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
            end else if (hit_judge[s] && judge_role_q == 2'(r)) begin
              copy_state_q[r][s] <= judge_new_state;
            end else if (hit_compare[s] && compare_rerun && r == 2) begin
-@@ -1341,6 +1399,10 @@
+@@ -1341,6 +1400,16 @@
          else $error("dispatch_control: give-up of a copy that is not waiting");
        assert (!(|(dispatch_engines & ~available)))
          else $error("dispatch_control: dispatch to an engine without room");
@@ -187,6 +196,12 @@ diff -ruN a/rtl/dispatch_control.sv b/rtl/dispatch_control.sv
 +        else $error("dispatch_control: held candidate excludes other engines than its job's copies");
 +      assert (!(give_up && !held_other))
 +        else $error("dispatch_control: copy given up with no other copy of its job");
++      for (int r = 0; r < 3; r++) begin
++        assert (!(candidate_valid_q && 2'(r) != candidate_role_q
++                  && (copy_state_q[r][candidate_slot_q] == COPY_RUN || copy_state_q[r][candidate_slot_q] == COPY_DONE)
++                  && copy_engine_q[r][candidate_slot_q] != candidate_engine_q[r]))
++          else $error("dispatch_control: held candidate's record names another engine for copy %0d", r);
++      end
      end
    end
  
