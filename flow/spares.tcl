@@ -143,6 +143,34 @@ for {set column 0} {$column < $quarter_columns} {incr column} {
     }
 }
 
+# A plan's least count over the control units holds however the registers
+# fall: short of it, the control tiles with the most control registers get
+# a second set, a quarter of the tile the other way
+proc control_tile {x y} {
+    global registers core_x core_y quarter control_minimum control_share
+    set key [list [expr {int(($x - $core_x) / $quarter)}] [expr {int(($y - $core_y) / $quarter)}]]
+    if {![dict exists $registers $key]} { return 0 }
+    lassign [dict get $registers $key] all control
+    expr {$control >= $control_minimum && $control >= $control_share * $all}
+}
+
+set over_control 0
+foreach site $sites {
+    if {[control_tile [lindex $site 1] [lindex $site 2]]} { incr over_control }
+}
+set control_least [dict get $spare_sets_minimum control]
+set offset [expr {$quarter / 4.0}]
+foreach site [lsort -integer -decreasing -index 3 [lsearch -all -inline -index 0 $sites dense]] {
+    if {$over_control >= $control_least} break
+    lassign $site kind x y
+    set x [expr {$x - $offset}]
+    set y [expr {$y - $offset}]
+    if {[kept_out $x $y] || ![control_tile $x $y]} continue
+    lappend sites [list dense $x $y 0]
+    incr over_control
+}
+puts "spares: $over_control sets over the control units, at least $control_least planned"
+
 # Spare flops go to the dense sites with the most control registers
 set ranked [lsort -integer -decreasing -index 3 [lsearch -all -inline -index 0 $sites dense]]
 set flop_sites {}
