@@ -210,11 +210,12 @@ every second cycle, whether or not a candidate is held. It is held off for one
 cycle after a candidate is dispatched or given up, so a claim comes at least
 two edges after the dispatch before it, once the dispatched copy is in the
 slot table. The claim stage takes the slot's first PEND copy, P, S or T in
-that order, moves it to WAIT and records the engines of the job's other RUN
-or DONE copies. While the candidate is held, that record is read again from
-the slot table at every edge, because a RUN copy returns to PEND when its
-engine is quarantined. The record lags the table by one edge, in which that
-engine is quarantined and therefore not healthy.
+that order, moves it to WAIT and records the engines of the job's other RUN or
+DONE copies. While the candidate is held, the copies' states are read again
+from the slot table at every edge, because a RUN copy returns to PEND when its
+engine is quarantined, and their engines are kept from the claim. The
+exclusions lag the table by one edge, in which that engine is quarantined and
+therefore not healthy.
 
 A claim is made when no candidate is held, or when the held candidate waits in
 that cycle and the found copy goes before it. A copy goes before another when
@@ -619,10 +620,10 @@ No. Trace                               Outcome                         Testbenc
     0's replay runs, that replay                                        first, and both jobs complete
     returns to PEND, and after the next                                 in order with their true
     release job 1's copy is sent first                                  digests
-13  a pair's copies are lost to         the candidate's record is read  pair_quarantine: a pair on
-    quarantines of their engines in     again from the slot table at    engines 0 and 1 with engine 2
-    turn, and one of the engines is     every edge (section 5)          full, both set in turn and the
-    released: a copy claimed while the                                  one set last released: the
+13  a pair's copies are lost to         the candidate reads its job's   pair_quarantine: a pair on
+    quarantines of their engines in     copies' states from the slot    engines 0 and 1 with engine 2
+    turn, and one of the engines is     table again at every edge       full, both set in turn and the
+    released: a copy claimed while the  (section 5)                     one set last released: the
     other copy still ran there keeps                                    primary replay starts on it at
     that engine in its record, and is                                   H+5; with engine 2 set too, the
     given up although the released                                      job completes plain from the

@@ -2197,15 +2197,17 @@ The claim records the engines of the job's other running copies and of its
 accepted digests, which the candidate must avoid (Websterite-SCH Interface,
 section 7.3). That record was kept until the candidate left. A running copy
 returns to pending when its engine is quarantined, so after that engine's
-release the record still excluded an engine that held no copy of the job.
-The candidate then waited for another engine with room, holding back every
-younger job, or was given up while the released engine was free. The record
-is now read again from the slot table at every edge while the candidate is
-held, with a 64-to-1 selection of the three copies' states and engines. It
-lags the table by one edge, in which the engine that lost its copy is
-quarantined and not healthy, so every dispatch and give-up sees exactly the
-engines of section 7.3. An engine that returned an accepted digest of the
-job stays excluded after its release.
+release the record still excluded an engine that held no copy of the job. The
+candidate then waited for another engine with room, holding back every younger
+job, or was given up while the released engine was free. While the candidate
+is held, the states of the job's three copies are now read again from the slot
+table at every edge, with a 64-to-1 selection, and their engines are kept from
+the claim, because no copy of the job is dispatched while its candidate is
+held. The exclusions lag the table by one edge, in which the engine that lost
+its copy is quarantined and not healthy, so every dispatch and give-up sees
+exactly the engines of section 7.3. An engine that returned an accepted digest
+of the job stays excluded after its release. Assertions in the RTL compare the
+exclusions with the slot table in every cycle in which a candidate is held.
 
 21.2  Progress timer
 --------------------
@@ -2272,7 +2274,10 @@ b16                          patches, mends,
 ============== ============= ===================== ===================== =====================
 
 Revision 7 takes revision 5's spare plan, revision 8 revision 3's and the
-derivative its own. The flows repair setup after the clock tree with 150 ps
+derivative its own. Where a plan's sites give fewer sets over the control
+units than its least count, the spare stage adds a second set, a quarter of
+the tile away, to the control tiles with the most control registers until
+the count is met. The flows repair setup after the clock tree with 150 ps
 of margin, as before.
 
 21.5  Checks and planted faults
