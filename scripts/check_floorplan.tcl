@@ -625,14 +625,15 @@ if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
     # The repair after the clock tree may size a spare flop up or change
     # its threshold voltage, or buffer its scan hop for hold, so a spare
     # flop is any size and flavour of the planned scan flop, and its output
-    # may reach the next scan input through buffers
+    # may reach the next scan input through buffers or inverters, which the
+    # repair also uses in pairs as a buffer
     regsub {x\d+(p\d+)?_} $spare(flop_cell) {x*_} flop_family
     regsub {_[A-Z]+$} $flop_family {_*} flop_family
     proc scan_hop_only {net depth} {
         foreach load [$net getITerms] {
             if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
             set inst [$load getInst]
-            if {$depth >= 6 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+            if {$depth >= 6 || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return 0 }
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal]} continue
                 if {[$output getNet] eq "NULL" || ![scan_hop_only [$output getNet] [expr {$depth + 1}]]} { return 0 }
