@@ -82,19 +82,19 @@ websterite_sch_1ghz_rev3,wire_length_um,952616
 websterite_sch_1ghz_rev8,bench_read_latency_cycles,4
 websterite_sch_1ghz_rev8,bench_residency_cycles,558
 websterite_sch_1ghz_rev8,bench_source_bytes_per_cycle,32
-websterite_sch_1ghz_rev8,cell_area_um2,10394
+websterite_sch_1ghz_rev8,cell_area_um2,10469.5
 websterite_sch_1ghz_rev8,core_area_um2,46063.1
 websterite_sch_1ghz_rev8,die_area_um2,47974.3
 websterite_sch_1ghz_rev8,excepted_endpoints,28
 websterite_sch_1ghz_rev8,exceptions,5
-websterite_sch_1ghz_rev8,hold_slack_ns,0.007701
+websterite_sch_1ghz_rev8,hold_slack_ns,0.004459
 websterite_sch_1ghz_rev8,max_delays_ns,1
 websterite_sch_1ghz_rev8,period_ns,1
-websterite_sch_1ghz_rev8,power_mw,159.053
-websterite_sch_1ghz_rev8,setup_slack_ns,0.057974
-websterite_sch_1ghz_rev8,synth_cells,48473
-websterite_sch_1ghz_rev8,timed_endpoints,65700
-websterite_sch_1ghz_rev8,wire_length_um,962920
+websterite_sch_1ghz_rev8,power_mw,159.763
+websterite_sch_1ghz_rev8,setup_slack_ns,0.076527
+websterite_sch_1ghz_rev8,synth_cells,48828
+websterite_sch_1ghz_rev8,timed_endpoints,65745
+websterite_sch_1ghz_rev8,wire_length_um,948603
 websterite_sch_b16,bench_read_latency_cycles,4
 websterite_sch_b16,bench_residency_cycles,591
 websterite_sch_b16,bench_source_bytes_per_cycle,32
@@ -194,16 +194,16 @@ websterite_sch_rev5,wire_length_um,937168
 websterite_sch_rev7,bench_read_latency_cycles,4
 websterite_sch_rev7,bench_residency_cycles,558
 websterite_sch_rev7,bench_source_bytes_per_cycle,32
-websterite_sch_rev7,cell_area_um2,9760.79
+websterite_sch_rev7,cell_area_um2,9807.35
 websterite_sch_rev7,core_area_um2,46063.1
 websterite_sch_rev7,die_area_um2,47974.3
 websterite_sch_rev7,excepted_endpoints,28
 websterite_sch_rev7,exceptions,5
-websterite_sch_rev7,hold_slack_ns,0.012246
+websterite_sch_rev7,hold_slack_ns,0.008101
 websterite_sch_rev7,max_delays_ns,1.25
 websterite_sch_rev7,period_ns,1.25
-websterite_sch_rev7,power_mw,83.3417
-websterite_sch_rev7,setup_slack_ns,0.191254
-websterite_sch_rev7,synth_cells,48408
-websterite_sch_rev7,timed_endpoints,65799
-websterite_sch_rev7,wire_length_um,944719
+websterite_sch_rev7,power_mw,83.1831
+websterite_sch_rev7,setup_slack_ns,0.144384
+websterite_sch_rev7,synth_cells,49095
+websterite_sch_rev7,timed_endpoints,65844
+websterite_sch_rev7,wire_length_um,990757
