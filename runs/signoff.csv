@@ -98,19 +98,19 @@ websterite_sch_1ghz_rev8,wire_length_um,948603
 websterite_sch_b16,bench_read_latency_cycles,4
 websterite_sch_b16,bench_residency_cycles,591
 websterite_sch_b16,bench_source_bytes_per_cycle,32
-websterite_sch_b16,cell_area_um2,9388.05
+websterite_sch_b16,cell_area_um2,9482.64
 websterite_sch_b16,core_area_um2,39664
 websterite_sch_b16,die_area_um2,41439
 websterite_sch_b16,excepted_endpoints,28
 websterite_sch_b16,exceptions,5
-websterite_sch_b16,hold_slack_ns,0.012847
+websterite_sch_b16,hold_slack_ns,0.007073
 websterite_sch_b16,max_delays_ns,1.25
 websterite_sch_b16,period_ns,1.25
-websterite_sch_b16,power_mw,108.669
-websterite_sch_b16,setup_slack_ns,0.151619
-websterite_sch_b16,synth_cells,46771
-websterite_sch_b16,timed_endpoints,64448
-websterite_sch_b16,wire_length_um,874808
+websterite_sch_b16,power_mw,108.559
+websterite_sch_b16,setup_slack_ns,0.182577
+websterite_sch_b16,synth_cells,47262
+websterite_sch_b16,timed_endpoints,64493
+websterite_sch_b16,wire_length_um,887255
 websterite_sch_eco1,bench_read_latency_cycles,4
 websterite_sch_eco1,bench_residency_cycles,558
 websterite_sch_eco1,bench_source_bytes_per_cycle,32
