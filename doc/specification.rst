@@ -2329,24 +2329,28 @@ Timer run on the controller's debt  the progress run
 -------------
 
 Each configuration signed off with ``--release`` in a clean clone (runs
-release-1.9-rev7, release-1.9-rev8 and release-1.9-b16), on the layouts that
-the work tree's record runs had signed off. Their main figures are below.
+release-1.10-rev7, release-1.10-rev8 and release-1.10-b16), on the layouts
+that the work tree's record runs had signed off. Their main figures are
+below.
 
 ============================ ================= ================= =================
 Figure                       Revision 7        Revision 8, 1 GHz Derivative
 ============================ ================= ================= =================
-Cells after synthesis        48,408            48,473            46,771
-Cells placed                 66,826            74,461            63,440
-Setup slack, SS              +191.3 ps         +58.0 ps          +151.6 ps
-Hold slack, FF               +12.2 ps          +7.7 ps           +12.8 ps
-Worst slew, SS               217.8 ps          293.4 ps          240.2 ps
-Power, workload run          83.3 mW           159.1 mW          108.7 mW
-IR drop, VDD                 0.92%             2.69%             1.44%
-Coverage, lines and branches 100%, 99.1%       100%, 99.0%       100%, 99.0%
-Mutants caught               28/30, 19/20      28/30, 20/20      28/30, 20/20
+Cells after synthesis        49,095            48,828            47,262
+Cells placed                 67,146            73,488            64,515
+Utilization, floorplan check 48.92%            48.89%            48.97%
+Setup slack, SS              +144.4 ps         +76.5 ps          +182.6 ps
+Hold slack, FF               +8.1 ps           +4.5 ps           +7.1 ps
+Worst slew, SS               246.6 ps          256.3 ps          256.9 ps
+Power, workload run          83.2 mW           159.8 mW          108.6 mW
+IR drop, VDD                 1.22%             2.68%             1.44%
+Coverage, lines and branches 100%, 99.1%       100%, 99.1%       100%, 99.1%
+Mutants caught               28/30, 18/20      28/30, 19/20      28/30, 19/20
 ============================ ================= ================= =================
 
-Against release 1.8's layouts of the same revisions, setup moved from
-+198.6 to +191.3 ps, from +79.9 to +58.0 ps and from +193.8 to +151.6 ps,
-and hold at FF from +13.0 to +12.2 ps, from +10.5 to +7.7 ps and from +12.0
-to +12.8 ps. Power and IR drop moved by less than 0.5 mW and 0.1 point.
+Against release 1.9's layouts of the same revisions, the cells after
+synthesis grew by 687, 355 and 491, setup moved from +191.3 to +144.4 ps,
+from +58.0 to +76.5 ps and from +151.6 to +182.6 ps, and hold at FF from
++12.2 to +8.1 ps, from +7.7 to +4.5 ps and from +12.8 to +7.1 ps. Power
+moved by less than 1 mW. Revision 7's IR drop on VDD rose from 0.92% to
+1.22%, at a buffer at (98.6, 93.7) um rather than at a macro.

@@ -243,3 +243,79 @@ Derivative     b16-record-2,      release-1.9-b16, SIGNOFF PASS with 31
                SIGNOFF PASS with  checks, 7 own steps passed
                30 checks
 ============== ================== ============================================
+
+8  Excluded engines of a waiting copy
+=====================================
+
+The claim recorded the engines of the job's other running copies and of its
+accepted digests, and the candidate kept that record until it left. A
+running copy returns to pending when its engine is quarantined, so once
+that engine was released the candidate still avoided it, although it held
+no copy of the job (Websterite-SCH Interface, section 7.3). The copy waited
+for another engine with room, and every younger job waited behind it, or it
+was given up while the released engine was free. The bench's new cases in
+the pair_quarantine run failed on release 1.9's RTL in each configuration:
+
+::
+
+   pair on engines 0 and 1 with engine 2 full, engine 0 set, then engine 1
+     set and released: RELEASE accepted at edge 33509, so the primary replay
+     must start on engine 1 at edge 33519 (dispatch at H+5) and the shadow
+     replay on engine 2 once it returns credits from edge 33569, but frames
+     were seen on engine 2 at edge 33592, engine 1 at edge 33595
+
+The round-robin case saw engine 0 before engine 7, and the give-up case saw
+its one frame two edges late, after the primary had been given up and the
+shadow dispatched. With the mend all 12 runs pass in each configuration,
+and the pair_quarantine run grew from 33,326 to 36,842 cycles. The planted
+fault rev7_exclusion_kept_from_claim puts release 1.9's controller back. The
+pipeline model had the same record. A new give-up property stops it after
+170,343 states in the two-engine run with two sets, and with the record read
+at every step the three pipeline runs pass (Dispatch Controller, section 11,
+case 13).
+
+The mend's first form read the three copies' states and engines by the
+candidate's slot at every edge, 18 bits of 64-to-1 selection. It added 633
+cells after synthesis in revision 7 and 844 in revision 8 and the
+derivative, and each configuration was laid out with it (rev7-trial-4,
+rev8-trial-3, b16-trial-9, all met in the layout tool and in the slack
+check). Revision 7's record run passed (rev7-record-3, SIGNOFF PASS with 31
+checks), but revision 8's failed in the faults check, whose clean run of the
+floorplan check failed before any fault was applied:
+
+::
+
+   FAIL utilization: cells 7599.5 + macros 14981.1 over core 46063.1 um2 =
+     49.02% (target 48% within 1 point, flow setting 0.48)
+
+Revision 8's placement had filled 48.80% at release 1.9. No copy of the job
+is dispatched while its candidate is held, so the copies' engines cannot
+change then. The second form keeps them from the claim and reads only the
+states again (Websterite-SCH Specification, section 21.1), with a third
+assertion that the engines still match the table. Revision 8 then took 465
+fewer cells after synthesis than the first form, and its placement 48.89%.
+Revision 7's new placement (rev7-trial-5) moved the control registers so
+that revision 5's spare plan gave 169 sets over the control units against
+its least count of 170. The spare stage now adds second sets over the busiest control tiles
+when a plan falls short, and revision 7 took one. The figures of the second
+form's layouts are below, first the layout tool's, then sign-off's slack
+check (runs rev7-trial-6, rev8-trial-4, b16-trial-10 and the slack runs
+rev7-slack-5, rev8-slack-5 and b16-slack-5).
+
+=============== ================ ================ ================
+Layout          Revision 7       Revision 8       Derivative
+=============== ================ ================ ================
+Cells, synth    49,119           48,852           47,282
+Cells placed    67,146           73,488           64,515
+Utilization     48.92%           48.89%           48.97%
+Setup, SS       +124.7 ps        +60.6 ps         +174.4 ps
+Hold, FF        +10.4 ps         +5.9 ps          +9.4 ps
+Router markers  0                0                0
+Sign-off setup  +144.4 ps        +76.5 ps         +182.6 ps
+Sign-off hold   +8.1 ps          +4.5 ps          +7.1 ps
+=============== ================ ================ ================
+
+The ECO stage met every target in one round in revision 7 and the
+derivative, and revision 8 needed no repair. No path through the
+selection from ``candidate_slot_q`` is among the 20 worst setup paths that
+the layout tool reports in any of them.

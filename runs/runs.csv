@@ -121,3 +121,24 @@ b16-record-2,2026-12-26,99060e7,signoff,151.6,0.0,12.8,,0,9388.0,63440,SIGNOFF P
 release-1.9-rev7,2026-12-26,a19d3ab,signoff,191.3,0.0,12.2,,0,9760.8,66826,release 1.9: clean clone beside the locked limits; layouts built from the RTL at 99060e7 equal the work tree's by SHA-256; make signoff-rev7 --release SIGNOFF PASS 32 checks and 8 own steps in 56 minutes; every figure equal to rev7-record-2; release.rst 15
 release-1.9-rev8,2026-12-26,57a87a6,signoff,58.0,0.0,7.7,,0,10394.0,74461,release 1.9: same clone; make signoff-rev8 --release SIGNOFF PASS 32 checks and 7 own steps in 54 minutes; every figure equal to rev8-record-3; release.rst 15
 release-1.9-b16,2026-12-26,57a87a6,signoff,151.6,0.0,12.8,,0,9388.0,63440,release 1.9: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 7 own steps in 54 minutes; every figure equal to b16-record-2; release.rst 15
+rev7-trial-4,2026-12-26,dd06651,finish,116.5,0.0,6.2,,0,9893.5,67697,revision 7 laid out again with the held candidate's exclusions read at every edge; 49041 cells after synthesis (+633); the ECO stage ran no repair round; worst setup path in the intake's chunk check; layout tool's figures; 0 router markers; rev7.rst 8
+rev8-trial-3,2026-12-26,dd06651,finish,40.7,0.0,8.7,,0,10581.4,75683,revision 8 laid out again with the same mend; 49317 cells after synthesis (+844); one ECO round met every target; worst setup path from PROGRESS_LIMIT into the timers; layout tool's figures; 0 router markers; rev7.rst 8
+b16-trial-9,2026-12-26,dd06651,finish,109.0,0.0,11.0,,0,9577.4,65076,the derivative laid out again with the same mend; 47615 cells after synthesis (+844); one ECO round met every target; layout tool's figures; 0 router markers; rev7.rst 8
+rev7-slack-4,2026-12-26,dd06651,signoff,128.3,,3.1,,,9893.5,67697,rev7-trial-4's layout with --only slack: 36 of 36 passed; least hold dig_data[497] to g_port[7] pin_data_q[49] at FF; rev7.rst 8
+rev8-slack-4,2026-12-26,dd06651,signoff,62.3,,9.4,,,10581.4,75683,rev8-trial-3's layout with --only slack: 36 of 36 passed; rev7.rst 8
+b16-slack-4,2026-12-26,dd06651,signoff,121.9,,7.8,,,9577.4,65076,b16-trial-9's layout with --only slack: 36 of 36 passed; rev7.rst 8
+rev7-rest-2,2026-12-26,dd06651,signoff,,,,,,9893.5,67697,the layout checks without the bench's: placement size structure grid crossings frozen lvs and equiv passed; stopped after 20 minutes to start the record runs; not counted
+rev8-rest-2,2026-12-26,dd06651,signoff,,,,,,10581.4,75683,the same on revision 8: placement size structure grid frozen lvs and equiv passed; stopped with rev7-rest-2; not counted
+rev7-record-3,2026-12-26,7537c46,signoff,,,,,0,9893.5,67697,the mend's first form (rev7-trial-4) with --record in the work tree: SIGNOFF PASS with 31 checks and 9 own steps passed in 62 minutes beside rev8-record-4; its record was not kept because the second form replaced the layout; rev7.rst 8
+rev8-record-4,2026-12-26,7537c46,signoff,,,,,0,10581.4,75683,the mend's first form (rev8-trial-3) with --record: SIGNOFF FAIL in faults; the clean run of the floorplan check failed on utilization 49.02% against 48% within 1 point; own steps stopped after the four-state check; rev7.rst 8
+rev7-trial-5,2026-12-26,ac8b90c,place,,,,,,,,the mend's second form (engines kept from the claim); 49119 cells after synthesis; utilization 48.92%; the floorplan check failed on spare_regions with 169 sets over the control units against 170; rev7.rst 8
+rev7-trial-6,2026-12-26,81e7a30,finish,124.7,0.0,10.4,,0,9807.4,67146,the second form with the spare stage's added set over the control units (170 of 170); one ECO round met every target; layout tool's figures; 0 router markers; rev7.rst 8
+rev8-trial-4,2026-12-26,ac8b90c,finish,60.6,0.0,5.9,,0,10469.5,73488,the second form on revision 8; 48852 cells after synthesis (465 fewer than the first form); utilization 48.89%; the ECO stage found nothing to repair; layout tool's figures; 0 router markers; rev7.rst 8
+b16-trial-10,2026-12-26,81e7a30,finish,174.4,0.0,9.4,,0,9482.6,64515,the second form on the derivative; 47282 cells after synthesis; utilization 48.97%; 162 sets over the control units against 160; layout tool's figures; 0 router markers; rev7.rst 8
+rev7-slack-5,2026-12-26,a72c65c,signoff,144.4,,8.1,,,9807.4,67146,rev7-trial-6's layout with --only slack: 36 of 36 passed; rev7.rst 8
+rev8-slack-5,2026-12-26,a72c65c,signoff,76.5,,4.5,,,10469.5,73488,rev8-trial-4's layout with --only slack: 36 of 36 passed; rev7.rst 8
+b16-slack-5,2026-12-26,a72c65c,signoff,182.6,,7.1,,,9482.6,64515,b16-trial-10's layout with --only slack: 36 of 36 passed; rev7.rst 8
+rev7-record-4,2026-12-26,a72c65c,signoff,144.4,0.0,8.1,,0,9807.4,67146,SIGNOFF PASS with --record in the work tree: 31 checks (record written); 8 own steps passed in 50 minutes; power 83.2 mW; IR 1.22%; coverage 100% and 99.1%; mutants 28/30 and 18/20 (survivors 8 and 27 the equivalent pair; control 97 the held role term and 98 port 7's partner term; both equivalent; not proved by sign-off); faults 22 of 22; rev7.rst 8
+rev8-record-5,2026-12-26,a72c65c,signoff,76.5,0.0,4.5,,0,10469.5,73488,SIGNOFF PASS with --record in the work tree: 31 checks (record written); power 159.8 mW; IR 2.68%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (control 97 the held role term); faults 15 of 15; own step check-floorplan-routed failed on spare_outputs (a spare flop's scan hop through two inverters) and passed after the check's fix; the other 6 own steps passed; rev7.rst 8
+b16-record-3,2026-12-26,4955338,signoff,182.6,0.0,7.1,,0,9482.6,64515,SIGNOFF PASS with --record in the work tree: 30 checks (record written); 7 own steps passed in 45 minutes; power 108.6 mW; IR 1.44%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (control 97 the held role term); faults 16 of 16; rev7.rst 8
+release-1.10-rev7,2026-12-26,4955338,signoff,144.4,0.0,8.1,,0,9807.4,67146,release 1.10: clean clone beside the locked limits; layouts built from the RTL at a72c65c equal the work tree's by SHA-256; make signoff-rev7 --release SIGNOFF PASS 32 checks and 8 own steps in 49 minutes; every figure equal to rev7-record-4; release.rst 16
