@@ -319,3 +319,43 @@ The ECO stage met every target in one round in revision 7 and the
 derivative, and revision 8 needed no repair. No path through the
 selection from ``candidate_slot_q`` is among the 20 worst setup paths that
 the layout tool reports in any of them.
+
+Each configuration was then recorded by a whole sign-off run with
+``--record`` in the work tree, two at a time, and all three passed. Revision
+8's own steps then failed in the routed floorplan check:
+
+::
+
+   FAIL spare_outputs: 1 free spare outputs in use
+        spare_117_flop/QN drives A
+
+The repair had buffered that spare flop's scan hop for hold with two INVx1
+cells, and the check followed only buffers along a scan hop. It now follows
+inverters too, and the item passes. A copy of the DEF with the spare NAND2's
+input moved onto the flop's scan net still fails the item. The layouts were
+then signed off with ``--release`` in a clean clone whose layouts equal the
+work tree's by SHA-256 (runs/release.rst, section 16). The runs are listed
+below, and their main figures are those of Websterite-SCH Specification,
+section 21.6.
+
+============== ================== ============================================
+Configuration  Record run         Release run
+============== ================== ============================================
+Revision 7     rev7-record-4,     release-1.10-rev7, SIGNOFF PASS with 32
+               SIGNOFF PASS with  checks, 8 own steps passed
+               31 checks
+Revision 8     rev8-record-5,     release-1.10-rev8, SIGNOFF PASS with 32
+               SIGNOFF PASS with  checks, 7 own steps passed
+               31 checks
+Derivative     b16-record-3,      release-1.10-b16, SIGNOFF PASS with 31
+               SIGNOFF PASS with  checks, 7 own steps passed
+               30 checks
+============== ================== ============================================
+
+The mutant draws moved with the RTL's lines. Each control draw left the
+role term stuck at 1 where the held candidate's exclusions are read again
+(mutant 97). It lets the candidate's own copy count, but that copy is WAIT
+in every cycle in which the candidate is held, so it adds no engine and no
+other copy. Revision 7's control draw also left port 7's partner credit term
+(mutant 98), equivalent at the ports as in section 7. Sign-off proved
+neither, and both draws were left as drawn.

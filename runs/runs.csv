@@ -142,3 +142,6 @@ rev7-record-4,2026-12-26,a72c65c,signoff,144.4,0.0,8.1,,0,9807.4,67146,SIGNOFF P
 rev8-record-5,2026-12-26,a72c65c,signoff,76.5,0.0,4.5,,0,10469.5,73488,SIGNOFF PASS with --record in the work tree: 31 checks (record written); power 159.8 mW; IR 2.68%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (control 97 the held role term); faults 15 of 15; own step check-floorplan-routed failed on spare_outputs (a spare flop's scan hop through two inverters) and passed after the check's fix; the other 6 own steps passed; rev7.rst 8
 b16-record-3,2026-12-26,4955338,signoff,182.6,0.0,7.1,,0,9482.6,64515,SIGNOFF PASS with --record in the work tree: 30 checks (record written); 7 own steps passed in 45 minutes; power 108.6 mW; IR 1.44%; coverage 100% and 99.1%; mutants 28/30 and 19/20 (control 97 the held role term); faults 16 of 16; rev7.rst 8
 release-1.10-rev7,2026-12-26,4955338,signoff,144.4,0.0,8.1,,0,9807.4,67146,release 1.10: clean clone beside the locked limits; layouts built from the RTL at a72c65c equal the work tree's by SHA-256; make signoff-rev7 --release SIGNOFF PASS 32 checks and 8 own steps in 49 minutes; every figure equal to rev7-record-4; release.rst 16
+ci-release-1.10,2026-12-26,ddc4f2e,ci,,,,,,,,.ci/run on a clean clone with an empty home folder: 8 steps passed in 1403 s beside two sign-off runs; release.rst 16
+release-1.10-rev8,2026-12-26,d6c684f,signoff,76.5,0.0,4.5,,0,10469.5,73488,release 1.10: same clone; make signoff-rev8 --release SIGNOFF PASS 32 checks and 7 own steps in 50 minutes; the routed floorplan check passed with the fixed check; every figure equal to rev8-record-5; release.rst 16
+release-1.10-b16,2026-12-26,d6c684f,signoff,182.6,0.0,7.1,,0,9482.6,64515,release 1.10: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 7 own steps in 54 minutes; every figure equal to b16-record-3; release.rst 16
