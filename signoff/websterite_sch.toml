@@ -65,13 +65,13 @@ built     = "build/backend/views/websterite_sch_*.lib"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous slice reset, taken into clk by a two-flop synchronizer and used synchronously after it"
 
 [[crossing]]
 scheme = "reset"
 from   = ["lite_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous register interface reset, taken into lite_clk by a two-flop synchronizer and used synchronously after it"
 
 [[inserted]]

@@ -20,11 +20,12 @@ gds   = "build/eco1/backend/final.gds"
 # Frozen design
 # ============================================================================
 
-# The ECO starts from release 1.0's routed database as make rebuilds it
+# The ECO starts from the routed database of release 1.0's configuration as
+# make builds it from this checkout
 [frozen]
 start  = "build/backend/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_052965_", "_054651_", "_054652_", "_054656_", "_054662_", "_054665_", "_054674_", "_054677_", "_054678_", "_054679_", "_054680_", "_054684_", "_054685_", "_054689_", "_054690_", "_054691_", "_056298_", "_056299_", "_056395_", "_056396_", "_056397_", "_056399_", "_056401_", "_056441_", "_056442_", "_056443_", "_056444_", "_056445_", "_056446_", "_056447_", "_056487_", "_056488_", "_056489_", "_056490_", "_056491_", "_056529_", "_056530_", "_056531_", "_056532_", "_056533_", "_056571_", "_056572_", "_056573_", "_056574_", "_056575_", "_056614_", "_056615_", "_056616_", "_056617_", "_056618_", "_056656_", "_056657_", "_056658_", "_056659_", "_056708_", "_056709_", "_056710_", "rebuffer195", "rebuffer3474", "rebuffer5101", "rebuffer5105", "rebuffer9140", "rebuffer9143", "u_register_block.quarantine_set_q[0]$_SDFF_PP0_", "u_register_block.quarantine_set_q[1]$_SDFF_PP0_", "u_register_block.quarantine_set_q[2]$_SDFF_PP0_", "u_register_block.quarantine_set_q[3]$_SDFF_PP0_", "u_register_block.quarantine_set_q[4]$_SDFF_PP0_", "u_register_block.quarantine_set_q[5]$_SDFF_PP0_", "u_register_block.quarantine_set_q[6]$_SDFF_PP0_", "u_register_block.quarantine_set_q[7]$_SDFF_PP0_", "u_register_block.quarantine_set_strobe_q[0]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[1]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[2]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[3]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[4]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[5]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[6]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[7]$_DFF_P_"]
+except = ["_054603_", "_054604_", "_054608_", "_054614_", "_054617_", "_054626_", "_054629_", "_054630_", "_054631_", "_054632_", "_054636_", "_054637_", "_054641_", "_054642_", "_054643_", "_056023_", "_056024_", "_056035_", "_056036_", "_056037_", "_056303_", "_056409_", "_056411_", "_056412_", "_056414_", "_056415_", "_056417_", "_056455_", "_056456_", "_056457_", "_056459_", "_056460_", "_056462_", "_056463_", "_056464_", "_056508_", "_056509_", "_056510_", "_056511_", "_056550_", "_056551_", "_056553_", "_056591_", "_056592_", "_056593_", "_056639_", "_056640_", "_056683_", "_056685_", "_056686_", "rebuffer3381", "rebuffer4916", "rebuffer7098", "rebuffer9726", "rebuffer9727", "rebuffer9748", "rebuffer9792", "u_register_block.quarantine_set_q[0]$_SDFF_PP0_", "u_register_block.quarantine_set_q[1]$_SDFF_PP0_", "u_register_block.quarantine_set_q[2]$_SDFF_PP0_", "u_register_block.quarantine_set_q[3]$_SDFF_PP0_", "u_register_block.quarantine_set_q[4]$_SDFF_PP0_", "u_register_block.quarantine_set_q[5]$_SDFF_PP0_", "u_register_block.quarantine_set_q[6]$_SDFF_PP0_", "u_register_block.quarantine_set_q[7]$_SDFF_PP0_", "u_register_block.quarantine_set_strobe_q[0]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[1]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[2]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[3]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[4]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[5]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[6]$_DFF_P_", "u_register_block.quarantine_set_strobe_q[7]$_DFF_P_"]
 reason = "functional ECO 1 on the signed-off layout: QUARANTINE_SET and ID revision 2. The exceptions are the dead gates that the ECO removes and the 16 registers that it adds, as make eco1-frozen-except lists them"
 
 # Own goals of the ECO, from the plan's estimates (Specification, section 15.5)
@@ -95,13 +96,13 @@ built     = "build/eco1/backend/views/websterite_sch_*.lib"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous slice reset, taken into clk by a two-flop synchronizer and used synchronously after it"
 
 [[crossing]]
 scheme = "reset"
 from   = ["lite_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous register interface reset, taken into lite_clk by a two-flop synchronizer and used synchronously after it"
 
 [[inserted]]
