@@ -2,19 +2,19 @@ name,figure,value
 websterite_sch,bench_read_latency_cycles,4
 websterite_sch,bench_residency_cycles,558
 websterite_sch,bench_source_bytes_per_cycle,32
-websterite_sch,cell_area_um2,9331.58
+websterite_sch,cell_area_um2,9390.03
 websterite_sch,core_area_um2,46063.1
 websterite_sch,die_area_um2,47974.3
 websterite_sch,excepted_endpoints,28
-websterite_sch,exceptions,6
-websterite_sch,hold_slack_ns,0.005876
+websterite_sch,exceptions,5
+websterite_sch,hold_slack_ns,0.007711
 websterite_sch,max_delays_ns,1.25
 websterite_sch,period_ns,1.25
-websterite_sch,power_mw,126.72
-websterite_sch,setup_slack_ns,0.199736
-websterite_sch,synth_cells,47648
-websterite_sch,timed_endpoints,53204
-websterite_sch,wire_length_um,952488
+websterite_sch,power_mw,126.548
+websterite_sch,setup_slack_ns,0.083093
+websterite_sch,synth_cells,47599
+websterite_sch,timed_endpoints,65360
+websterite_sch,wire_length_um,950424
 websterite_sch_1ghz,bench_read_latency_cycles,4
 websterite_sch_1ghz,bench_residency_cycles,558
 websterite_sch_1ghz,bench_source_bytes_per_cycle,32
@@ -114,19 +114,19 @@ websterite_sch_b16,wire_length_um,887255
 websterite_sch_eco1,bench_read_latency_cycles,4
 websterite_sch_eco1,bench_residency_cycles,558
 websterite_sch_eco1,bench_source_bytes_per_cycle,32
-websterite_sch_eco1,cell_area_um2,9351.06
+websterite_sch_eco1,cell_area_um2,9414.51
 websterite_sch_eco1,core_area_um2,46063.1
 websterite_sch_eco1,die_area_um2,47974.3
 websterite_sch_eco1,excepted_endpoints,28
-websterite_sch_eco1,exceptions,6
-websterite_sch_eco1,hold_slack_ns,0.005786
+websterite_sch_eco1,exceptions,5
+websterite_sch_eco1,hold_slack_ns,0.007814
 websterite_sch_eco1,max_delays_ns,1.25
 websterite_sch_eco1,period_ns,1.25
-websterite_sch_eco1,power_mw,126.747
-websterite_sch_eco1,setup_slack_ns,0.090329
-websterite_sch_eco1,synth_cells,47482
-websterite_sch_eco1,timed_endpoints,53268
-websterite_sch_eco1,wire_length_um,957455
+websterite_sch_eco1,power_mw,126.569
+websterite_sch_eco1,setup_slack_ns,0.047281
+websterite_sch_eco1,synth_cells,47387
+websterite_sch_eco1,timed_endpoints,65440
+websterite_sch_eco1,wire_length_um,955269
 websterite_sch_eco2,bench_read_latency_cycles,4
 websterite_sch_eco2,bench_residency_cycles,558
 websterite_sch_eco2,bench_source_bytes_per_cycle,32
