@@ -145,3 +145,5 @@ release-1.10-rev7,2026-12-26,4955338,signoff,144.4,0.0,8.1,,0,9807.4,67146,relea
 ci-release-1.10,2026-12-26,ddc4f2e,ci,,,,,,,,.ci/run on a clean clone with an empty home folder: 8 steps passed in 1403 s beside two sign-off runs; release.rst 16
 release-1.10-rev8,2026-12-26,d6c684f,signoff,76.5,0.0,4.5,,0,10469.5,73488,release 1.10: same clone; make signoff-rev8 --release SIGNOFF PASS 32 checks and 7 own steps in 50 minutes; the routed floorplan check passed with the fixed check; every figure equal to rev8-record-5; release.rst 16
 release-1.10-b16,2026-12-26,d6c684f,signoff,182.6,0.0,7.1,,0,9482.6,64515,release 1.10: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 7 own steps in 54 minutes; every figure equal to b16-record-3; release.rst 16
+base-record-1,2026-12-26,e37c904,signoff,83.1,0.0,7.7,,0,9390.0,62903,release 1.0's configuration at the current constraints with --record in the work tree: 29 checks passed and rebuilt failed on the three timing models (record written); 7 own steps passed after it; power 126.5 mW; IR 2.60%; mutants 28/30 and 19/20 (survivors 8 and 26 the equivalent pair; control 95 port 7's partner term); faults 7 of 7; release.rst 17
+eco1-record-1,2026-12-26,e37c904,signoff,47.3,0.0,7.8,,0,9414.5,63108,ECO 1 on that layout with --record in a clone: 30 checks passed and rebuilt failed on the three timing models (record written); 262 cells added and 57 removed; 7 own steps passed in the work tree on a layout equal by SHA-256; power 126.6 mW; mutants 28/30 and 19/20; faults 9 of 9; release.rst 17

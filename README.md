@@ -85,7 +85,7 @@ Each configuration is rebuilt from a clean checkout to GDS and hand-off views, s
 
 Revision 7 is built in build/rev7 from revision 6's patches (eco/, eco/rev3, eco/eco2, eco/rev5, eco/rev6), the mends (eco/rev7/mends.patch and the bench's eco/rev7/mends_bench.patch) and its `ID` (eco/rev7), with revision 5's spare plan (flow/spare_settings_rev5.tcl); `signoff-rev7` first builds release 1.0's layout, whose ports, pins, pin order and outline the configuration holds revision 7 to. Revision 8 is built in build/1ghz/rev8 from revision 4's patches, the same mends and its `ID` (eco/rev8), with the grade's settings (flow/grade_1ghz.tcl) and revision 3's spare plan, and is held to release 1.1's layout. The derivative is built in build/b16 from revision 4's patches, its own (eco/b16), the mends and its `ID` (eco/rev8/b16_*.patch), with its settings in flow/grade_b16.tcl and its spare plan in flow/spare_settings_b16.tcl. The make files are flow/rev7.mk, flow/rev8.mk and flow/b16.mk, and Specification section 21 gives the plan.
 
-The layouts of releases 1.0 to 1.7 (release 1.0 and the 1 GHz grade, revisions 2 to 6 and the derivative at revision 4) and their ECO scripts and patches stay in the tree, but at this commit they are outside CI and no configuration above builds their ECOs: the constraints changed (Specification, section 21.3), so they no longer rebuild to their released databases. They build and sign off at release 1.7, tag v1.7 (commit b2ce164), with the targets that its README names, `make signoff`, `signoff-rev3`, `signoff-eco2`, `signoff-rev5`, `signoff-rev6` and `ci-released` among them. Release 1.8's layouts of the three current configurations, with release 1.8's timer and an ECO stage of one round, build and sign off at tag v1.8 (commit f76371e) with the same targets as above. Release 1.9's layouts, with the record of a waiting copy's excluded engines kept from its claim, build and sign off at tag v1.9 (commit b0554bc) with the same targets.
+Release 1.0's configuration (revision 1) and its functional ECO 1 (revision 2) at 800 MHz are built from this checkout with the current constraints (Specification, section 21.3), so their layouts are no longer the databases of releases 1.0 and 1.2, and release 1.0's layout is revision 7's slot reference. `make signoff THREADS=8` builds both, signs them off beside the locked limits and runs seven own steps on each (sixteen steps in all). Their records and timing models were written from runs base-record-1 and eco1-record-1, and a clean clone's `make signoff` is recorded in runs/release.rst, section 17. The other layouts of releases 1.0 to 1.7 (the 1 GHz grade's releases 1.1 and 1.2, revisions 3 to 6 and the derivative at revision 4) and their ECO scripts and patches stay in the tree, but at this commit they are outside CI and were not run: their records, timing models and ECO exception lists are those of release 1.7's constraints, against which release 1.0's configuration failed its record check at this commit, so `make signoff GRADE=1ghz`, `signoff-rev3`, `signoff-eco2`, `signoff-rev5`, `signoff-rev6` and `ci-released` are not expected to sign them off here. They build and sign off at release 1.7, tag v1.7 (commit b2ce164), with the targets that its README names. Release 1.8's layouts of the three current configurations, with release 1.8's timer and an ECO stage of one round, build and sign off at tag v1.8 (commit f76371e) with the same targets as above. Release 1.9's layouts, with the record of a waiting copy's excluded engines kept from its claim, build and sign off at tag v1.9 (commit b0554bc) with the same targets.
 
 Results repeat exactly only at the same thread count. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about twelve minutes on four threads, outside CI).
 
@@ -102,6 +102,7 @@ The base RTL is frozen at commit 4b31d1b (Websterite-SCH Specification, section 
 - ASAP7 has no antenna rules, so antenna checking is not applicable.
 - The one-bit epoch tells apart the jobs of one release only, so the host must reset an engine before releasing its quarantine.
 - 1 GHz grade: the engine feed outputs keep 86.8 ps of their 625 ps budget against the grade's views at SS, the least of any interface, setup keeps +76.5 ps, hold at FF +4.5 ps, the worst slew is 256.3 ps against 320 ps, and the IR drop is 2.68% against the limit of 3%.
+- Release 1.0's configuration and ECO 1, as `make signoff` builds them at this commit, keep the function of revisions 1 and 2, with the faults that revisions 7 and 8 mend (Specification, section 21), and draw 126.5 and 126.6 mW on the workload run, above the limit of 100 mW that their configurations do not hold (it came with revision 5). Their setup slack is +83.1 and +47.3 ps, hold +7.7 and +7.8 ps (runs base-record-1 and eco1-record-1). `make signoff GRADE=1ghz` and the targets of revisions 3 to 6 were not run at this commit and are not expected to sign off here (section 5).
 - The layouts of releases 1.0 to 1.9, which build at their tags, keep a waiting copy's excluded engines from its claim, so there a released engine can stay excluded (Specification, section 21.1).
 - Utilization at the floorplan check is 48.92%, 48.89% and 48.97% in the three layouts, within 0.11 points of the check's bound of 49%, so a later change that adds cells to these outlines will need to save area elsewhere.
 - The bench's order checks are directed cases: a rerun behind an older replay, two replays, a pair's two replays in both orders with the freeing edge swept over four cycles, and the pipeline model's counterexample 12. They allow the replay up to H+32 of the set, where Interface section 7.8's H+14 does not strictly apply, so the order itself catches the fault. The model checks the order at two jobs.
