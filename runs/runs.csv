@@ -147,3 +147,6 @@ release-1.10-rev8,2026-12-26,d6c684f,signoff,76.5,0.0,4.5,,0,10469.5,73488,relea
 release-1.10-b16,2026-12-26,d6c684f,signoff,182.6,0.0,7.1,,0,9482.6,64515,release 1.10: same clone; make signoff-b16 --release SIGNOFF PASS 31 checks (frozen not applicable) and 7 own steps in 54 minutes; every figure equal to b16-record-3; release.rst 16
 base-record-1,2026-12-26,e37c904,signoff,83.1,0.0,7.7,,0,9390.0,62903,release 1.0's configuration at the current constraints with --record in the work tree: 29 checks passed and rebuilt failed on the three timing models (record written); 7 own steps passed after it; power 126.5 mW; IR 2.60%; mutants 28/30 and 19/20 (survivors 8 and 26 the equivalent pair; control 95 port 7's partner term); faults 7 of 7; release.rst 17
 eco1-record-1,2026-12-26,e37c904,signoff,47.3,0.0,7.8,,0,9414.5,63108,ECO 1 on that layout with --record in a clone: 30 checks passed and rebuilt failed on the three timing models (record written); 262 cells added and 57 removed; 7 own steps passed in the work tree on a layout equal by SHA-256; power 126.6 mW; mutants 28/30 and 19/20; faults 9 of 9; release.rst 17
+base-clean-1,2026-12-27,bdc61d4,signoff,83.1,0.0,7.7,,0,9390.0,62903,clean clone beside the locked limits: make signoff SIGNOFF PASS 31 checks (frozen not applicable) and 7 own steps; final.def equal to the work tree's by SHA-256; every figure equal to base-record-1; release.rst 17
+eco1-clean-1,2026-12-27,bdc61d4,signoff,47.3,0.0,7.8,,0,9414.5,63108,same make signoff: SIGNOFF PASS 32 checks and 7 own steps; 16 steps in 123 minutes; every figure equal to eco1-record-1; release.rst 17
+ci-acf6b69,2026-12-27,acf6b69,ci,,,,,,,,.ci/run on a clean clone with an empty home folder: 8 steps passed in 1741 s beside the make signoff run; release.rst 17

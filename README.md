@@ -75,7 +75,7 @@ The test command runs, for revision 7, the sign-off checks of the lock, design d
 
     make ci
 
-On a clean clone of commit ddc4f2e with an empty home folder, `.ci/run` passed its 8 steps in 1,403 s (23.4 minutes) while two sign-off runs shared the machine: revision 7's checks 414 s, its flow with the early run 286 s, floorplan check 19 s, equivalence check 23 s, revision 8's checks 54 s, its flow with the early run 273 s, floorplan check 15 s, and the derivative's steps 319 s.
+On a clean clone of commit acf6b69 with an empty home folder, `.ci/run` passed its 8 steps in 1,741 s (29.0 minutes) while a sign-off run shared the machine: revision 7's checks 501 s, its flow with the early run 376 s, floorplan check 25 s, equivalence check 24 s, revision 8's checks 68 s, its flow with the early run 339 s, floorplan check 18 s, and the derivative's steps 386 s (run ci-acf6b69).
 
 Each configuration is rebuilt from a clean checkout to GDS and hand-off views, signed off against its configuration in signoff/, and held to the project's own checks (IR feed points, scan flush through every chain, four-state reset check, clock targets, SLVT share, routed floorplan check with the spare items, port budgets against the committed views, and for revision 7 the gate check of the memory clock gates) by one command each:
 
@@ -85,7 +85,7 @@ Each configuration is rebuilt from a clean checkout to GDS and hand-off views, s
 
 Revision 7 is built in build/rev7 from revision 6's patches (eco/, eco/rev3, eco/eco2, eco/rev5, eco/rev6), the mends (eco/rev7/mends.patch and the bench's eco/rev7/mends_bench.patch) and its `ID` (eco/rev7), with revision 5's spare plan (flow/spare_settings_rev5.tcl); `signoff-rev7` first builds release 1.0's layout, whose ports, pins, pin order and outline the configuration holds revision 7 to. Revision 8 is built in build/1ghz/rev8 from revision 4's patches, the same mends and its `ID` (eco/rev8), with the grade's settings (flow/grade_1ghz.tcl) and revision 3's spare plan, and is held to release 1.1's layout. The derivative is built in build/b16 from revision 4's patches, its own (eco/b16), the mends and its `ID` (eco/rev8/b16_*.patch), with its settings in flow/grade_b16.tcl and its spare plan in flow/spare_settings_b16.tcl. The make files are flow/rev7.mk, flow/rev8.mk and flow/b16.mk, and Specification section 21 gives the plan.
 
-Release 1.0's configuration (revision 1) and its functional ECO 1 (revision 2) at 800 MHz are built from this checkout with the current constraints (Specification, section 21.3), so their layouts are no longer the databases of releases 1.0 and 1.2, and release 1.0's layout is revision 7's slot reference. `make signoff THREADS=8` builds both, signs them off beside the locked limits and runs seven own steps on each (sixteen steps in all). Their records and timing models were written from runs base-record-1 and eco1-record-1, and a clean clone's `make signoff` is recorded in runs/release.rst, section 17. The other layouts of releases 1.0 to 1.7 (the 1 GHz grade's releases 1.1 and 1.2, revisions 3 to 6 and the derivative at revision 4) and their ECO scripts and patches stay in the tree, but at this commit they are outside CI and were not run: their records, timing models and ECO exception lists are those of release 1.7's constraints, against which release 1.0's configuration failed its record check at this commit, so `make signoff GRADE=1ghz`, `signoff-rev3`, `signoff-eco2`, `signoff-rev5`, `signoff-rev6` and `ci-released` are not expected to sign them off here. They build and sign off at release 1.7, tag v1.7 (commit b2ce164), with the targets that its README names. Release 1.8's layouts of the three current configurations, with release 1.8's timer and an ECO stage of one round, build and sign off at tag v1.8 (commit f76371e) with the same targets as above. Release 1.9's layouts, with the record of a waiting copy's excluded engines kept from its claim, build and sign off at tag v1.9 (commit b0554bc) with the same targets.
+Release 1.0's configuration (revision 1) and its functional ECO 1 (revision 2) at 800 MHz are built from this checkout with the current constraints (Specification, section 21.3), so their layouts are no longer the databases of releases 1.0 and 1.2, and release 1.0's layout is revision 7's slot reference. `make signoff THREADS=8` builds both, signs them off beside the locked limits and runs seven own steps on each (sixteen steps in all). Their records and timing models were written from runs base-record-1 and eco1-record-1. On a clean clone of commit bdc61d4, `make signoff THREADS=8 SIGNOFF_JOBS=5` ended in SIGNOFF PASS with 31 and 32 checks, and all sixteen steps passed in 123 minutes (runs base-clean-1 and eco1-clean-1, runs/release.rst, section 17). The other layouts of releases 1.0 to 1.7 (the 1 GHz grade's releases 1.1 and 1.2, revisions 3 to 6 and the derivative at revision 4) and their ECO scripts and patches stay in the tree, but at this commit they are outside CI and were not run: their records, timing models and ECO exception lists are those of release 1.7's constraints, against which release 1.0's configuration failed its record check at this commit, so `make signoff GRADE=1ghz`, `signoff-rev3`, `signoff-eco2`, `signoff-rev5`, `signoff-rev6` and `ci-released` are not expected to sign them off here. They build and sign off at release 1.7, tag v1.7 (commit b2ce164), with the targets that its README names. Release 1.8's layouts of the three current configurations, with release 1.8's timer and an ECO stage of one round, build and sign off at tag v1.8 (commit f76371e) with the same targets as above. Release 1.9's layouts, with the record of a waiting copy's excluded engines kept from its claim, build and sign off at tag v1.9 (commit b0554bc) with the same targets.
 
 Results repeat exactly only at the same thread count. `SIGNOFF_JOBS` sets the parallel checks of the whole sign-off runs apart from the flow's threads, and `SIGNOFF_ARGS=--release` makes them release runs. `make check-failures` shows each of the project's own checks failing on its bad input. The protocol models of the controller run with `make model` (about twelve minutes on four threads, outside CI).
 
