@@ -441,9 +441,11 @@ alone from the next beat. The handling of its digest is given in section 7.4.
 ----------------------
 
 A digest on port p is accepted when its ``{epoch, slot}`` names a job that was
-dispatched to engine p, whose frame was sent to the end, and whose digest from
-engine p has not yet been accepted. The epoch must equal the port's current
-epoch. Any other digest is discarded, counted in ``DIGESTS_DISCARDED``, sets
+dispatched to engine p, whose frame was sent to the end (its last beat
+launched at or before edge H+k, for a digest taken at edge H that waits k
+cycles to be judged, section 10.5), and whose digest from engine p has not yet
+been accepted. The epoch must equal the port's current epoch. Any other digest
+is discarded, counted in ``DIGESTS_DISCARDED``, sets
 ``STATUS.DIGEST_DISCARDED`` and quarantines engine p. A digest from an engine
 that is already quarantined is discarded, counted and sets
 ``STATUS.DIGEST_DISCARDED``, with no further effect.
@@ -1036,6 +1038,10 @@ resource in one cycle, or states that the order is free.
        reset). A port with a digest waiting is therefore taken before any
        other port is taken twice. Each digest is judged on its own, and each
        discarded one is counted.
+   * - A digest and the launch of its frame's last beat on the same port
+     - A digest taken at the launch edge or later is accepted. One taken k
+       edges before it is accepted if it waits k cycles or more to be judged
+       (section 10.5), and discarded otherwise.
    * - A completion handshake and a new descriptor that would take the same
        slot
      - The descriptor waits. ``dma_desc_ready`` is low while 64 jobs are in
